@@ -1,0 +1,367 @@
+Marbachi-RXE interface
+======================
+
+Marbachi-RXE scans the payload bytes of one flow group against a set of rules and reports every byte position at which a rule ends.
+This document gives what is seen at the ports and through the registers of ``rxe_top``.
+The level is ``rxe``.
+The parameter ``STATES`` sets the number of NFA states (384, 512 or 640; 512 as built).
+
+Ports
+-----
+
+All ports except the AHB-Lite port and ``hclk``/``hresetn`` are on ``clk``.
+Every input is sampled on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - a beat is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - the beat is taken when ``in_valid`` and ``in_ready`` are both high
+   * - ``in_data``
+     - in
+     - 32
+     - clk
+     - four payload bytes; lane ``k`` is ``in_data[8k+7:8k]`` and lane 0 is the earliest byte
+   * - ``in_keep``
+     - in
+     - 4
+     - clk
+     - lane ``k`` holds a payload byte when ``in_keep[k]`` is high
+   * - ``in_flow``
+     - in
+     - 6
+     - clk
+     - flow of the packet, read on the SOP beat
+   * - ``in_sop``
+     - in
+     - 1
+     - clk
+     - first beat of a packet
+   * - ``in_eop``
+     - in
+     - 1
+     - clk
+     - last beat of a packet
+   * - ``rep_valid``
+     - out
+     - 1
+     - clk
+     - a report word is offered
+   * - ``rep_ready``
+     - in
+     - 1
+     - clk
+     - the word is taken when ``rep_valid`` and ``rep_ready`` are both high
+   * - ``rep_data``
+     - out
+     - 64
+     - clk
+     - two report slots
+   * - ``ft_in_valid``
+     - in
+     - 1
+     - clk
+     - feedthrough beat valid, from the parser
+   * - ``ft_in_data``
+     - in
+     - 512
+     - clk
+     - feedthrough data
+   * - ``ft_out_valid``
+     - out
+     - 1
+     - clk
+     - ``ft_in_valid`` two cycles earlier
+   * - ``ft_out_data``
+     - out
+     - 512
+     - clk
+     - ``ft_in_data`` two cycles earlier
+   * - ``hsel`` ... ``hrdata``
+     - 
+     -
+     - hclk
+     - AHB-Lite slave (``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hwdata[31:0]``, ``hready`` in; ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - chain inputs; chains 0 to 13 are on ``clk``, 14 and 15 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - chain outputs
+
+``scan_en`` must be low in functional operation.
+``scan_in`` has no function in the RTL and ``scan_out`` is driven low there.
+The chains exist only in the netlist after scan insertion.
+
+Matching
+--------
+
+Each state ``i`` (0 to ``STATES``-1) accepts a byte class, held in the symbol tables as one bit for each byte value.
+It has three configuration bits: ``start`` (the state may begin a match at any byte), ``self`` (the state may repeat) and ``end`` (a match that reaches the state is reported).
+A rule is a chain of consecutive states, from a state with ``start`` set to a state with ``end`` set.
+
+The engine keeps a state vector ``S`` of ``STATES`` bits for the current flow.
+For the bytes of a beat, in lane order ``k`` = 0 to 3, with ``S`` before the beat as ``s[-1]``:
+
+* a lane with ``in_keep[k]`` low leaves the vector unchanged (``s[k] = s[k-1]``) and ends no rule;
+* otherwise ``s[k][i] = acc(b_k, i) & (start[i] | s[k-1][i-1] | (self[i] & s[k-1][i]))``, with ``s[k-1][-1] = 0``;
+* state ``i`` ends a rule at lane ``k`` when ``s[k][i] & end[i]`` and the lane is kept.
+
+``acc(b, i)`` is bit ``i mod 128`` of row ``b`` of the table of group ``i / 128``.
+After the beat ``S = s[3]``.
+Chains are not cut at group boundaries, so a rule may span states 127 and 128.
+A match may run across lanes, beats and packets of one flow.
+
+Packets and flows
+-----------------
+
+A packet starts with a beat that has ``in_sop`` high and ends with a beat that has ``in_eop`` high.
+One beat may have both.
+Beats are processed only inside a packet.
+After a core reset and after an EOP beat the engine is outside a packet, and beats offered without ``in_sop`` are accepted and discarded.
+They change no state and give no report.
+
+An SOP beat starts a packet, and its ``in_flow`` becomes the current flow.
+It is a flow change when no flow is current (after a core reset) or when ``in_flow`` differs from the current flow.
+On a flow change the vector ``S`` of the old flow is saved to the context store, and ``S`` is restored from the new flow's entry before the SOP beat's bytes are processed.
+A flow whose entry has never been saved since the core reset is restored as all zeros.
+The first SOP after a core reset has no old flow and saves nothing.
+An SOP beat of the current flow is not a flow change, so matches continue across the packets of one flow.
+``in_flow`` of beats other than SOP beats is not used.
+
+The byte offset of lane ``k`` is ``B + k``, where ``B`` is 0 on the SOP beat and grows by 4 on each later beat of the packet, modulo 65,536.
+``in_keep`` must be contiguous from lane 0 and may be partial only on an EOP beat.
+Other values are processed as stated above, lane by lane, and ``B`` still grows by 4.
+A beat with ``in_keep`` all low changes nothing but ``B``.
+
+Reports
+-------
+
+A report is 32 bits.
+
+=========  ========  ==========================================================
+bits       field     value
+=========  ========  ==========================================================
+[31:22]    state     index of the state that ended the rule
+[21:16]    flow      current flow of the beat
+[15:0]     offset    byte offset of the lane within the packet
+=========  ========  ==========================================================
+
+The reports of one beat are ordered by lane and, within a lane, by state index.
+Beats are reported in the order in which they were accepted.
+A report word carries two reports of one beat, the earlier in ``rep_data[31:0]`` and the later in ``rep_data[63:32]``.
+A beat that ends ``n`` rules gives ``ceil(n/2)`` words, and the words of two beats are never merged.
+When a word holds one report, its upper slot is ``32'hFFC0_0000`` (state 1023, which no state can have).
+A beat that ends no rule gives no word.
+
+Throughput and latency
+----------------------
+
+Within a packet the engine takes one beat per cycle while ``rep_ready`` is high, apart from these idle cycles, in which ``in_ready`` may be low:
+
+* at most two for each flow change;
+* ``ceil(n/2) - 1`` for each beat that ends ``n`` > 2 rules, since two reports leave per cycle;
+* one for each table or configuration write, when it enters the pipeline.
+
+A report is accepted on ``rep_data`` at most 11 ``clk`` edges after the edge on which its beat was accepted, when ``rep_ready`` is high throughout and no beat accepted before it ended more than two rules within the last 11 cycles.
+The design gives 9.
+The later words of a beat that ends more than two rules follow one cycle apart.
+
+While ``rep_ready`` is low, report words are kept in a 256-word FIFO.
+When it is full, the engine stops taking beats.
+No report is ever dropped.
+After ``L`` cycles of back-pressure, the backlog drains at one word per cycle, and full rate returns within about ``L`` cycles of ``rep_ready`` returning high.
+
+Feedthrough
+-----------
+
+``ft_out_valid`` equals ``ft_in_valid`` two ``clk`` edges earlier, and ``ft_out_data`` equals ``ft_in_data`` two edges earlier whenever that valid was high.
+While ``ft_out_valid`` is low, ``ft_out_data`` holds the last valid beat.
+The feedthrough has no reset and no back-pressure, and passes every beat while ``clk`` runs, through a core reset too.
+Its outputs are unknown until two edges after ``ft_in_valid`` is first driven.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``haddr[11:0]`` when ``hsel`` is high.
+Every access is a 32-bit word (``hsize`` = 2) at an aligned address.
+An access with another ``hsize`` or with ``haddr[1:0]`` not zero ends with an ERROR response and has no effect.
+``htrans`` IDLE and BUSY are ignored, and ``hburst``, ``hprot`` and ``hmastlock`` are not used.
+Addresses that the table does not list read as zero and ignore writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - function
+   * - 0x000
+     - ``ID``
+     - RO
+     - hclk
+     - ``0x5258_4501``
+     - identifies the block
+   * - 0x004
+     - ``STATES``
+     - RO
+     - hclk
+     - ``STATES``
+     - number of states
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - hclk
+     - see below
+     - bit 0 ``CORE_RESET``: the core domain is in reset; bit 1 ``WRITE_PENDING``: a core write has been accepted and not yet applied
+   * - 0x010 to 0x01C
+     - ``TABLE_DATA0`` to ``TABLE_DATA3``
+     - RW
+     - hclk
+     - none
+     - row data for ``TABLE_CMD``; ``TABLE_DATA0`` holds states 0 to 31 of the group, bit ``b`` of ``TABLE_DATAj`` is state ``32j + b``
+   * - 0x020
+     - ``TABLE_CMD``
+     - WO
+     - core
+     - 
+     - bits [7:0] byte value ``b``, bits [10:8] group ``g``; writes ``TABLE_DATA0`` to ``TABLE_DATA3`` as row ``b`` of group ``g``; reads as zero
+   * - 0x030
+     - ``BEAT_COUNT``
+     - RO
+     - core
+     - 0
+     - beats processed inside packets, modulo 2^32
+   * - 0x034
+     - ``REPORT_COUNT``
+     - RO
+     - core
+     - 0
+     - reports taken at egress, modulo 2^32
+   * - 0x100 + 4w
+     - ``START[w]``
+     - RW
+     - core
+     - 0
+     - bit ``b`` is ``start`` of state ``32w + b``, for ``w`` < ``STATES``/32
+   * - 0x200 + 4w
+     - ``SELF[w]``
+     - RW
+     - core
+     - 0
+     - ``self`` bits, as ``START``
+   * - 0x300 + 4w
+     - ``END[w]``
+     - RW
+     - core
+     - 0
+     - ``end`` bits, as ``START``
+
+A ``TABLE_CMD`` write with ``g`` >= ``STATES``/128 has no effect.
+The symbol tables keep their contents through both resets and are undefined at power-up, so software loads every row that it uses.
+``TABLE_DATA0`` to ``TABLE_DATA3`` have no reset and read back the last value written.
+
+Local and core accesses
+-----------------------
+
+Accesses to registers of the ``hclk`` domain complete with no wait state.
+An access to a register of the core domain crosses to ``clk`` by a request and acknowledge handshake, and ``hreadyout`` is low while it waits, typically 6 to 10 ``hclk`` cycles.
+
+A core write is posted: it completes when the core has accepted it, and it is applied later.
+A table or configuration write travels down the pipeline in the place of one beat.
+Beats accepted before the write use the old contents and beats accepted after it use the new, for the symbol rows and for the ``start``, ``self`` and ``end`` bits alike.
+A read of ``BEAT_COUNT`` or ``REPORT_COUNT`` returns the value at the cycle in which the core takes the request.
+
+A core access of either direction waits in the ``hclk`` domain, before it is passed to the core, until every earlier core write has been applied.
+A read that follows a write therefore returns the written value.
+Writes are applied in the order issued.
+An earlier write can be held up by report back-pressure, since it waits for the pipeline to move.
+A core access that has waited 256 ``hclk`` cycles for this ends with an ERROR response and has no effect.
+
+While the core domain is in reset, a core access ends with an ERROR response and has no effect.
+If the core domain is reset while a core access waits, that access ends with an ERROR response, and it may or may not have taken effect.
+Local registers are not affected by a core reset.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins and act after a two-flop synchronizer in their domain.
+Each must be low for at least two cycles of its own clock.
+Every register that has a reset is reset synchronously.
+
+A core reset (``rst_n`` low) clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats and reports in flight.
+The core domain stays in reset for at least eight ``clk`` cycles after its synchronized reset rises, so that the ``hclk`` domain always sees it.
+While it is in reset ``in_ready`` and ``rep_valid`` are low.
+The symbol tables keep their contents and the feedthrough keeps running.
+After the reset the engine is outside a packet and no flow is current.
+
+An AHB reset (``hresetn`` low) resets the ``hclk`` side only, and traffic on ``clk`` continues.
+A core access in flight when it asserts may or may not take effect.
+While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored.
+After it ends, the first core access waits until the handshake from before the reset has finished.
+An access in the first cycle after either reset ends is handled as any other: a local access completes at once, and a core access waits, or ends with ERROR while the core domain is still in reset.
+
+Order of requests that meet
+---------------------------
+
+=====================================================  ===============================================================================
+requests                                               outcome
+=====================================================  ===============================================================================
+table or configuration write during traffic            takes effect between two beats, as above
+table write to a row that a held beat has read         the held beat keeps the contents it read; the write applies to later beats
+two core writes back to back                           both applied, in order; the second waits for the first
+read after write to the same core register             returns the written value
+flow change while reports back-pressure the engine     the save and the restore keep their order; nothing is lost
+two flow changes on adjacent beats                     one idle cycle between them; the second restores the state saved by the first when they name the same flow
+flow IDs 0 and 63                                      ordinary flows
+byte offset past 65,535                                wraps to 0 within the packet
+``rep_ready`` low with the FIFO full                   ``in_ready`` low until words leave; no report is lost
+core access while the core domain is in reset          ERROR, no effect
+core access that waits 256 ``hclk`` cycles             ERROR, no effect
+core reset while a core access waits                   ERROR; the access may or may not have taken effect
+AHB reset while a core access waits                    the access may or may not take effect; the next core access waits for the handshake to finish
+=====================================================  ===============================================================================
