@@ -1,0 +1,536 @@
+Marbachi-RXE design plan
+========================
+
+Marbachi-RXE matches a set of rules against the payload of one 25 Gb/s flow group and reports every byte at which a rule ends.
+It takes four bytes per cycle at 1.0 GHz in ASAP7.
+Rules are compiled offline into chains of one-hot NFA states, as described in "Efficient FPGA-based regular expression pattern matching" (section 2.1.1), and the four bytes of a beat are walked in one cycle as in "A reconfigurable multi-byte regular-expression matching architecture" (section 3).
+The block is flat.
+The level is ``rxe`` and the top module is ``rxe_top``.
+What is seen at the ports and registers is given in "Marbachi-RXE interface", and this document does not repeat it.
+
+The parameter ``STATES`` sets the number of states, in groups of 128 (``GROUPS = STATES/128``).
+A chunk is the 128 states of one group at one lane, so there are ``CHUNKS = 4*GROUPS`` chunks.
+Figures below are given for ``STATES`` = 512 unless stated otherwise.
+
+Data flow
+---------
+
+A beat enters through a two-entry skid buffer and is checked for a packet start and a flow change.
+Each of its four bytes then addresses its own copy of the symbol tables, one 256x128 SRAM per group and lane, so that every state reads its accept bit for every lane with no decoding.
+On a flow change the state vector of the new flow is read from the context store in the same cycle.
+The state update walks the four lanes in one cycle and produces the new state vector and a hit vector of ``4*STATES`` bits.
+The report path ranks the hits of a beat, emits two of them per cycle in lane and state order, and packs them into 64-bit words.
+The words leave through an egress register with a 256-word SRAM FIFO behind it.
+An AHB-Lite port on its own clock writes the symbol tables and the ``start``, ``self`` and ``end`` bits, and reads the counters.
+A two-stage feedthrough on the 512-bit parser-to-DMA bus crosses the block from west to east and shares nothing with the engine but the clock.
+
+State update
+------------
+
+Each state ``i`` has an accept bit per byte value, held as bit ``i mod 128`` of the row of group ``i/128``, and three configuration bits in flops.
+``start`` lets the state begin a match at any byte, ``self`` lets it repeat, and ``end`` reports a match that reaches it.
+For lane ``k`` (0 to 3) of a beat, with ``s[-1]`` the registered state vector:
+
+.. code-block:: text
+
+   s[k][i] = acc[k][i] & (start[i] | s[k-1][i-1] | (self[i] & s[k-1][i]))   when in_keep[k] is high
+   s[k]    = s[k-1]                                                          when in_keep[k] is low
+   hit[k][i] = s[k][i] & end[i] & in_keep[k]
+
+The state register takes ``s[3]``.
+A state depends only on itself and the state below it, so the four lanes form a chain of four AND-OR levels with no long ripple.
+The link from state 127 to state 128, and every later multiple of 128, crosses from one group to the next.
+A rule is a run of consecutive states from a ``start`` state to an ``end`` state.
+Because the first state of every rule has ``start`` set, rules can be packed back to back.
+The previous rule's last state then feeds a state whose enable is already forced high, so it has no effect.
+
+The chain expresses a sequence of byte classes in which any class may repeat (one or more times).
+Alternation, optional classes and zero repetitions would need a state to be skipped, which a chain cannot do, so such a rule is written as several rules.
+The rule compiler of the reference model enforces this.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - clock
+     - function
+   * - input staging and flow switch
+     - ``rxe_ingress``
+     - clk
+     - skid buffer, packet tracking, flow-change decision and interlock, byte offset, command bubbles, SRAM address hold
+   * - context store
+     - ``rxe_context``
+     - clk
+     - ``ceil(STATES/256)`` SRAMs of 64x256, 64 flow valid bits
+   * - symbol lookup
+     - ``rxe_symbol``
+     - clk
+     - ``4*GROUPS`` SRAMs of 256x128, read every cycle, row writes from the command bubble
+   * - state array
+     - ``rxe_state_group`` (one per group)
+     - clk
+     - ``start``, ``self`` and ``end`` flops, state register, four-lane update, restore select, hit gates
+   * - report path
+     - ``rxe_report`` and its chunk, prefix, pick, count and FIFO modules
+     - clk
+     - hit copies, chunk counts and ranks, emission by rank, packing, egress queue with the report FIFO, ``pipe_hold``
+   * - register port
+     - ``rxe_ahb``, ``rxe_regs``
+     - hclk, clk
+     - AHB-Lite slave, request and acknowledge crossing, command register, counters, register reads
+   * - feedthrough
+     - ``rxe_feedthrough``
+     - clk
+     - two register stages on the 512-bit bus
+   * - wrappers
+     - ``rxe_sram_256x128``, ``rxe_sram_64x256``, ``rxe_sram_256x64``, ``rxe_clock_gate``, ``rxe_sync``, ``rxe_reset_sync``
+     -
+     - macros, ICG cells and synchronizers
+
+Pipeline
+--------
+
+Each stage is one register stage on ``clk``.
+Edges are counted from edge ``n``, at which a beat is taken at ``in_valid`` and ``in_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - written at edge
+     - content
+   * - IN
+     - n
+     - skid buffer entry (``in_ready`` is a register output)
+   * - FS
+     - n+1
+     - beat with its flow-change decision and byte offset, or a command bubble
+   * - LK
+     - n+2
+     - the symbol SRAMs latch the four bytes as addresses, the context SRAMs latch the new flow on a flow change, and a metadata register follows the beat
+   * - UP
+     - n+3
+     - state register and the first hit copy ``H0``, from the SRAM outputs used directly
+   * - EN1
+     - n+4
+     - hit copy ``H1``, hit count and any-hit flag of every chunk
+   * - EN2
+     - n+5
+     - working mask ``M``, the rank of the first hit of every chunk, and the beat total
+   * - EM
+     - n+6
+     - up to two emitted hits, as slots registered in the chunk that holds them
+   * - EN3
+     - n+7
+     - the packed 64-bit report word
+   * - OUT
+     - n+8
+     - egress register driving ``rep_valid`` and ``rep_data``
+
+The first word of a beat is valid after edge ``n+8`` and is taken at edge ``n+9`` when ``rep_ready`` is high.
+The latency is therefore 9 edges against the limit of 11, which leaves two cycles in reserve.
+
+Each bubble that FS inserts, for a flow-change interlock or a command, delays every beat behind it by one cycle, including beats already taken into the skid buffer.
+With both skid entries filled behind a run of adjacent flow changes, a beat would wait three cycles and its first word would be taken 12 edges after the beat.
+The ingress therefore lowers ``in_ready`` while the skid buffer holds a beat and the beat in FS is stopped by the interlock, in addition to lowering it when the buffer is full.
+Flow changes then cost a beat at most two cycles, for 11 edges, with no loss of throughput.
+A command bubble can add one more cycle to the beats behind it.
+A beat that ends ``n`` > 2 rules spends ``ceil(n/2)`` cycles in EN2, and its later words follow the first one cycle apart.
+
+Stall rule
+----------
+
+A single registered signal, ``pipe_hold``, stops the pipeline ahead of EN2.
+It is the OR of two flops in ``rxe_report``.
+
+* ``em_stay`` is set when the beat in EN2 needs another emission cycle after the current one, that is when its total ``T`` exceeds ``2*(c+1)`` where ``c`` counts its emission cycles so far. It is computed from next-state values, so it is exact although registered.
+* ``egress_hold`` is set when the landing queue of the egress path would hold two or more words after the edge. Two words can still be in flight (in EM and EN3) when the hold takes effect, and the landing queue has four entries, so no word is ever dropped.
+
+While ``pipe_hold`` is high, the next edge advances nothing in the output side of IN, FS, LK, UP, EN1 or the hit copies.
+The state register keeps its value.
+The symbol and context SRAMs read the same addresses again with no write, through a multiplexer between the FS register and a copy of the last latched address, because a macro's output is unknown after an edge at which it is not accessed.
+EN2 keeps emitting while only ``em_stay`` is set.
+When its beat has emitted its last pair, or when EN2 is empty, EN2 loads the beat waiting in EN1 at the first edge at which ``egress_hold`` is low.
+
+``pipe_hold`` comes from registers alone, so no combinational path runs from the hit population to the state register enables.
+The hit vector of every beat is copied along the report stages (``H0``, ``H1``, ``M``), so no hit storage is shared between beats and a beat can always move on when the stage ahead moves.
+Over a beat stream this gives exactly the idle cycles that the throughput rule of the interface specification allows for beats that end more than two rules.
+
+Flow switch and context store
+-----------------------------
+
+A flow change is an SOP beat whose flow differs from the current flow, or the first SOP after a core reset.
+After a core reset the ingress is outside a packet and discards every beat up to the first SOP.
+That SOP restores its own flow, saves nothing and sets no valid bit.
+
+The context read for the new flow is issued in LK beside the symbol reads of the same beat.
+In UP the restored vector, or zeros when the flow's valid bit is clear, replaces the state register as ``s[-1]``.
+At the edge at which that beat leaves UP, the state register still holds the old flow's final state, and it is written to the old flow's entry, which sets that flow's valid bit.
+The state register is the write data of the context SRAMs, so the save needs no extra register.
+
+The context SRAMs are single-port.
+A flow-change beat may therefore not enter LK at an edge at which a flow-change beat leaves UP.
+The interlock is decided on the contents of the FS and LK registers, not on a counted bubble, so it holds whatever ``pipe_hold`` does.
+Two adjacent flow changes cost one idle cycle, and the second beat reads the entry one edge after the first beat's save.
+When both name the same flow, as in flow A, then B, then A, the restore returns the state that the save has just written.
+A run of one-beat packets on alternating flows thus moves at one beat every two cycles.
+
+Report path
+-----------
+
+Hits are reported in lane order and, within a lane, in state order.
+The chunks are numbered lane first (``chunk = k*GROUPS + g``), so this is chunk order and then bit order.
+Selecting the first two hits against a prefix that spans the die cannot close at 1.0 GHz, so selection is by rank.
+
+* EN1 registers each chunk's hit count (0 to 128) and an any-hit flag.
+* EN2 registers each chunk's prefix, the number of hits in the chunks before it, as the rank of its first remaining hit, together with the beat total and a copy of ``2c`` in each chunk.
+* In each emission cycle a chunk whose next rank equals ``2c`` puts its lowest remaining hit in slot 0 and its second-lowest, if any, in slot 1. A chunk whose next rank equals ``2c+1`` puts its lowest remaining hit in slot 1. The chunk clears what it emitted in ``M`` and adds the count to its rank. Every loop stays inside one chunk.
+* EN3 merges the slots by OR, since exactly one chunk drives each used slot, and packs the word.
+
+A report is ``{state[9:0], flow[5:0], offset[15:0]}`` with ``state = 128*g + bit`` and ``offset = base + k``.
+Slot 0 goes to ``rep_data[31:0]`` and slot 1 to ``rep_data[63:32]``, and an unused slot 1 carries ``32'hFFC0_0000`` (state 1023).
+A word is formed only when slot 0 is used, so beats without hits give no word.
+
+Egress queue
+------------
+
+Words leave in order through four places, oldest first: the egress register OUT, a small flop buffer B, the report FIFO S (one single-port 256x64 SRAM, so one read or one write per edge) and a four-entry landing queue L fed by EN3.
+The rules below keep the order and the rate.
+
+* S is read at every edge at which it holds words and B has room for the data, counting a read still in flight. Reads have priority over writes.
+* A word from EN3 goes straight to OUT when OUT is empty or being taken and S, B, L and every read are empty.
+* Otherwise a word goes from L (or EN3) into B when S is empty, no read is in flight and B has room.
+* S is written from L only when the word cannot go to B and the port is not reading. While S is empty but its last read is still in flight, the word is not written either. It waits one cycle in L and then enters B behind the returning read.
+
+The last condition is what keeps full rate after a back-pressure dip.
+If a word arriving while the last read is in flight were written to S, the port would alternate between a write and a read for as long as reports continue, and egress would fall to one word every two cycles.
+Waiting in L costs nothing, because the returning read fills B in that cycle.
+After ``P`` cycles of back-pressure the backlog drains at one word per cycle, and full rate returns within about ``P`` cycles.
+When S is full, L fills, ``egress_hold`` stops EN2, and ``pipe_hold`` then stops the pipeline and ``in_ready`` falls.
+``REPORT_COUNT`` counts the reports in each word taken at OUT, one or two.
+
+Register port and crossing
+--------------------------
+
+The AHB-Lite slave on ``hclk`` decodes the register map and answers local registers (``ID``, ``STATES``, ``STATUS``, ``TABLE_DATA0`` to ``TABLE_DATA3``) with no wait state.
+A core access crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers.
+Address, write data, direction and the four table data words are held stable as qualified data while the request is up, and ``hreadyout`` is low while the access waits.
+These hold registers have no reset, and ``hresetn`` clears only the request, so that a request already seen by the core completes as issued.
+The core acts only on a rising edge of the synchronized request, and the edge detector's previous value resets to one, so a request left high across a core reset is never executed.
+
+A core write is posted.
+The core takes it into a one-entry command register and acknowledges it at once.
+The command enters FS as a bubble, with priority over beats, and travels down the pipeline in the place of a beat.
+A table row is written into all four lane copies of its group at the edge at which the bubble enters LK, because no held beat can need to read the macros again after that edge.
+A ``start``, ``self`` or ``end`` word is written at the edge at which the bubble leaves UP.
+Beats ahead of the bubble see the old contents and beats behind it the new.
+A command with a group of ``GROUPS`` or more, or a configuration word of ``STATES/32`` or more, is acknowledged and dropped with no bubble.
+
+The core returns a ``busy`` level, high from a seen request until its command has been applied, and the ``hclk`` side waits for ``busy`` and the acknowledge to be low before it raises any core request.
+Every core access, reads included, therefore waits until earlier writes have been applied, so a read after a write returns the written value.
+An access that has waited 256 ``hclk`` cycles for this ends with an ERROR response and no effect, so egress back-pressure cannot hold the bus for ever.
+Reads of configuration words and counters are captured by the core when it takes the request and return as qualified data with the acknowledge.
+
+A synchronized copy of the core reset status, and a sticky flag set by every core reset event, end any waiting core access with ERROR.
+The core domain stays in reset for at least eight ``clk`` cycles after its synchronizer output rises, so the ``hclk`` side, which samples every 2 ns, cannot miss it.
+After either reset the ``hclk`` side waits one synchronizer round trip and then for ``busy`` and the acknowledge to be low before it loads any request register.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - core
+     - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+     - macros, datapath, feedthrough
+   * - AHB fabric
+     - ``hclk``
+     - 2.0 ns in ``func``, 10 ns in ``shift``
+     - asynchronous to ``clk``
+
+The only crossings are the request, acknowledge, ``busy`` and reset status synchronizers and the qualified data beside them.
+The core clock enters at the middle of the west edge.
+A trunk runs east along the north edge of the macro band and drops into each channel and into the south band.
+The SRAM clock pins are left out of tree building and joined to its leaf level afterwards.
+``hclk`` has a small tree of its own in the north band.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins.
+Each enters its own domain through ``rxe_reset_sync``, and every other register has a synchronous reset, because the ASAP7 scan flops have no reset pin.
+
+A core reset alone clears the pipeline, the state register, the ``start``, ``self`` and ``end`` flops, the flow valid bits, the counters and the egress queue, and drops beats and reports in flight.
+``in_ready`` and ``rep_valid`` are low while it lasts, so no transfer is accepted while the logic behind the port is in reset.
+The symbol SRAMs keep their contents.
+After the reset the ingress is outside a packet with no current flow, so the rest of a packet cut by the reset is discarded up to the next SOP.
+The feedthrough belongs to the neighbours' datapath.
+It has no reset, its valid flops are clocked every cycle, and its data stages are gated by valid, so it passes every beat through a core reset.
+
+An AHB reset alone clears the ``hclk`` side's request and response state, and traffic on ``clk`` continues.
+The ``TABLE_DATA`` registers and the request hold registers have no reset.
+An access in flight when either reset asserts may or may not take effect.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``.
+Every flop is a scan flop, stitched into 16 chains balanced by length within each clock domain.
+Chains 0 to 13 are on ``clk`` and chains 14 and 15 on ``hclk``.
+The chains are inserted in the netlist, so ``scan_in`` is unused and ``scan_out`` is driven low in the RTL.
+Clock gates are ASAP7 ICG cells behind ``rxe_clock_gate`` with the test enable on ``scan_en``.
+They gate the state register on advance, each configuration word on its write, the hit copies, the feedthrough data stages on valid and the context save path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops (estimate)
+     - chains
+     - length
+     - shift time at 100 MHz
+   * - clk
+     - 11,100
+     - 14
+     - about 790
+     - 7.9 us
+   * - hclk
+     - 250
+     - 2
+     - about 125
+     - 1.3 us
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area at 512 (um2)
+     - wrapper
+   * - symbol tables
+     - ``fakeram_256x128``
+     - ``4*GROUPS`` (16)
+     - 16.72 x 84.0
+     - 22,472
+     - ``rxe_sram_256x128``
+   * - context store
+     - ``fakeram7_64x256``
+     - ``ceil(STATES/256)`` (2)
+     - 33.25 x 46.8
+     - 3,112
+     - ``rxe_sram_64x256``
+   * - report FIFO
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - 702
+     - ``rxe_sram_256x64``
+
+The macros have a typical Liberty view only (218 ps clock to output, 50 ps setup and hold).
+They are derated by 10% at the slow and fast corners, and every figure that rests on them is an estimate.
+All their pins sit on one long edge on M4, and they block M1 to M4.
+On the 256x128 macro the 128 read pins occupy the lower 36.6 um of that edge at a pitch of 0.288 um, the write data pins the band from 39.2 to 75.8 um, and the address and control pins the top 6 um.
+A macro stores a written word and returns the old word at that address.
+Its output changes after any access and is unknown after an edge with no access, so a value needed later is read again at the same address.
+``fakeram7_64x256`` ships no simulation model, so the project supplies one with the macro's ports.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 50% starting utilization, macros included.
+From the cell estimate below, the logic takes about 7,400 um2 (11,340 scan flops at 0.365 um2 and about 38,500 other cells at an average of 0.085 um2), and the macros 26,290 um2.
+The core is therefore about 67,400 um2, or 367 x 184 um.
+The outline is recomputed from the first synthesis and fixed at RTL freeze.
+
+The core has three bands and a west strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - height (um)
+     - contents
+   * - north band
+     - 46
+     - AHB port and registers under the north pins, the 32-bit byte address bus and the 128-bit table write bus running east above the macros' upper pin region, the feedthrough with its stages at one third and two thirds of the width
+   * - macro band
+     - 84
+     - the symbol SRAMs in group order from west to east, with the state logic in channels between them
+   * - south band
+     - 54
+     - hit copies and chunk encoders under their own group, the context SRAMs flush with the south edge (one under groups 0 and 1, one under groups 2 and 3), EN3, the egress queue and the report FIFO under the report pins at the centre
+   * - west strip
+     - 84
+     - ingress and flow switch beside the byte stream pins, at the height of the macro band
+
+Each group has four symbol SRAMs in two mirrored pairs.
+The pair for lanes 0 and 1 (orientations FN and N) faces channel A with its pin edges, and the pair for lanes 2 and 3 faces channel B.
+The backs of adjacent pairs abut with a small halo.
+A group is therefore 4 x 16.72 + 2 x 10.0 = 86.9 um wide, and the four groups take 347.5 um of the 367 um core width, leaving the west strip and the east margin.
+The state logic of a group is bit-sliced in its two channels in state order over the full 84 um height.
+Channel A holds the state register, the ``start`` and ``self`` flops and lanes 0 and 1 with their hit gates, and channel B holds the ``end`` flops and lanes 2 and 3 with theirs.
+Slices run upwards in even groups and downwards in odd groups, so that the chain link from state 127 to 128 (and 383 to 384) is a horizontal wire of about 87 um at the top of the band, and the link from 255 to 256 one at the bottom.
+The row halo at the pin edges is 1 um.
+
+Channel width follows from routing rather than cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (one channel, 10 um wide)
+     - demand
+     - supply
+     - use
+   * - cell rows, 10.2 um of cells per state split over two channels
+     - 653 um
+     - 311 rows x 8 um = 2,488 um
+     - 26%
+   * - vertical wires at the worst cut (near the top of the write data pins): 128 write data, 16 address and control, 24 read bits
+     - 168
+     - M3 277 + M5 208 + M7 156 = 641 tracks
+     - 26%
+   * - the same with the 256 hit wires of the channel kept inside it instead of on M7 over the macros
+     - 424
+     - 641 tracks
+     - 66%
+
+The read-bit demand is highest at the top of the read pin region, where the read wires of states 56 to 127 of both macros (144) climb to slices above it.
+A 6 um channel would leave 385 vertical tracks, too few if the router keeps the hit wires in the channel, so 10 um is kept.
+Between channels A and B of a group, 640 wires cross (lane 1 and lane 3 state vectors and the static ``start``, ``self`` and ``end`` wires).
+Only M6 is free for them over the macros, with 1,312 tracks over the 84 um band.
+The 384 static wires are routed above the read pin region (47 um, 734 tracks), which leaves the read band to the 256 that change every cycle.
+
+At 640 states the 20 symbol SRAMs alone are 334 um wide and the channels would add 100 um, so that size needs another macro arrangement before it can be chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``clk``, ``rst_n`` and the byte stream at the middle, ``ft_in_valid`` and ``ft_in_data`` along the north band stretch on M4 and M6
+   * - east
+     - ``ft_out_valid`` and ``ft_out_data`` in the same order and on the same layers as on the west edge
+   * - south
+     - ``rep_valid``, ``rep_ready`` and ``rep_data`` at the centre
+   * - north
+     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``scan_in`` and ``scan_out``
+
+The 513 feedthrough pins on a 46 um stretch take 31% of the M4 and M6 tracks there (958 and 718).
+Signal routing stops at M7.
+The power grid has M1 and M2 rails, M8 horizontal and M9 vertical straps with stacked vias between them, and M5 straps over the macros joining their M4 supply pins.
+
+Timing budgets
+--------------
+
+All figures are estimates at the slow corner from cell and macro data, before any synthesis or placement run.
+Uncertainty takes 30 ps and OCV 5% of each path, so a path of ``d`` ps closes when ``1.05*d + 30`` is at most 1,000 ps, that is ``d`` up to 923 ps.
+ASAP7 AO21 at the slow corner is about 30 ps in LVT and 40 ps in RVT.
+SLVT is used only where LVT misses, within 32% of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - estimate (ps)
+     - with OCV and uncertainty (ps)
+   * - symbol SRAM to ``H0`` in the south band: 240 SRAM + 100 wire + 25 restore select + 240 four lanes + 30 hit gate + 60 wire + 25 setup
+     - 720
+     - 786
+   * - state register round the loop: 55 clock to output + 60 channel and group-link wire + 25 + 240 + 25 setup
+     - 405
+     - 455
+   * - emission inside a chunk: 55 + 210 lowest and second-lowest of 128 bits + 80 rank compare + 60 select and clear + 120 rank update + 25 setup
+     - 550
+     - 608
+   * - chunk prefix: 55 + 90 wire to the centre + 400 prefix of 16 counts + 90 wire back + 25 setup
+     - 660
+     - 723
+   * - byte address from FS to 16 macros over 340 um: 55 + 240 buffered wire + 55 macro setup
+     - 350
+     - 398
+   * - feedthrough port to first stage: 500 input delay (not derated) + 60 wire over 122 um + 25 setup
+     - 585
+     - 619
+
+Cell count and area
+-------------------
+
+The estimate is bottom-up at 512 states, before any synthesis run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - basis
+     - cells
+   * - state array
+     - 23 cells per state: four flops, four lane updates with their keep selects, restore select, four hit gates
+     - 11,800
+   * - hit copies
+     - ``H0`` and ``H1``, 2 x 2,048 gated flops
+     - 4,100
+   * - working mask
+     - 2,048 flops with load and clear
+     - 6,100
+   * - chunk counts and prefix
+     - 16 counts of 128 bits, prefix of 16 counts, ranks
+     - 3,600
+   * - emission
+     - 16 chunks, two priority picks of 128 bits each, rank compare and update
+     - 11,200
+   * - packing and egress
+     - slots, EN3, landing queue, buffer, OUT, FIFO pointers
+     - 1,800
+   * - feedthrough
+     - 2 x 513 flops and repeaters
+     - 2,500
+   * - ingress, context, symbol lookup
+     - skid, FS, LK, valid bits, address hold, bus repeaters
+     - 1,500
+   * - register port
+     - AHB side, command register, counters, 48-word read select
+     - 2,700
+   * - clock tree, repair and hold buffers
+     - about 10%
+     - 4,500
+   * - total
+     -
+     - about 49,800
+
+The units that scale with ``STATES`` come to about 72 cells per state, or about 10,100 per step of 128 states with the clock tree and repair share.
+The estimate is therefore about 39,700 cells at 384 states and 59,900 at 640.
+
+Power and IR drop
+-----------------
+
+The symbol SRAMs take 48 mW (16 x 3.0 mW, read every cycle), the context SRAMs 2 mW and the report FIFO 0.8 mW.
+The logic is estimated at 60 to 100 mW until the workload run gives its activity.
+The static drop limit of 3% per rail is 21 mV at the 0.7 V nominal supply, with up to about 215 mA drawn over 0.067 mm2, so the straps over the macro band are dense.
+
+Size
+----
+
+``STATES`` is chosen after trial synthesis as the value among 384, 512 and 640 whose cell count comes nearest 48,000.
+The estimate above points to 512.
+This section will give the synthesized counts and the choice.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared.
