@@ -161,9 +161,10 @@ A packet starts with a beat that has ``in_sop`` high and ends with a beat that h
 One beat may have both.
 Beats are processed only inside a packet.
 After a core reset and after an EOP beat the engine is outside a packet, and beats offered without ``in_sop`` are accepted and discarded.
-They change no state and give no report.
+They change no state, give no report and are not counted in ``BEAT_COUNT``.
 
 An SOP beat starts a packet, and its ``in_flow`` becomes the current flow.
+An SOP beat inside a packet ends that packet and starts a new one.
 It is a flow change when no flow is current (after a core reset) or when ``in_flow`` differs from the current flow.
 On a flow change the vector ``S`` of the old flow is saved to the context store, and ``S`` is restored from the new flow's entry before the SOP beat's bytes are processed.
 A flow whose entry has never been saved since the core reset is restored as all zeros.
@@ -201,7 +202,7 @@ Throughput and latency
 
 Within a packet the engine takes one beat per cycle while ``rep_ready`` is high, apart from these idle cycles, in which ``in_ready`` may be low:
 
-* at most two for each flow change;
+* at most two for each flow change (the design takes none for a lone flow change and one between two flow changes on adjacent beats);
 * ``ceil(n/2) - 1`` for each beat that ends ``n`` > 2 rules, since two reports leave per cycle;
 * one for each table or configuration write, when it enters the pipeline.
 
@@ -220,7 +221,7 @@ Feedthrough
 ``ft_out_valid`` equals ``ft_in_valid`` two ``clk`` edges earlier, and ``ft_out_data`` equals ``ft_in_data`` two edges earlier whenever that valid was high.
 While ``ft_out_valid`` is low, ``ft_out_data`` holds the last valid beat.
 The feedthrough has no reset and no back-pressure, and passes every beat while ``clk`` runs, through a core reset too.
-Its outputs are unknown until two edges after ``ft_in_valid`` is first driven.
+``ft_out_valid`` is unknown until two edges after ``ft_in_valid`` is first driven, and ``ft_out_data`` until two edges after the first valid beat.
 
 Registers
 ---------
@@ -281,7 +282,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - RO
      - core
      - 0
-     - reports taken at egress, modulo 2^32
+     - reports taken at egress (an empty slot is not a report), modulo 2^32
    * - 0x100 + 4w
      - ``START[w]``
      - RW
@@ -301,7 +302,10 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - 0
      - ``end`` bits, as ``START``
 
-A ``TABLE_CMD`` write with ``g`` >= ``STATES``/128 has no effect.
+A ``TABLE_CMD`` write with ``g`` >= ``STATES``/128 has no effect and costs no idle cycle.
+A read of ``TABLE_CMD`` is a core access that returns zero.
+Writes to ``ID``, ``STATES``, ``STATUS``, ``BEAT_COUNT`` and ``REPORT_COUNT`` are ignored.
+``START``, ``SELF`` and ``END`` words at ``w`` >= ``STATES``/32 are unlisted addresses.
 The symbol tables keep their contents through both resets and are undefined at power-up, so software loads every row that it uses.
 ``TABLE_DATA0`` to ``TABLE_DATA3`` have no reset and read back the last value written.
 
@@ -309,21 +313,25 @@ Local and core accesses
 -----------------------
 
 Accesses to registers of the ``hclk`` domain complete with no wait state.
-An access to a register of the core domain crosses to ``clk`` by a request and acknowledge handshake, and ``hreadyout`` is low while it waits, typically 6 to 10 ``hclk`` cycles.
+An access to a register of the core domain crosses to ``clk`` by a request and acknowledge handshake, and ``hreadyout`` is low while it waits, typically 5 to 9 ``hclk`` cycles.
 
 A core write is posted: it completes when the core has accepted it, and it is applied later.
 A table or configuration write travels down the pipeline in the place of one beat.
-Beats accepted before the write use the old contents and beats accepted after it use the new, for the symbol rows and for the ``start``, ``self`` and ``end`` bits alike.
+It falls between two beats of the stream: beats before it use the old contents and beats after it the new, for the symbol rows and for the ``start``, ``self`` and ``end`` bits alike.
+Every beat accepted after the write's AHB transfer has completed comes after it.
+Beats accepted while the transfer waited may fall on either side, and at most two beats accepted before the transfer started can come after it.
 A read of ``BEAT_COUNT`` or ``REPORT_COUNT`` returns the value at the cycle in which the core takes the request.
 
 A core access of either direction waits in the ``hclk`` domain, before it is passed to the core, until every earlier core write has been applied.
 A read that follows a write therefore returns the written value.
 Writes are applied in the order issued.
 An earlier write can be held up by report back-pressure, since it waits for the pipeline to move.
-A core access that has waited 256 ``hclk`` cycles for this ends with an ERROR response and has no effect.
+A core access that has waited 256 ``hclk`` cycles before its request could be raised ends with an ERROR response and has no effect.
+The count includes the close of the previous handshake.
 
 While the core domain is in reset, a core access ends with an ERROR response and has no effect.
 If the core domain is reset while a core access waits, that access ends with an ERROR response, and it may or may not have taken effect.
+An access that completes within about three ``clk`` and three ``hclk`` cycles of the core reset may instead end with OKAY, having taken effect before the reset cleared it.
 Local registers are not affected by a core reset.
 
 Resets
@@ -333,17 +341,27 @@ Resets
 Each must be low for at least two cycles of its own clock.
 Every register that has a reset is reset synchronously.
 
-A core reset (``rst_n`` low) clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats and reports in flight.
-The core domain stays in reset for at least eight ``clk`` cycles after its synchronized reset rises, so that the ``hclk`` domain always sees it.
-While it is in reset ``in_ready`` and ``rep_valid`` are low.
-The symbol tables keep their contents and the feedthrough keeps running.
+The core domain enters reset on the third rising ``clk`` edge after ``rst_n`` falls.
+It leaves reset on the eleventh rising edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it.
+The ``hclk`` domain enters reset on the third rising ``hclk`` edge after ``hresetn`` falls and leaves it on the third rising edge after ``hresetn`` rises.
+In this document a domain is in reset between those edges.
+
+A core reset clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
+A beat accepted in the two cycles before the core domain enters reset may be dropped.
+While the core domain is in reset ``in_ready`` and ``rep_valid`` are low.
+The symbol tables keep their contents, except that a posted table write not yet applied may or may not take effect, and the feedthrough keeps running.
 After the reset the engine is outside a packet and no flow is current.
 
-An AHB reset (``hresetn`` low) resets the ``hclk`` side only, and traffic on ``clk`` continues.
+An AHB reset resets the ``hclk`` side only, and traffic on ``clk`` continues.
 A core access in flight when it asserts may or may not take effect.
-While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored.
-After it ends, the first core access waits until the handshake from before the reset has finished.
-An access in the first cycle after either reset ends is handled as any other: a local access completes at once, and a core access waits, or ends with ERROR while the core domain is still in reset.
+While the ``hclk`` domain is in reset, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
+A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the domain enters reset.
+After the reset, the first core access waits until the handshake from before the reset has finished.
+
+An access in the first cycle after either domain leaves reset is handled as any other.
+A local access completes at once.
+A core access waits, or ends with ERROR while the ``hclk`` side still sees the core domain in reset, which it does for up to three ``hclk`` cycles after the core domain has left reset.
+A beat offered in the first cycle after the core domain leaves reset is accepted within two cycles.
 
 Order of requests that meet
 ---------------------------
