@@ -1,0 +1,175 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 8
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+TOP := rxe_top
+BUILD := build/rxe
+LOGS := $(BUILD)/logs
+SIM_DIR := build/sim
+CONFIG := signoff/rxe.toml
+.PRECIOUS: $(BUILD)/%.check.stamp
+
+include tools/tools.mk
+
+# platform views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256
+slow_cells = $(foreach vt,$(1), \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# synthesis maps to lvt, and layout repair may take every flavour
+SYNTH_LIBERTY := $(call slow_cells,LVT) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(MACRO_LIBERTY)
+LAYOUT_LIBERTY := $(call slow_cells,LVT RVT SLVT) $(MACRO_LIBERTY)
+SYNTH_LEF := \
+	$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# design sources
+RTL := $(shell $(PYTHON) scripts/design.py files)
+BENCH_FILES := $(shell $(PYTHON) scripts/design.py bench_files)
+BENCH_TOP := $(shell $(PYTHON) scripts/design.py bench_top)
+SDC_FUNC := constraints/rxe_func.sdc
+SDC_SHIFT := constraints/rxe_shift.sdc
+
+# layout stages in order, each reading the database of the one before
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco fill
+FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl,$(wildcard flow/*.tcl))
+EQ_STAGE ?= detail_place
+EARLY_STAGE ?= detail_place
+
+.PHONY: all test ci-layout sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
+.DEFAULT_GOAL := all
+all: test
+
+tools:
+	@for tool in $(TOOL_COMMANDS) signoff verilator; do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
+
+# simulation
+$(SIM_DIR)/bench.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(BENCH_FILES) tools/tools.mk --value "$(SIM_VERSION)"
+
+$(SIM_DIR)/$(BENCH_TOP): $(SIM_DIR)/bench.stamp
+	@mkdir -p $(SIM_DIR)
+	$(SIM_BUILD) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/objects -o $(abspath $@) \
+		$(BENCH_FILES) $(RTL) > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/$(BENCH_TOP)
+	$(PYTHON) scripts/run_bench.py $< $(SIM_DIR)
+
+# synthesis
+$(BUILD)/synth.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL) design.json tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SYNTH_LIBERTY) $(SYNTH_LEF) \
+		--value "$(SYNTH_VERSION)"
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(LOGS)
+	RXE_BUILD=$(BUILD) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_RTL="$(RTL)" \
+		RXE_LIBERTY="$(SYNTH_LIBERTY)" RXE_LEF="$(SYNTH_LEF)" \
+		$(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	$(PYTHON) scripts/cells_by_unit.py $@ $(TOP) > $(BUILD)/cells_by_unit.txt
+	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+
+synth: $(BUILD)/synth.v
+
+# layout stages
+define layout_stage
+$(BUILD)/$(1).stamp: $(2) FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FUNC) tools/tools.mk $(2) \
+		--value "$$(PNR_VERSION) threads $$(THREADS)"
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@mkdir -p $$(LOGS)
+	RXE_BUILD=$$(BUILD) RXE_THREADS=$$(THREADS) RXE_SDC=$$(SDC_FUNC) RXE_NETLIST=$$(BUILD)/synth.v \
+		$$(PNR) flow/$(1).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -30 $$(LOGS)/$(1).log; rm -f $$@; exit 1; }
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb))
+$(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
+
+$(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/merge_gds.py $(BUILD)/fill.def
+
+$(BUILD)/rxe.gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/fill.def $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+
+gds: $(BUILD)/rxe.gds
+
+# stage checks: constraints, macros, legal placement and supplies
+$(BUILD)/%.check.stamp: $(BUILD)/%.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/check_stage.tcl $(SDC_FUNC) tools/tools.mk $< \
+		--value "$(PNR_VERSION) threads $(THREADS)"
+
+$(BUILD)/%.checked: $(BUILD)/%.check.stamp
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$* RXE_LIBERTY="$(LAYOUT_LIBERTY)" \
+		RXE_LEGAL=$(if $(filter floorplan pdn scan_swap global_place scan_stitch,$*),0,1) \
+		$(PNR_CHECK) scripts/check_stage.tcl > $(LOGS)/check_$*.log 2>&1 || { grep -h "FAULT\|ERROR" $(LOGS)/check_$*.log | head -30; exit 1; }
+	@tail -1 $(LOGS)/check_$*.log
+	@touch $@
+
+# equivalence of the last placed netlist with the rtl, scan held off
+$(BUILD)/netlist.stamp: $(BUILD)/$(EQ_STAGE).odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/write_netlist.tcl $(FLOW_SHARED) $< --value "$(EQ_STAGE) $(PNR_VERSION)"
+
+$(BUILD)/$(EQ_STAGE).v: $(BUILD)/netlist.stamp
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$(EQ_STAGE) \
+		$(PNR) scripts/write_netlist.tcl > $(LOGS)/netlist_$(EQ_STAGE).log 2>&1 || { tail -20 $(LOGS)/netlist_$(EQ_STAGE).log; exit 1; }
+
+equivalence: $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth.v
+	RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) $(EQUIV) $(BUILD)/equivalence $< $(BUILD)/synth_stages "$(LAYOUT_LIBERTY)" "$(RTL)" \
+		> $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
+	@tail -1 $(LOGS)/equivalence.log
+
+# sign-off
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench
+
+signoff-early: $(BUILD)/$(EARLY_STAGE).odb
+	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
+
+signoff: gds
+	signoff run $(CONFIG)
+
+# continuous integration
+# the bench build of sign-off and the layout checks share no files, so they run side by side
+ci-layout: $(BUILD)/detail_place.checked
+	$(PYTHON) scripts/check_floorplan.py $(BUILD) --stage detail_place
+	$(MAKE) equivalence
+	$(MAKE) signoff-early
+
+test: tools
+	$(MAKE) -j 2 --output-sync=target signoff-ci ci-layout
+	$(PYTHON) -m pytest -q tests
+
+clean:
+	rm -rf $(BUILD) $(SIM_DIR)
+
+FORCE:

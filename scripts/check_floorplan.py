@@ -1,0 +1,621 @@
+#!/usr/bin/env python3
+
+import argparse
+import copy
+import os
+import re
+import sys
+
+MASTERS = {"symbol": "fakeram_256x128", "context": "fakeram7_64x256", "fifo": "fakeram_256x64"}
+COUNTS = {"symbol": 16, "context": 2, "fifo": 1}
+TOP_SIGNAL_LAYER = 7
+TOLERANCE = 5
+UNIT_SHARE = 0.9
+UPPER_SHARE = 0.3
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+
+
+def read_settings(path):
+    settings = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"^set (\w+) (\S+)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    needed = ["target_utilization", "aspect_ratio", "channel_width", "pin_halo", "edge_halo",
+              "macro_band_height", "signal_layers", "clock_layers", "scan_chains_clk", "scan_chains_hclk"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise CheckError(f"{path} lacks the settings {', '.join(missing)}")
+    return settings
+
+
+def read_lefs(folder):
+    sizes = {}
+    outputs = {}
+    names = sorted(name for name in os.listdir(folder) if name.endswith(".lef"))
+    if not names:
+        raise CheckError(f"no LEF files in {folder}")
+    for name in names:
+        macro = None
+        pin = None
+        for line in read_text(os.path.join(folder, name)).splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs[macro] = set()
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, outputs
+
+
+def read_def(path):
+    text = read_text(path)
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_layers": set()}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise CheckError(f"{path} has no UNITS or DIEAREA line")
+    design["unit"] = int(units.group(1))
+    design["die"] = tuple(int(value) for value in die.groups())
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        x, y, _, count_x, count_y, step_x, _ = match.groups()
+        design["rows"].append((int(x), int(y), int(count_x) * int(step_x) if int(count_x) > 1 else 54, int(count_y)))
+    if not design["rows"]:
+        raise CheckError(f"{path} has no rows")
+
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.M | re.S)
+        if match:
+            sections[name] = (int(match.group(1)), match.group(2))
+        elif name != "SPECIALNETS" or not path.endswith("floorplan.def"):
+            raise CheckError(f"{path} has no {name} section")
+
+    count, body = sections["COMPONENTS"]
+    for statement in body.split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        match = re.match(r"^- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (PLACED|FIXED|FIRM|COVER|UNPLACED)"
+                         r"(?: \( (-?\d+) (-?\d+) \) (\w+))?)?(?: \+ \w+.*)?$", statement)
+        if not match:
+            raise CheckError(f"unparsed component: {statement[:120]}")
+        name, master, status, x, y, orient = match.groups()
+        design["components"][name] = {
+            "master": master, "status": status or "UNPLACED",
+            "x": int(x) if x else None, "y": int(y) if y else None, "orient": orient}
+    if len(design["components"]) != count:
+        raise CheckError(f"{path} lists {count} components and holds {len(design['components'])}")
+
+    count, body = sections["PINS"]
+    for statement in body.split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        name = re.match(r"^- (\S+) \+ NET (\S+)", statement)
+        if not name:
+            raise CheckError(f"unparsed pin: {statement[:120]}")
+        if " + SPECIAL" in statement:
+            continue
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        design["pins"][name.group(1)] = {
+            "net": name.group(2),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None}
+
+    count, body = sections["NETS"]
+    for statement in body.split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        match = re.match(r"^- (\S+)((?: \( \S+ \S+ \))*)", statement)
+        if not match:
+            raise CheckError(f"unparsed net: {statement[:120]}")
+        terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        design["nets"][match.group(1)] = terms
+
+    if "SPECIALNETS" in sections:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d)", sections["SPECIALNETS"][1]))
+    return design
+
+
+def layer_number(name):
+    match = re.match(r"^M(\d)$", name or "")
+    if not match:
+        raise CheckError(f"unknown layer {name}")
+    return int(match.group(1))
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+class Checker:
+    def __init__(self, design, settings, sizes, outputs, chains, stage):
+        self.design = design
+        self.settings = settings
+        self.sizes = sizes
+        self.outputs = outputs
+        self.chains = chains
+        self.stage = stage
+        self.faults = []
+        self.figures = {}
+
+    def fault(self, text):
+        self.faults.append(text)
+
+    def um(self, value):
+        return value / self.design["unit"]
+
+    def box(self, name):
+        item = self.design["components"][name]
+        width, height = self.sizes[item["master"]]
+        if item["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0 = self.um(item["x"])
+        y0 = self.um(item["y"])
+        return x0, y0, x0 + width, y0 + height
+
+    def run(self):
+        self.check_outline()
+        self.check_macros()
+        self.check_rows()
+        self.check_pins()
+        self.check_layers()
+        if self.stage != "floorplan":
+            self.check_chains()
+            self.check_units()
+        return self.faults
+
+    def check_units(self):
+        """Each state group's logic in its own two channels, and its chunk encoders in the south band under it."""
+        if not hasattr(self, "band") or len(self.channels) != 2 * len(self.group_spans):
+            self.fault("no macro band and channels to hold the units to")
+            return
+        groups = len(self.group_spans)
+        inside = {}
+        upper_half = {}
+        for name, item in self.design["components"].items():
+            if item["x"] is None or re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", item["master"]):
+                continue
+            bare = plain(name)
+            state = re.match(r"^groups\[(\d+)\]\.", bare)
+            chunk = re.match(r"^report\.chunks\[(\d+)\]\.", bare)
+            if not state and not chunk:
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if state:
+                group = int(state.group(1))
+                key = f"state_group_{group}"
+                spans = self.channels[2 * group:2 * group + 2]
+                held = self.band[0] <= y <= self.band[1] and any(a - 1.0 <= x <= b + 1.0 for a, b in spans)
+                upper = upper_half.setdefault(key, [0, 0])
+                upper[0] += held and y > (self.band[0] + self.band[1]) / 2
+                upper[1] += held
+            else:
+                group = int(chunk.group(1)) % groups
+                key = f"encoder_{group}"
+                west, east = self.group_spans[group]
+                held = y < self.band[0] and west - 1.0 <= x <= east + 1.0
+            counts = inside.setdefault(key, [0, 0])
+            counts[0] += held
+            counts[1] += 1
+        for group in range(groups):
+            for key in (f"state_group_{group}", f"encoder_{group}"):
+                held, total = inside.get(key, (0, 0))
+                if total == 0:
+                    self.fault(f"no cells of {key}")
+                    continue
+                share = held / total
+                self.figures[f"{key}_placed_pct"] = f"{100 * share:.1f}"
+                if share < UNIT_SHARE:
+                    self.fault(f"{100 * share:.1f}% of the {total} cells of {key} lie in its place, "
+                               f"expected {100 * UNIT_SHARE:.0f}%")
+            upper, held = upper_half.get(f"state_group_{group}", (0, 0))
+            if held:
+                share = upper / held
+                self.figures[f"state_group_{group}_upper_half_pct"] = f"{100 * share:.1f}"
+                if share < UPPER_SHARE:
+                    self.fault(f"{100 * share:.1f}% of state_group_{group} lies in the upper half of its channels, "
+                               f"expected {100 * UPPER_SHARE:.0f}%")
+
+    def check_outline(self):
+        rows = self.design["rows"]
+        unit = self.design["unit"]
+        self.core = (min(row[0] for row in rows) / unit, min(row[1] for row in rows) / unit,
+                     max(row[0] + row[2] for row in rows) / unit, max(row[1] for row in rows) / unit + 0.27)
+        width = self.core[2] - self.core[0]
+        height = self.core[3] - self.core[1]
+        ratio = width / height
+        self.figures["core_um"] = f"{width:.2f} x {height:.2f}"
+        if abs(ratio - float(self.settings["aspect_ratio"])) > 0.01 * float(self.settings["aspect_ratio"]):
+            self.fault(f"core aspect ratio {ratio:.3f}, target {self.settings['aspect_ratio']}")
+        area = 0.0
+        for item in self.design["components"].values():
+            if item["master"] not in self.sizes:
+                raise CheckError(f"no LEF size for {item['master']}")
+            cell_width, cell_height = self.sizes[item["master"]]
+            area += cell_width * cell_height
+        utilization = area / (width * height)
+        self.figures["utilization_pct"] = f"{100 * utilization:.1f}"
+        target = float(self.settings["target_utilization"])
+        if self.stage == "floorplan":
+            if not target - 0.01 <= utilization <= target + 0.02:
+                self.fault(f"utilization {utilization:.3f} at the floorplan, target {target}")
+        elif not target - 0.01 <= utilization <= 0.70:
+            self.fault(f"utilization {utilization:.3f} after placement, outside {target - 0.01:.2f} to 0.70")
+
+    def macros_of(self, kind):
+        return sorted(name for name, item in self.design["components"].items() if item["master"] == MASTERS[kind])
+
+    def check_macros(self):
+        unit = self.design["unit"]
+        for kind, count in COUNTS.items():
+            found = self.macros_of(kind)
+            if len(found) != count:
+                self.fault(f"{len(found)} {MASTERS[kind]} macros, expected {count}")
+            for name in found:
+                item = self.design["components"][name]
+                if item["status"] not in ("FIXED", "FIRM") or item["x"] is None:
+                    self.fault(f"macro {plain(name)} is {item['status']}, not fixed")
+                    return
+                if item["y"] % 48 != 0:
+                    self.fault(f"macro {plain(name)} at y {item['y']} puts its m4 pins off track")
+                x0, y0, x1, y1 = self.box(name)
+                core = self.core
+                if x0 < core[0] - 1e-3 or y0 < core[1] - 1e-3 or x1 > core[2] + 1e-3 or y1 > core[3] + 1e-3:
+                    self.fault(f"macro {plain(name)} leaves the core")
+        boxes = {name: self.box(name) for kind in COUNTS for name in self.macros_of(kind)}
+        names = sorted(boxes)
+        for index, first in enumerate(names):
+            for second in names[index + 1:]:
+                a, b = boxes[first], boxes[second]
+                if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3:
+                    self.fault(f"macros {plain(first)} and {plain(second)} overlap")
+
+        symbols = self.macros_of("symbol")
+        slots = {}
+        for name in symbols:
+            group = re.search(r"group[^0-9]*([0-9]+)", name)
+            lane = re.search(r"lane[^0-9]*([0-9]+)", name)
+            if not group or not lane:
+                raise CheckError(f"no group and lane in {plain(name)}")
+            slots[(int(group.group(1)), int(lane.group(1)))] = name
+        order = sorted(slots, key=lambda slot: boxes[slots[slot]][0])
+        if order != sorted(slots):
+            self.fault("symbol srams are not in group and lane order from west to east")
+        band = {boxes[name][1] for name in symbols}
+        if len(band) != 1:
+            self.fault("symbol srams do not share one band")
+        else:
+            band_y0 = band.pop()
+            height = float(self.settings["macro_band_height"])
+            middle = (self.core[1] + self.core[3]) / 2
+            if abs(band_y0 + height / 2 - middle) > 0.1 * (self.core[3] - self.core[1]):
+                self.fault("the macro band is not in the middle of the core")
+            self.band = (band_y0, band_y0 + height)
+        channel = float(self.settings["channel_width"])
+        pin_edge = {}
+        for (group, lane), name in slots.items():
+            orient = self.design["components"][name]["orient"]
+            wanted = "FN" if lane in (0, 2) else "N"
+            if orient != wanted:
+                self.fault(f"symbol sram {plain(name)} is {orient}, expected {wanted}")
+            pin_edge[(group, lane)] = boxes[name][2] if orient == "FN" else boxes[name][0]
+        channels = []
+        for (group, lane) in sorted(slots):
+            if lane in (0, 2) and (group, lane + 1) in slots:
+                gap = pin_edge[(group, lane + 1)] - pin_edge[(group, lane)]
+                channels.append((pin_edge[(group, lane)], pin_edge[(group, lane + 1)]))
+                if abs(gap - channel) > 0.5:
+                    self.fault(f"channel of group {group} lanes {lane} and {lane + 1} is {gap:.2f} um wide")
+            if lane in (1, 3):
+                following = (group, lane + 1) if lane == 1 else (group + 1, 0)
+                if following in slots:
+                    gap = boxes[slots[following]][0] - boxes[name][2]
+                    if gap > 1.0:
+                        self.fault(f"backs of {plain(name)} and {plain(slots[following])} stand {gap:.2f} um apart")
+        self.channels = channels
+        self.figures["channels"] = len(channels)
+        self.group_spans = {group: (boxes[slots[(group, 0)]][0], boxes[slots[(group, 3)]][2])
+                            for group in {group for group, _ in slots}
+                            if (group, 0) in slots and (group, 3) in slots}
+
+        groups = sorted({group for group, _ in slots})
+        for index, name in enumerate(self.macros_of("context")):
+            x0, y0, x1, _ = boxes[name]
+            if abs(y0 - self.core[1]) > 1e-3:
+                self.fault(f"context sram {plain(name)} is not flush with the south core edge")
+            pair = [group for group in groups if group // 2 == index]
+            if pair:
+                west = boxes[slots[(pair[0], 0)]][0]
+                east = boxes[slots[(pair[-1], 3)]][2]
+                centre = (x0 + x1) / 2
+                if not west <= centre <= east:
+                    self.fault(f"context sram {plain(name)} is not under groups {pair}")
+        for name in self.macros_of("fifo"):
+            x0, y0, x1, _ = boxes[name]
+            middle = (self.core[0] + self.core[2]) / 2
+            if abs(y0 - self.core[1]) > 1e-3 or abs((x0 + x1) / 2 - middle) > 0.05 * (self.core[2] - self.core[0]):
+                self.fault(f"report fifo {plain(name)} is not at the south centre")
+
+    def check_rows(self):
+        unit = self.design["unit"]
+        halo = float(self.settings["pin_halo"])
+        edge = float(self.settings["edge_halo"])
+        keepouts = []
+        for kind in COUNTS:
+            for name in self.macros_of(kind):
+                x0, y0, x1, y1 = self.box(name)
+                orient = self.design["components"][name]["orient"]
+                left = halo if orient == "N" else 0.0
+                right = halo if orient == "FN" else 0.0
+                keepouts.append((name, x0 - left + 1e-3, y0 - edge + 1e-3, x1 + right - 1e-3, y1 + edge - 1e-3))
+        short = 0
+        for x, y, length, _ in self.design["rows"]:
+            rx0, ry0, rx1, ry1 = x / unit, y / unit, (x + length) / unit, y / unit + 0.27
+            if rx1 - rx0 < 14.0:
+                short += 1
+            for name, kx0, ky0, kx1, ky1 in keepouts:
+                if rx0 < kx1 and kx0 < rx1 and ry0 < ky1 and ky0 < ry1:
+                    self.fault(f"row at ({rx0:.2f}, {ry0:.2f}) enters the keep-out of {plain(name)}")
+                    return
+        taps = [item for item in self.design["components"].values() if item["master"].startswith("TAPCELL")]
+        self.figures["rows"] = len(self.design["rows"])
+        self.figures["short_rows"] = short
+        self.figures["taps"] = len(taps)
+        if not taps:
+            self.fault("no tap cells")
+
+    def check_pins(self):
+        unit = self.design["unit"]
+        die = self.design["die"]
+        sides = {}
+        for name, pin in self.design["pins"].items():
+            if pin["x"] is None:
+                self.fault(f"pin {name} is not placed")
+                continue
+            if pin["x"] <= die[0] + 100:
+                sides[name] = "west"
+            elif pin["x"] >= die[2] - 100:
+                sides[name] = "east"
+            elif pin["y"] <= die[1] + 100:
+                sides[name] = "south"
+            elif pin["y"] >= die[3] - 100:
+                sides[name] = "north"
+            else:
+                self.fault(f"pin {name} is not on the die edge")
+        rules = [
+            (r"^(in_|clk$|rst_n$|ft_in_)", "west"),
+            (r"^ft_out_", "east"),
+            (r"^rep_", "south"),
+            (r"^(h|scan_)", "north"),
+        ]
+        for name, side in sides.items():
+            wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
+            if wanted is None:
+                self.fault(f"pin {name} has no side in the pin plan")
+            elif side != wanted:
+                self.fault(f"pin {name} is on the {side} edge, expected {wanted}")
+        for name, pin in self.design["pins"].items():
+            if name.startswith("ft_in_"):
+                twin = self.design["pins"].get(name.replace("ft_in_", "ft_out_"))
+                if twin is None:
+                    self.fault(f"no ft_out_ pin for {name}")
+                elif twin["y"] != pin["y"] or twin["layer"] != pin["layer"]:
+                    self.fault(f"{name} and its ft_out_ pin are not on one track")
+        clock = self.design["pins"].get("clk")
+        if clock and clock["y"] is not None and hasattr(self, "band"):
+            if not self.band[0] <= clock["y"] / unit <= self.band[1]:
+                self.fault("clk does not enter beside the macro band")
+        self.figures["pins"] = len(self.design["pins"])
+
+    def check_layers(self):
+        signal = self.settings["signal_layers"].split("-")
+        if layer_number(signal[0]) != 2 or layer_number(signal[1]) != TOP_SIGNAL_LAYER:
+            self.fault(f"signal layers {self.settings['signal_layers']}, expected M2-M{TOP_SIGNAL_LAYER}")
+        clock = self.settings["clock_layers"].split("-")
+        if layer_number(clock[1]) > TOP_SIGNAL_LAYER:
+            self.fault(f"clock layers {self.settings['clock_layers']} go above M{TOP_SIGNAL_LAYER}")
+        for name, pin in self.design["pins"].items():
+            if pin["layer"] and not 2 <= layer_number(pin["layer"]) <= TOP_SIGNAL_LAYER:
+                self.fault(f"pin {name} on {pin['layer']}")
+        if self.stage == "floorplan":
+            return
+        for layer in ("M1", "M2", "M5", "M8", "M9"):
+            if layer not in self.design["special_layers"]:
+                self.fault(f"the power grid has nothing on {layer}")
+
+    def check_chains(self):
+        components = self.design["components"]
+        terms = {}
+        for net, members in self.design["nets"].items():
+            for instance, pin in members:
+                terms[(instance, pin)] = net
+        drivers = {}
+        for net, members in self.design["nets"].items():
+            for instance, pin in members:
+                if instance == "PIN":
+                    if pin in self.design["pins"] and not pin.startswith(("scan_out", "ft_out", "rep_data", "rep_valid", "in_ready", "hr")):
+                        drivers.setdefault(net, ("PIN", pin))
+                elif instance in components and pin in self.outputs.get(components[instance]["master"], ()):
+                    drivers[net] = (instance, pin)
+
+        flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+        plain_flops = [name for name, item in components.items() if item["master"].startswith(("DFFHQN", "DFFHQx"))]
+        if plain_flops:
+            self.fault(f"{len(plain_flops)} flops without scan, first {plain(plain_flops[0])}")
+        by_plain = {plain(name): name for name in flops}
+        expected = {"clk": int(self.settings["scan_chains_clk"]), "hclk": int(self.settings["scan_chains_hclk"])}
+        lengths = {"clk": [], "hclk": []}
+        seen = set()
+        domain_of = {}
+        for index, (domain, scan_in, scan_out, members) in enumerate(self.chains):
+            if domain not in lengths:
+                self.fault(f"chain {index} on unknown clock {domain}")
+                continue
+            lengths[domain].append(len(members))
+            for member in members:
+                if member not in by_plain:
+                    self.fault(f"chain {index} holds {member}, which is no scan flop")
+                    return
+                if member in seen:
+                    self.fault(f"{member} stands in two chains")
+                seen.add(member)
+                domain_of[by_plain[member]] = domain
+        for domain, count in expected.items():
+            if len(lengths[domain]) != count:
+                self.fault(f"{len(lengths[domain])} chains on {domain}, expected {count}")
+            elif max(lengths[domain]) - min(lengths[domain]) > 1:
+                self.fault(f"chains on {domain} are unbalanced: {min(lengths[domain])} to {max(lengths[domain])}")
+        if len(seen) != len(flops):
+            self.fault(f"{len(flops) - len(seen)} scan flops are in no chain")
+        self.figures["chains"] = " ".join(str(length) for domain in ("clk", "hclk") for length in lengths[domain])
+
+        def source(net, depth=0):
+            driver = drivers.get(net)
+            if driver is None or depth > 16:
+                return None
+            instance, pin = driver
+            if instance == "PIN":
+                return driver
+            master = components[instance]["master"]
+            if master.startswith("SDFH"):
+                return driver
+            if re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master) and (instance, "A") in terms:
+                return source(terms[(instance, "A")], depth + 1)
+            return None
+
+        for index, (domain, scan_in, scan_out, members) in enumerate(self.chains):
+            if not members or any(member not in by_plain for member in members):
+                continue
+            names = [by_plain[member] for member in members]
+            previous = ("PIN", scan_in)
+            for name in names:
+                net = terms.get((name, "SI"))
+                if net is None or source(net) != previous:
+                    self.fault(f"chain {index} is broken at {plain(name)}")
+                    break
+                previous = (name, "QN")
+            out_net = self.design["pins"].get(scan_out, {}).get("net")
+            if out_net is None or source(out_net) != (names[-1], "QN"):
+                self.fault(f"{scan_out} is not driven by the last flop of chain {index}")
+            last_data = terms.get((names[-1], "D"))
+            origin = source(last_data) if last_data else None
+            if origin:
+                if origin[0] == "PIN" and origin[1] in ("rst_n", "hresetn"):
+                    self.fault(f"chain {index} ends on the synchronizer first stage {plain(names[-1])}")
+                elif origin[0] != "PIN" and domain_of.get(origin[0], domain) != domain:
+                    self.fault(f"chain {index} ends on the synchronizer first stage {plain(names[-1])}")
+
+
+def read_chains(path):
+    chains = []
+    for line in read_text(path).splitlines():
+        if line.startswith("chain "):
+            words = line.split()
+            if len(words) != 6:
+                raise CheckError(f"unparsed chain line: {line}")
+            chains.append((words[2], words[3], words[4], []))
+            if int(words[5]) <= 0:
+                raise CheckError(f"empty chain: {line}")
+        elif line.startswith("  ") and chains:
+            chains[-1][3].append(line.strip())
+        elif line.strip():
+            raise CheckError(f"unparsed chain line: {line}")
+    if not chains:
+        raise CheckError(f"{path} holds no chains")
+    return chains
+
+
+def mutations(design, chains):
+    """Faults that the check must catch, each on its own copy."""
+    symbol = next(name for name, item in design["components"].items() if item["master"] == MASTERS["symbol"])
+    flipped = copy.deepcopy(design)
+    item = flipped["components"][symbol]
+    item["orient"] = "N" if item["orient"] == "FN" else "FN"
+    yield "macro orientation", flipped, chains
+    moved = copy.deepcopy(design)
+    pin = moved["pins"]["rep_valid"]
+    pin["x"], pin["y"] = 0, design["die"][3] // 2
+    yield "pin side", moved, chains
+    strayed = copy.deepcopy(design)
+    shift = (design["die"][2] - design["die"][0]) // 2
+    for name, item in strayed["components"].items():
+        if plain(name).startswith("groups[0].") and item["x"] is not None:
+            item["x"] += shift
+    yield "unit place", strayed, chains
+    if chains:
+        broken = [list(chain) for chain in chains]
+        broken[0][3] = list(chains[0][3])
+        broken[0][3][0], broken[0][3][-1] = broken[0][3][-1], broken[0][3][0]
+        yield "chain order", design, [tuple(chain) for chain in broken]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the placed design and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("build", help="folder of the flow's results")
+    parser.add_argument("--stage", default="detail_place", help="stage whose DEF is checked")
+    parser.add_argument("--settings", default="flow/common.tcl")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also check that faults put into a copy of the layout are found")
+    arguments = parser.parse_args()
+    try:
+        platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    except KeyError:
+        print("check_floorplan: FLOW_HOME is not set", file=sys.stderr)
+        return 2
+    try:
+        settings = read_settings(arguments.settings)
+        sizes, outputs = read_lefs(platform)
+        design = read_def(os.path.join(arguments.build, f"{arguments.stage}.def"))
+        chains = [] if arguments.stage == "floorplan" else read_chains(os.path.join(arguments.build, "scan_chains.txt"))
+        checker = Checker(design, settings, sizes, outputs, chains, arguments.stage)
+        faults = checker.run()
+        for name, value in checker.figures.items():
+            print(f"check_floorplan: {name} {value}")
+        if arguments.self_test:
+            for label, changed, changed_chains in mutations(design, chains):
+                if arguments.stage == "floorplan" and label == "chain order":
+                    continue
+                caught = Checker(changed, settings, sizes, outputs, changed_chains, arguments.stage).run()
+                fresh = [fault for fault in caught if fault not in faults]
+                if not fresh:
+                    faults.append(f"self-test: a fault of {label} went unseen")
+                else:
+                    print(f"check_floorplan: self-test {label} caught: {fresh[0]}")
+    except CheckError as error:
+        print(f"check_floorplan: FAIL {error}", file=sys.stderr)
+        return 2
+    for fault in faults:
+        print(f"check_floorplan: FAIL {fault}")
+    if faults:
+        return 1
+    print(f"check_floorplan: PASS {arguments.stage}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
