@@ -4,7 +4,7 @@ Marbachi-RXE interface
 Marbachi-RXE scans the payload bytes of one flow group against a set of rules and reports every byte position at which a rule ends.
 This document gives what is seen at the ports and through the registers of ``rxe_top``.
 The level is ``rxe``.
-The parameter ``STATES`` sets the number of NFA states (384, 512 or 640; 512 as built).
+The parameter ``STATES`` sets the number of NFA states (384, 512 or 640; 384 as built).
 
 Ports
 -----
@@ -175,7 +175,7 @@ An SOP beat of the current flow is not a flow change, so matches continue across
 The byte offset of lane ``k`` is ``B + k``, where ``B`` is 0 on the SOP beat and grows by 4 on each later beat of the packet, modulo 65,536.
 ``in_keep`` must be contiguous from lane 0 and may be partial only on an EOP beat.
 Other values are processed as stated above, lane by lane, and ``B`` still grows by 4.
-A beat with ``in_keep`` all low changes nothing but ``B``.
+A beat with ``in_keep`` all low changes nothing but ``B``, and inside a packet it counts in ``BEAT_COUNT``.
 
 Reports
 -------
@@ -206,9 +206,12 @@ Within a packet the engine takes one beat per cycle while ``rep_ready`` is high,
 * ``ceil(n/2) - 1`` for each beat that ends ``n`` > 2 rules, since two reports leave per cycle;
 * one for each table or configuration write, when it enters the pipeline.
 
-A report is accepted on ``rep_data`` at most 11 ``clk`` edges after the edge on which its beat was accepted, when ``rep_ready`` is high throughout and no beat accepted before it ended more than two rules within the last 11 cycles.
-The design gives 9.
+The first report word of a beat is accepted on ``rep_data`` at most 11 ``clk`` edges after the edge on which the beat was accepted.
+This holds when ``rep_ready`` has been high from 16 cycles before the beat was accepted until its word is taken, and no beat accepted in the 11 cycles before it ended more than two rules.
+Flow changes and register writes do not lift the bound.
+The design gives 9 edges, and 10 or 11 behind a flow change or a write.
 The later words of a beat that ends more than two rules follow one cycle apart.
+After back-pressure the engine stops taking beats until its backlog of report words has drained, so that the bound holds again for the beats that follow.
 
 While ``rep_ready`` is low, report words are kept in a 256-word FIFO.
 When it is full, the engine stops taking beats.
@@ -308,6 +311,7 @@ Writes to ``ID``, ``STATES``, ``STATUS``, ``BEAT_COUNT`` and ``REPORT_COUNT`` ar
 ``START``, ``SELF`` and ``END`` words at ``w`` >= ``STATES``/32 are unlisted addresses.
 The symbol tables keep their contents through both resets and are undefined at power-up, so software loads every row that it uses.
 ``TABLE_DATA0`` to ``TABLE_DATA3`` have no reset and read back the last value written.
+The core takes the row data with the ``TABLE_CMD`` write, so they may be written for the next row as soon as that write has completed.
 
 Local and core accesses
 -----------------------
@@ -318,8 +322,8 @@ An access to a register of the core domain crosses to ``clk`` by a request and a
 A core write is posted: it completes when the core has accepted it, and it is applied later.
 A table or configuration write travels down the pipeline in the place of one beat.
 It falls between two beats of the stream: beats before it use the old contents and beats after it the new, for the symbol rows and for the ``start``, ``self`` and ``end`` bits alike.
-Every beat accepted after the write's AHB transfer has completed comes after it.
-Beats accepted while the transfer waited may fall on either side, and at most two beats accepted before the transfer started can come after it.
+Every beat accepted before the write's AHB transfer started comes before it, and every beat accepted after the transfer completed comes after it.
+Beats accepted while the transfer waited may fall on either side.
 A read of ``BEAT_COUNT`` or ``REPORT_COUNT`` returns the value at the cycle in which the core takes the request.
 
 A core access of either direction waits in the ``hclk`` domain, before it is passed to the core, until every earlier core write has been applied.

@@ -527,8 +527,20 @@ Size
 ----
 
 ``STATES`` is chosen after trial synthesis as the value among 384, 512 and 640 whose cell count comes nearest 48,000.
-The estimate above points to 512.
-This section will give the synthesized counts and the choice.
+The trial synthesized the same RTL at each size with the flow's synthesis script, registers kept, and counted cells by unit, as run r01 of the runs record gives.
+
+=======  ======  ======  ==============  ========
+STATES   cells   flops   report unit     macros
+=======  ======  ======  ==============  ========
+384      43,824  9,695   28,609          15
+512      56,042  12,051  37,648          19
+640      68,144  14,382  46,314          24
+=======  ======  ======  ==============  ========
+
+384 is 4,176 cells short of 48,000 and 512 is 8,042 over it, so the block is built with ``STATES`` = 384: three state groups, 12 symbol SRAMs, two context SRAMs (the upper half of the second unused) and the report FIFO SRAM.
+The report unit is larger than the bottom-up estimate because each of its three hit copies (``H0``, ``H1``, ``M``) is a full scan flop with an inverter, and its adders are written out for speed.
+The clock tree, repair and hold buffers come on top of the synthesized count.
+Rule capacity falls to 384 states, and throughput does not change.
 
 RTL freeze
 ----------

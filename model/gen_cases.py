@@ -11,7 +11,7 @@ from rxe_rules import RuleSet  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 DEFAULT_SEED = 20
-DEFAULT_STATES = 512
+DEFAULT_STATES = 384
 MAX_BEATS = 4096
 END_MARK = 0xFFFF_FFFF
 

@@ -401,7 +401,7 @@ def test_generated_cases_reproduce():
 def test_generated_cases_cover():
     writes, beats, words = gen_cases.generate()
     assert len(beats) <= 4096
-    engine = Engine(512)
+    engine = Engine(gen_cases.DEFAULT_STATES)
     for address, data in writes:
         engine.write(address, data)
     states = set()
@@ -413,6 +413,6 @@ def test_generated_cases_cover():
         for report in result.reports:
             states.add(report >> 22)
             flows.add((report >> 16) & 0x3F)
-    assert {131, 258, 386, 511} <= states
+    assert {131, 258, gen_cases.DEFAULT_STATES - 1} <= states
     assert {0, 63} <= flows
     assert wide >= 20
