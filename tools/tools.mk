@@ -27,3 +27,8 @@ TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 # the equivalence target under the checker's name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# own checks: four-state simulation, the layout reader and cell models from liberty
+SIM_RUN = $(SIM_TOOL) sim
+LAYOUT_READER = openroad -exit -no_init -no_splash -threads $(OWN_THREADS)
+LIBERTY_READER = yosys
