@@ -173,3 +173,51 @@ clean:
 	rm -rf $(BUILD) $(SIM_DIR)
 
 FORCE:
+
+# project checks beyond the sign-off command, run on the outputs already built
+OWN := build/own-checks
+OWN_THREADS := 4
+OWN_NETLIST ?= $(BUILD)/rxe.v
+OWN_CHAINS ?= $(BUILD)/scan_chains.txt
+OWN_LAYOUT ?= $(BUILD)/fill.def
+OWN_SPEF ?= $(BUILD)/rxe.spef
+SLVT_LIMIT_PCT := 32
+REPORT_LATENCY_MAX := 11
+FEEDTHROUGH_LATENCY := 2
+LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
+CLOCK_GATE_MODEL := $(filter tb/models/ICG%,$(BENCH_FILES))
+OWN_CHECKS := scan-shift xprop vt-share layout-figures bench-latency
+.PHONY: own-checks $(OWN_CHECKS)
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
+		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) tb/scan_clock_gates.sv" \
+		--simulator "$(SIM_BUILD)" --liberty-reader "$(LIBERTY_READER)" --work $(OWN)/scan_shift --jobs $(OWN_THREADS)
+
+xprop:
+	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop \
+		--files "$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(RTL) tb/xprop_tb.sv"
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py $(OWN_NETLIST) --slvt-limit-pct $(SLVT_LIMIT_PCT)
+
+layout-figures:
+	$(PYTHON) scripts/layout_figures.py --tool "$(LAYOUT_READER)" --layout $(OWN_LAYOUT) --spef $(OWN_SPEF) \
+		--sdc $(SDC_FUNC) --lef "$(LAYOUT_LEF)" --liberty "$(LAYOUT_LIBERTY)" --threads $(OWN_THREADS) \
+		--log $(OWN)/layout_figures.log
+
+bench-latency: $(SIM_DIR)/$(BENCH_TOP)
+	$(PYTHON) scripts/bench_latency.py $< --work $(OWN)/bench --report-max $(REPORT_LATENCY_MAX) \
+		--feedthrough $(FEEDTHROUGH_LATENCY)
+
+# every check runs, and the target fails if any of them did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		echo "$$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
