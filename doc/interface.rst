@@ -207,7 +207,8 @@ Within a packet the engine takes one beat per cycle while ``rep_ready`` is high,
 * one for each table or configuration write, when it enters the pipeline.
 
 The first report word of a beat is accepted on ``rep_data`` at most 11 ``clk`` edges after the edge on which the beat was accepted.
-This holds when ``rep_ready`` has been high from 16 cycles before the beat was accepted until its word is taken, and no beat accepted in the 11 cycles before it ended more than two rules.
+This holds when ``rep_ready`` has been high from 16 cycles before the beat was accepted until its word is taken, and no beat that was accepted earlier and still had a report word to give ended more than two rules.
+Such a beat holds the beats behind it for its extra cycles, wherever they are in the pipeline.
 Flow changes and register writes do not lift the bound.
 The design gives 9 edges, and 10 or 11 behind a flow change or a write.
 The later words of a beat that ends more than two rules follow one cycle apart.
@@ -345,13 +346,14 @@ Resets
 Each must be low for at least two cycles of its own clock.
 Every register that has a reset is reset synchronously.
 
-The core domain enters reset on the third rising ``clk`` edge after ``rst_n`` falls.
-It leaves reset on the eleventh rising edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it.
-The ``hclk`` domain enters reset on the third rising ``hclk`` edge after ``hresetn`` falls and leaves it on the third rising edge after ``hresetn`` rises.
+Count the rising edges of a domain's clock from the first one after its pin changes.
+The core domain is in reset from the third edge after ``rst_n`` falls: its registers take their reset values on the fourth, and ``in_ready`` and ``rep_valid`` are low from the third.
+It leaves reset on the eleventh edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it, and its registers act normally from the twelfth.
+The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and a transfer whose address phase is sampled on the fourth edge after ``hresetn`` rises, or later, is handled.
 In this document a domain is in reset between those edges.
 
 A core reset clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
-A beat accepted in the two cycles before the core domain enters reset may be dropped.
+A beat accepted on the first three edges after ``rst_n`` falls may be dropped.
 While the core domain is in reset ``in_ready`` and ``rep_valid`` are low.
 The symbol tables keep their contents, except that a posted table write not yet applied may or may not take effect, and the feedthrough keeps running.
 After the reset the engine is outside a packet and no flow is current.
