@@ -150,7 +150,7 @@ equivalence: $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth.v
 
 # sign-off
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
@@ -221,3 +221,12 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# layout picture for the README, drawn by openroad from the final DEF and scaled by ImageMagick
+doc/images/rxe_layout.png: $(BUILD)/fill.odb
+	@mkdir -p $(LOGS) doc/images
+	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE_STAGE=fill RXE_PICTURE=$(abspath $@) RXE_PICTURE_WIDTH=800 \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+.PHONY: picture
+picture: doc/images/rxe_layout.png

@@ -7,11 +7,12 @@ import re
 import sys
 
 MASTERS = {"symbol": "fakeram_256x128", "context": "fakeram7_64x256", "fifo": "fakeram_256x64"}
-COUNTS = {"symbol": 16, "context": 2, "fifo": 1}
+KINDS = ("symbol", "context", "fifo")
 TOP_SIGNAL_LAYER = 7
 TOLERANCE = 5
 UNIT_SHARE = 0.9
-UPPER_SHARE = 0.3
+READ_BAND_FILL = 0.6
+ENCODER_REACH = 0.25
 
 
 class CheckError(Exception):
@@ -32,8 +33,8 @@ def read_settings(path):
         match = re.match(r"^set (\w+) (\S+)$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    needed = ["target_utilization", "aspect_ratio", "channel_width", "pin_halo", "edge_halo",
-              "macro_band_height", "signal_layers", "clock_layers", "scan_chains_clk", "scan_chains_hclk"]
+    needed = ["target_utilization", "aspect_ratio", "west_strip_width", "min_channel_width", "pin_halo", "edge_halo",
+              "site_width", "read_band_height", "signal_layers", "clock_layers", "scan_chains_clk", "scan_chains_hclk"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise CheckError(f"{path} lacks the settings {', '.join(missing)}")
@@ -189,35 +190,49 @@ class Checker:
         return self.faults
 
     def check_units(self):
-        """Each state group's logic in its own two channels, and its chunk encoders in the south band under it."""
+        """Each state group's logic in its own two channels, with room in the rows beside the read pins, and its
+        chunk encoders in the south band under it.
+
+        The south band is shared out by the cell area of its units around the macros that stand in it, so an
+        encoder may reach under a neighbouring group by a quarter of a group's width.
+        """
         if not hasattr(self, "band") or len(self.channels) != 2 * len(self.group_spans):
             self.fault("no macro band and channels to hold the units to")
             return
         groups = len(self.group_spans)
+        reach = {}
+        for group, (west, east) in self.group_spans.items():
+            extra = ENCODER_REACH * (east - west)
+            reach[group] = (west - extra, east + extra)
         inside = {}
-        upper_half = {}
+        read_band = (self.band[0], self.band[0] + float(self.settings["read_band_height"]))
+        halo = float(self.settings["pin_halo"])
+        fill = [0.0] * len(self.channels)
         for name, item in self.design["components"].items():
-            if item["x"] is None or re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", item["master"]):
+            if item["x"] is None or item["master"] in MASTERS.values():
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if read_band[0] <= y <= read_band[1] and not item["master"].startswith(("TAPCELL", "FILLER")):
+                for index, (a, b) in enumerate(self.channels):
+                    if a <= x <= b:
+                        fill[index] += (x1 - x0) * (y1 - y0)
+            if re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", item["master"]):
                 continue
             bare = plain(name)
             state = re.match(r"^groups\[(\d+)\]\.", bare)
             chunk = re.match(r"^report\.chunks\[(\d+)\]\.", bare)
             if not state and not chunk:
                 continue
-            x0, y0, x1, y1 = self.box(name)
-            x, y = (x0 + x1) / 2, (y0 + y1) / 2
             if state:
                 group = int(state.group(1))
                 key = f"state_group_{group}"
                 spans = self.channels[2 * group:2 * group + 2]
                 held = self.band[0] <= y <= self.band[1] and any(a - 1.0 <= x <= b + 1.0 for a, b in spans)
-                upper = upper_half.setdefault(key, [0, 0])
-                upper[0] += held and y > (self.band[0] + self.band[1]) / 2
-                upper[1] += held
             else:
                 group = int(chunk.group(1)) % groups
                 key = f"encoder_{group}"
-                west, east = self.group_spans[group]
+                west, east = reach[group]
                 held = y < self.band[0] and west - 1.0 <= x <= east + 1.0
             counts = inside.setdefault(key, [0, 0])
             counts[0] += held
@@ -233,13 +248,13 @@ class Checker:
                 if share < UNIT_SHARE:
                     self.fault(f"{100 * share:.1f}% of the {total} cells of {key} lie in its place, "
                                f"expected {100 * UNIT_SHARE:.0f}%")
-            upper, held = upper_half.get(f"state_group_{group}", (0, 0))
-            if held:
-                share = upper / held
-                self.figures[f"state_group_{group}_upper_half_pct"] = f"{100 * share:.1f}"
-                if share < UPPER_SHARE:
-                    self.fault(f"{100 * share:.1f}% of state_group_{group} lies in the upper half of its channels, "
-                               f"expected {100 * UPPER_SHARE:.0f}%")
+        for index, (a, b) in enumerate(self.channels):
+            rows = (b - a - 2 * halo) * (read_band[1] - read_band[0])
+            share = fill[index] / rows
+            self.figures[f"channel_{index}_read_band_fill_pct"] = f"{100 * share:.1f}"
+            if share > READ_BAND_FILL:
+                self.fault(f"cells fill {100 * share:.1f}% of the rows beside the read pins in channel {index}, "
+                           f"at most {100 * READ_BAND_FILL:.0f}%")
 
     def check_outline(self):
         rows = self.design["rows"]
@@ -271,11 +286,15 @@ class Checker:
         return sorted(name for name, item in self.design["components"].items() if item["master"] == MASTERS[kind])
 
     def check_macros(self):
-        unit = self.design["unit"]
-        for kind, count in COUNTS.items():
+        symbols = len(self.macros_of("symbol"))
+        groups = symbols // 4
+        if symbols == 0 or symbols % 4:
+            self.fault(f"{symbols} {MASTERS['symbol']} macros do not form groups of four")
+        expected = {"symbol": symbols, "context": (groups + 1) // 2, "fifo": 1}
+        for kind, count in expected.items():
             found = self.macros_of(kind)
             if len(found) != count:
-                self.fault(f"{len(found)} {MASTERS[kind]} macros, expected {count}")
+                self.fault(f"{len(found)} {MASTERS[kind]} macros for {groups} groups, expected {count}")
             for name in found:
                 item = self.design["components"][name]
                 if item["status"] not in ("FIXED", "FIRM") or item["x"] is None:
@@ -287,7 +306,7 @@ class Checker:
                 core = self.core
                 if x0 < core[0] - 1e-3 or y0 < core[1] - 1e-3 or x1 > core[2] + 1e-3 or y1 > core[3] + 1e-3:
                     self.fault(f"macro {plain(name)} leaves the core")
-        boxes = {name: self.box(name) for kind in COUNTS for name in self.macros_of(kind)}
+        boxes = {name: self.box(name) for kind in KINDS for name in self.macros_of(kind)}
         names = sorted(boxes)
         for index, first in enumerate(names):
             for second in names[index + 1:]:
@@ -296,6 +315,8 @@ class Checker:
                     self.fault(f"macros {plain(first)} and {plain(second)} overlap")
 
         symbols = self.macros_of("symbol")
+        if not symbols:
+            return
         slots = {}
         for name in symbols:
             group = re.search(r"group[^0-9]*([0-9]+)", name)
@@ -311,12 +332,11 @@ class Checker:
             self.fault("symbol srams do not share one band")
         else:
             band_y0 = band.pop()
-            height = float(self.settings["macro_band_height"])
+            height = self.sizes[MASTERS["symbol"]][1]
             middle = (self.core[1] + self.core[3]) / 2
             if abs(band_y0 + height / 2 - middle) > 0.1 * (self.core[3] - self.core[1]):
                 self.fault("the macro band is not in the middle of the core")
             self.band = (band_y0, band_y0 + height)
-        channel = float(self.settings["channel_width"])
         pin_edge = {}
         for (group, lane), name in slots.items():
             orient = self.design["components"][name]["orient"]
@@ -327,10 +347,7 @@ class Checker:
         channels = []
         for (group, lane) in sorted(slots):
             if lane in (0, 2) and (group, lane + 1) in slots:
-                gap = pin_edge[(group, lane + 1)] - pin_edge[(group, lane)]
                 channels.append((pin_edge[(group, lane)], pin_edge[(group, lane + 1)]))
-                if abs(gap - channel) > 0.5:
-                    self.fault(f"channel of group {group} lanes {lane} and {lane + 1} is {gap:.2f} um wide")
             if lane in (1, 3):
                 following = (group, lane + 1) if lane == 1 else (group + 1, 0)
                 if following in slots:
@@ -339,6 +356,7 @@ class Checker:
                         self.fault(f"backs of {plain(name)} and {plain(slots[following])} stand {gap:.2f} um apart")
         self.channels = channels
         self.figures["channels"] = len(channels)
+        self.check_channels(slots, boxes)
         self.group_spans = {group: (boxes[slots[(group, 0)]][0], boxes[slots[(group, 3)]][2])
                             for group in {group for group, _ in slots}
                             if (group, 0) in slots and (group, 3) in slots}
@@ -361,12 +379,35 @@ class Checker:
             if abs(y0 - self.core[1]) > 1e-3 or abs((x0 + x1) / 2 - middle) > 0.05 * (self.core[2] - self.core[0]):
                 self.fault(f"report fifo {plain(name)} is not at the south centre")
 
+    def check_channels(self, slots, boxes):
+        """Channels share the width left beside the west strip, and none is narrower than the floor."""
+        if not self.channels:
+            self.fault("no logic channels between the symbol srams")
+            return
+        widths = [x1 - x0 for x0, x1 in self.channels]
+        floor = float(self.settings["min_channel_width"])
+        site = float(self.settings["site_width"])
+        self.figures["channel_um"] = f"{min(widths):.3f}"
+        if max(widths) - min(widths) > 0.01:
+            self.fault(f"channels range from {min(widths):.3f} to {max(widths):.3f} um wide")
+        if min(widths) < floor:
+            self.fault(f"a channel is {min(widths):.3f} um wide, below {floor:.2f} um")
+        row_x0 = min(box[0] for box in (boxes[name] for name in slots.values()))
+        row_x1 = max(box[2] for box in (boxes[name] for name in slots.values()))
+        strip = row_x0 - self.core[0]
+        self.figures["west_strip_um"] = f"{strip:.2f}"
+        wanted = float(self.settings["west_strip_width"])
+        if not wanted - 1e-3 <= strip <= wanted + 2 * len(self.channels) * site:
+            self.fault(f"the west strip is {strip:.2f} um wide, expected {wanted:.2f} um and a site a channel")
+        if abs(row_x1 - self.core[2]) > 1e-3:
+            self.fault("the row of symbol srams is not flush with the east core edge")
+
     def check_rows(self):
         unit = self.design["unit"]
         halo = float(self.settings["pin_halo"])
         edge = float(self.settings["edge_halo"])
         keepouts = []
-        for kind in COUNTS:
+        for kind in KINDS:
             for name in self.macros_of(kind):
                 x0, y0, x1, y1 = self.box(name)
                 orient = self.design["components"][name]["orient"]
@@ -550,13 +591,19 @@ def read_chains(path):
     return chains
 
 
-def mutations(design, chains):
+def mutations(design, chains, checker):
     """Faults that the check must catch, each on its own copy."""
     symbol = next(name for name, item in design["components"].items() if item["master"] == MASTERS["symbol"])
     flipped = copy.deepcopy(design)
     item = flipped["components"][symbol]
     item["orient"] = "N" if item["orient"] == "FN" else "FN"
     yield "macro orientation", flipped, chains
+    narrowed = copy.deepcopy(design)
+    shift = 2 * design["unit"]
+    for name, item in narrowed["components"].items():
+        if item["master"] == MASTERS["symbol"] and re.search(r"lane[^0-9]*[12]\D.*group[^0-9]*0\D", name):
+            item["x"] -= shift
+    yield "channel width", narrowed, chains
     moved = copy.deepcopy(design)
     pin = moved["pins"]["rep_valid"]
     pin["x"], pin["y"] = 0, design["die"][3] // 2
@@ -567,6 +614,15 @@ def mutations(design, chains):
         if plain(name).startswith("groups[0].") and item["x"] is not None:
             item["x"] += shift
     yield "unit place", strayed, chains
+    if getattr(checker, "channels", None) and hasattr(checker, "band"):
+        crowded = copy.deepcopy(design)
+        west, east = checker.channels[0]
+        x = int((west + east) / 2 * design["unit"])
+        y = int((checker.band[0] + 10.0) * design["unit"])
+        for name, item in crowded["components"].items():
+            if plain(name).startswith("feedthrough.") and item["x"] is not None:
+                item["x"], item["y"] = x, y
+        yield "read band fill", crowded, chains
     if chains:
         broken = [list(chain) for chain in chains]
         broken[0][3] = list(chains[0][3])
@@ -597,8 +653,8 @@ def main():
         for name, value in checker.figures.items():
             print(f"check_floorplan: {name} {value}")
         if arguments.self_test:
-            for label, changed, changed_chains in mutations(design, chains):
-                if arguments.stage == "floorplan" and label == "chain order":
+            for label, changed, changed_chains in mutations(design, chains, checker):
+                if arguments.stage == "floorplan" and label in ("chain order", "unit place", "read band fill"):
                     continue
                 caught = Checker(changed, settings, sizes, outputs, changed_chains, arguments.stage).run()
                 fresh = [fault for fault in caught if fault not in faults]
