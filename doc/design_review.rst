@@ -2,86 +2,105 @@ Marbachi-RXE design review
 ==========================
 
 Two design reviews of the plan, working from the requirements and the plan alone, found the cases below before design work began.
+The reviews worked on the plan at 512 states, and the figures in the failing cases are for that size.
 Each row gives a case that failed on the plan as written, and the fix that the design plan now carries.
 Findings R1 to R8 come from the first review and cases 1 to 6 from the second, all of which held for the plan.
-Bench runs are named by their plusargs.
+The fix of R3 was changed at 384 states after layout run r05, as its row says.
+
+Bench runs are named by their plusargs and layout runs by their record.
+The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 32 15
+   :widths: 4 33 7 30 13 13
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - outcome
    * - R1
      - Every beat ends one or two rules and ``rep_ready`` drops for one cycle. One word goes to the single-port FIFO, which from then on is written every cycle and never read, so egress idles while the FIFO fills and each report waits hundreds of cycles.
      - high
-     - Reads have priority. While the FIFO holds words it is read every cycle into a flop buffer ahead of the egress register, and the encoder holds. A word bypasses the FIFO only when the FIFO, the buffer and every read are empty.
+     - Reads have priority. While the FIFO holds words it is read every cycle into a three-word flop buffer ahead of the egress register, and the encoder holds. A word bypasses the FIFO only when the FIFO, the buffer and every read are empty. After back-pressure the ingress takes no beat until the backlog has drained.
      - ``+test=backpressure``
+     - passes
    * - R2
      - Hits at lane 0 state 500 and lane 1 states 3 and 7 make the chunk of group 0 wait for a chunk 271 um away before it can release state 7. The pick-and-clear loop with a die-wide prefix needs about 980 ps before setup and uncertainty.
      - high
-     - Selection by rank. Chunk counts and prefixes are registered in EN1 and EN2, and each chunk emits the hits of rank ``2c`` and ``2c+1`` against its own pair counter, so every loop stays inside one chunk. The latency becomes 9.
-     - placed encoder timing at the slow corner, ``+test=spread``
+     - Selection by rank. Each chunk's hit count is registered in EN1 as two 64-bit counts and its rank in EN2, and each chunk emits the hits at distance 0 and 1 from the pair being emitted, so every loop stays inside one chunk. The prefix is split over two cycles, with ranks saturated at four for the first two emission cycles. The latency becomes 9.
+     - layout runs r04 and r05, ``+test=spread``
+     - placement +14.2 ps at 512 states (run r04), setup +13.7 ps after fill (run r05), ``+test=spread`` passes
    * - R3
      - The state logic needs about 10.2 um of cell width per state, 110% of the rows beside the read pins with the hit register, and 640 wires must cross between a group's channels on 572 M6 tracks in the 37 um read band.
      - high
-     - The group's logic is spread over the full 84 um channel height, the hit copies and encoder go to the south band under their group, the static ``start``, ``self`` and ``end`` wires cross above the read band, and the row halo at the pin edges is 1 um. 640 states needs another macro arrangement.
-     - floorplan channel utilization and global-route congestion map, placed UP paths at the slow corner
+     - The channels take the core width left beside the symbol SRAMs, 19.3 um at 384 states, the hit copies and encoders go to the south band under their channel, the ``start``, ``self`` and ``end`` flops stand above the read band, and the row halo at the pin edges is 1 um. The plan spread each group's logic over the full 84 um height, which put the context-restore path at -189 ps (run r05). The logic is instead kept in its own channels at a 40% density cap, and the floorplan check holds the read-pin rows to at most 60% fill. 640 states needs another macro arrangement.
+     - floorplan check and layout run r05
+     - read-pin rows 18 to 20% full, 0 routing violations, setup +13.7 ps (run r05)
    * - R4
      - Under FIFO-full back-pressure a beat waits in UP and its macros read its bytes again. A table row write at that edge makes them return the old row contents, and a configuration write in that window reaches a beat that entered UP before it.
      - high
-     - A write is taken into a one-entry command register and travels down the pipeline as a bubble. It writes the symbol row at LK and the flops as it leaves UP, so earlier beats see the old contents and later beats the new.
+     - A write is taken into a one-entry command register and travels down the pipeline as a bubble, behind the beats that were in the skid buffer when the core took it. It writes the symbol row at LK and the flops as it leaves UP, so earlier beats see the old contents and later beats the new.
      - ``+test=tablewrite``
+     - passes
    * - R5
      - The parser drives ``ft_in_valid`` every cycle and ``rst_n`` is low for 20 cycles. Clearing the feedthrough drops about 22 beats of a datapath that has no ready.
      - high
      - The feedthrough has no reset. Its valid flops are clocked every cycle and only its data stages are gated by valid.
      - ``+test=corereset``, four-state reset simulation
+     - ``+test=corereset`` passes
    * - R6
      - Flow 1, a one-beat packet of flow 2, then flow 1 again. A stall holds the flow-2 beat in UP while FS fills the idle cycle, so the flow-2 save and the flow-1 restore meet on the single-port context SRAM, and flow 1 restarts from a stale state or its save is lost.
      - high
-     - An interlock decided on the FS and LK registers stops a flow-change beat from entering LK at the edge at which a flow-change beat leaves UP, whatever the stall does.
-     - ``+test=flowswitch``
+     - An interlock decided on the FS and LK registers stops a flow-change beat from entering LK at the edge at which a flow-change beat leaves UP, whatever the stall does. The second flow change waits in FS with ``in_ready`` low, so a beat behind adjacent flow changes gives its first word within 11 edges.
+     - ``+test=flowswitch``, ``+test=replay``
+     - both pass, worst latency 11 edges (``+test=replay``)
    * - R7
      - Dropping hit vectors without hits at the end of UP puts an OR of 2,048 bits across 317 um into the queue write control and adds about 490 ps to the UP path.
      - medium
-     - Every hit vector is registered, with per-chunk any-hit flags computed a cycle later.
-     - floorplan channel utilization and global-route congestion map, placed UP paths at the slow corner
+     - Every hit vector is registered, and the chunk counts are computed a cycle later.
+     - layout run r05, placed and routed UP paths at the slow corner
+     - setup +13.7 ps after fill (run r05)
    * - R8
      - ``hresetn`` asserts 2 ns after a write raised its request. The address and data hold registers clear before the core captures them, and the core writes zero to offset 0.
      - medium
      - The address, data and direction hold registers have no reset and ``hresetn`` clears only the request. After either reset the ``hclk`` side waits for the acknowledge to be low before its first request.
      - ``+test=ahbreset``
+     - passes
    * - 1
      - Every beat ends one rule with egress ready. A two-entry hit queue must keep a beat's bits until EN3 has used them, so the third beat finds both entries busy, and the registered stall acts a cycle too late. Hits are overwritten, or a stall early enough to save them passes only two beats in three cycles.
      - high
-     - No hit storage is shared between beats. Each report stage keeps its own copy of the hits (``H0``, ``H1``, ``M``), so a beat moves on whenever the stage ahead moves, at 2,048 flops per copy at 512 states.
-     - ``+test=spread``
+     - No hit storage is shared between beats. Each report stage keeps its own copy of the hits (``H0``, ``H1``, ``M``), so a beat moves on whenever the stage ahead moves, at 1,536 flops per copy at 384 states. The stall is computed one stage ahead from next-state values, so it is registered and exact.
+     - ``+test=spread``, ``+test=workload``
+     - both pass, 4.0 bytes per cycle in ``+test=workload``
    * - 2
      - Two rules end in every beat and ``rep_ready`` drops for one cycle. With the FIFO empty but its last read in flight, each new word is written to the FIFO and read back, so the port alternates between a write and a read and egress gets one word every two cycles for as long as reports continue.
      - high
      - A word that arrives while the FIFO's last read is in flight waits one cycle in the landing queue and then enters the flop buffer behind that read. The FIFO is written only when the buffer has no room.
      - ``+test=backpressure``
+     - passes
    * - 3
      - The FIFO is full and UP is stalled. A posted write to a start word is acknowledged but cannot be applied, so a following read returns the old value and the read-modify-write loses a rule, and a second write holds ``hreadyout`` low until egress moves, which can lock the bus if the processor that drains reports uses it.
      - high
      - The ``hclk`` side tracks the pending write through a ``busy`` level from the core and holds every later core access, reads included, until it has been applied. An access that waits 256 ``hclk`` cycles ends with ERROR and no effect.
      - ``+test=tablewrite``
+     - passes
    * - 4
      - A write waits behind a stall in the command register while a second request has been seen but not captured. ``hresetn`` pulses and the ``hclk`` side, seeing the acknowledge low, loads the shared hold registers for a new access while the core may be sampling them, so a wrong row can be written.
      - medium
      - The core returns ``busy``, high from a seen request until it has been applied. After ``hresetn`` the ``hclk`` side waits one synchronizer round trip and then for ``busy`` low before it loads any hold register.
      - ``+test=ahbreset``
+     - passes
    * - 5
      - A core reset cuts a long packet of flow 9. If its remaining beats were processed, their state would be saved by the next SOP to a flow of the reset value, which then reports a false match in its next packet.
      - high
-     - After a core reset every beat is discarded up to the first SOP. That SOP restores its own flow, saves nothing and sets no valid bit.
+     - After a core reset every beat is discarded up to the next SOP. That SOP restores its own flow, saves nothing and sets no valid bit.
      - ``+test=corereset``, model test of the core reset
+     - ``+test=corereset`` passes
    * - 6
      - ``rst_n`` is low for one ``clk`` edge while an AHB core access waits. The request is not executed, no acknowledge comes, and the 1 ns reset status pulse can fall between two ``hclk`` samples, so ``hreadyout`` stays low until ``hresetn``.
      - medium
-     - Each reset must be low for at least two cycles of its clock, the core domain stays in reset for at least eight ``clk`` cycles, and a sticky flag in the ``hclk`` domain records every core reset event and ends a waiting core access with ERROR.
+     - Each reset must be low for at least two cycles of its clock, the core domain stays in reset for eight ``clk`` cycles after its synchronized reset is released, and a sticky flag in the ``hclk`` domain records every core reset event and ends a waiting core access with ERROR.
      - ``+test=corereset``
+     - passes

@@ -325,7 +325,7 @@ A table or configuration write travels down the pipeline in the place of one bea
 It falls between two beats of the stream: beats before it use the old contents and beats after it the new, for the symbol rows and for the ``start``, ``self`` and ``end`` bits alike.
 Every beat accepted before the write's AHB transfer started comes before it, and every beat accepted after the transfer completed comes after it.
 Beats accepted while the transfer waited may fall on either side.
-A read of ``BEAT_COUNT`` or ``REPORT_COUNT`` returns the value at the cycle in which the core takes the request.
+A read of ``BEAT_COUNT`` or ``REPORT_COUNT`` returns the value of the cycle after the one in which the core takes the request.
 
 A core access of either direction waits in the ``hclk`` domain, before it is passed to the core, until every earlier core write has been applied.
 A read that follows a write therefore returns the written value.

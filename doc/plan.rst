@@ -10,7 +10,8 @@ What is seen at the ports and registers is given in "Marbachi-RXE interface", an
 
 The parameter ``STATES`` sets the number of states, in groups of 128 (``GROUPS = STATES/128``).
 A chunk is the 128 states of one group at one lane, so there are ``CHUNKS = 4*GROUPS`` chunks.
-Figures below are given for ``STATES`` = 512 unless stated otherwise.
+The block is built with ``STATES`` = 384, so ``GROUPS`` = 3 and ``CHUNKS`` = 12, and figures below are for that size.
+Estimates made before the first synthesis were for 512 states and are marked so.
 
 Data flow
 ---------
@@ -39,7 +40,7 @@ For lane ``k`` (0 to 3) of a beat, with ``s[-1]`` the registered state vector:
 
 The state register takes ``s[3]``.
 A state depends only on itself and the state below it, so the four lanes form a chain of four AND-OR levels with no long ripple.
-The link from state 127 to state 128, and every later multiple of 128, crosses from one group to the next.
+The link from state 127 to state 128, and from 255 to 256, crosses from one group to the next.
 A rule is a run of consecutive states from a ``start`` state to an ``end`` state.
 Because the first state of every rule has ``start`` set, rules can be packed back to back.
 The previous rule's last state then feeds a state whose enable is already forced high, so it has no effect.
@@ -75,7 +76,7 @@ Units
      - clk
      - ``start``, ``self`` and ``end`` flops, state register, four-lane update, restore select, hit gates
    * - report path
-     - ``rxe_report`` and its chunk, prefix, pick, count and FIFO modules
+     - ``rxe_report`` and its chunk, count, prefix, adder, pick and FIFO modules
      - clk
      - hit copies, chunk counts and ranks, emission by rank, packing, egress queue with the report FIFO, ``pipe_hold``
    * - register port
@@ -117,10 +118,10 @@ Edges are counted from edge ``n``, at which a beat is taken at ``in_valid`` and 
      - state register and the first hit copy ``H0``, from the SRAM outputs used directly
    * - EN1
      - n+4
-     - hit copy ``H1``, hit count and any-hit flag of every chunk
+     - hit copy ``H1`` and two 64-bit population counts of every chunk
    * - EN2
      - n+5
-     - working mask ``M``, the rank of the first hit of every chunk, and the beat total
+     - working mask ``M``, the rank of the first hit of every chunk saturated at four, the first levels of the exact prefix, and the beat total
    * - EM
      - n+6
      - up to two emitted hits, as slots registered in the chunk that holds them
@@ -132,14 +133,19 @@ Edges are counted from edge ``n``, at which a beat is taken at ``in_valid`` and 
      - egress register driving ``rep_valid`` and ``rep_data``
 
 The first word of a beat is valid after edge ``n+8`` and is taken at edge ``n+9`` when ``rep_ready`` is high.
-The latency is therefore 9 edges against the limit of 11, which leaves two cycles in reserve.
+The latency is therefore 9 edges against the limit of 11.
 
 Each bubble that FS inserts, for a flow-change interlock or a command, delays every beat behind it by one cycle, including beats already taken into the skid buffer.
-With both skid entries filled behind a run of adjacent flow changes, a beat would wait three cycles and its first word would be taken 12 edges after the beat.
-The ingress therefore lowers ``in_ready`` while the skid buffer holds a beat and the beat in FS is stopped by the interlock, in addition to lowering it when the buffer is full.
-Flow changes then cost a beat at most two cycles, for 11 edges, with no loss of throughput.
-A command bubble can add one more cycle to the beats behind it.
+A flow change that enters FS directly behind another flow change waits there for one cycle, because of the context interlock below.
+The ingress lowers ``in_ready`` for that cycle, so the skid buffer takes no further beat, and no beat waits more than two cycles behind a run of adjacent flow changes.
+Its first word is then taken at most 11 edges after the beat, with no loss of throughput.
+A command enters FS only after the beats that were in the skid buffer when the core took the command, so the boundary between old and new contents falls where the interface specification puts it.
+The bubble adds one cycle to the beats behind it.
+Behind flow changes or writes the first word therefore comes after 10 or 11 edges.
 A beat that ends ``n`` > 2 rules spends ``ceil(n/2)`` cycles in EN2, and its later words follow the first one cycle apart.
+
+Over the testbench runs on the RTL of commit cd5e1dc, as run by the sign-off command, the worst first-word latency is 11 edges (``+test=replay``) and the workload run gives 9 (``+test=workload``).
+The flow-switch run times only one first word, so the bound behind adjacent flow changes rests on the other runs.
 
 Stall rule
 ----------
@@ -147,7 +153,7 @@ Stall rule
 A single registered signal, ``pipe_hold``, stops the pipeline ahead of EN2.
 It is the OR of two flops in ``rxe_report``.
 
-* ``em_stay`` is set when the beat in EN2 needs another emission cycle after the current one, that is when its total ``T`` exceeds ``2*(c+1)`` where ``c`` counts its emission cycles so far. It is computed from next-state values, so it is exact although registered.
+* ``em_stay`` is set when the beat in EN2 needs another emission cycle after the current one, that is when its total ``T`` exceeds ``2*(c+1)`` where ``c`` counts its emission cycles so far. It is computed from next-state values, so it is exact although registered. The first two of these decisions use the beat total saturated at four and at five, and later ones the exact total.
 * ``egress_hold`` is set when the landing queue of the egress path would hold two or more words after the edge. Two words can still be in flight (in EM and EN3) when the hold takes effect, and the landing queue has four entries, so no word is ever dropped.
 
 While ``pipe_hold`` is high, the next edge advances nothing in the output side of IN, FS, LK, UP, EN1 or the hit copies.
@@ -157,6 +163,7 @@ EN2 keeps emitting while only ``em_stay`` is set.
 When its beat has emitted its last pair, or when EN2 is empty, EN2 loads the beat waiting in EN1 at the first edge at which ``egress_hold`` is low.
 
 ``pipe_hold`` comes from registers alone, so no combinational path runs from the hit population to the state register enables.
+The mask load that it blocks reaches every hit flop of a beat, so its two terms are registered in copies (the valid beat in EN1 once for each quarter chunk, and the hold once for every four chunks).
 The hit vector of every beat is copied along the report stages (``H0``, ``H1``, ``M``), so no hit storage is shared between beats and a beat can always move on when the stage ahead moves.
 Over a beat stream this gives exactly the idle cycles that the throughput rule of the interface specification allows for beats that end more than two rules.
 
@@ -171,6 +178,7 @@ The context read for the new flow is issued in LK beside the symbol reads of the
 In UP the restored vector, or zeros when the flow's valid bit is clear, replaces the state register as ``s[-1]``.
 At the edge at which that beat leaves UP, the state register still holds the old flow's final state, and it is written to the old flow's entry, which sets that flow's valid bit.
 The state register is the write data of the context SRAMs, so the save needs no extra register.
+At 384 states the first context SRAM holds groups 0 and 1, and half of the second holds group 2 while its other half is unused.
 
 The context SRAMs are single-port.
 A flow-change beat may therefore not enter LK at an edge at which a flow-change beat leaves UP.
@@ -186,9 +194,9 @@ Hits are reported in lane order and, within a lane, in state order.
 The chunks are numbered lane first (``chunk = k*GROUPS + g``), so this is chunk order and then bit order.
 Selecting the first two hits against a prefix that spans the die cannot close at 1.0 GHz, so selection is by rank.
 
-* EN1 registers each chunk's hit count (0 to 128) and an any-hit flag.
-* EN2 registers each chunk's prefix, the number of hits in the chunks before it, as the rank of its first remaining hit, together with the beat total and a copy of ``2c`` in each chunk.
-* In each emission cycle a chunk whose next rank equals ``2c`` puts its lowest remaining hit in slot 0 and its second-lowest, if any, in slot 1. A chunk whose next rank equals ``2c+1`` puts its lowest remaining hit in slot 1. The chunk clears what it emitted in ``M`` and adds the count to its rank. Every loop stays inside one chunk.
+* EN1 registers each chunk's hit count as two population counts of 64 bits, because one count of 128 bits missed the clock (run r02).
+* At the edge at which a beat enters EN2, each chunk registers the number of hits in the chunks before it, saturated at four, as the distance of its first remaining hit from the pair being emitted. Saturated ranks are enough for the first two emission cycles, which emit ranks 0 to 3. The exact prefix, less four, is a Sklansky sum whose first levels are added in the load cycle and registered with EN2, and whose last levels are added during the first emission cycle and registered for the third.
+* In each emission cycle a chunk at distance 0 puts its lowest remaining hit in slot 0 and its second-lowest, if any, in slot 1. A chunk at distance 1 puts its lowest remaining hit in slot 1. The chunk clears what it emitted in ``M`` and moves its distance on by two. Every loop stays inside one chunk.
 * EN3 merges the slots by OR, since exactly one chunk drives each used slot, and packs the word.
 
 A report is ``{state[9:0], flow[5:0], offset[15:0]}`` with ``state = 128*g + bit`` and ``offset = base + k``.
@@ -198,20 +206,24 @@ A word is formed only when slot 0 is used, so beats without hits give no word.
 Egress queue
 ------------
 
-Words leave in order through four places, oldest first: the egress register OUT, a small flop buffer B, the report FIFO S (one single-port 256x64 SRAM, so one read or one write per edge) and a four-entry landing queue L fed by EN3.
+Words leave in order through four places, oldest first: the egress register OUT, a three-word flop buffer B, the report FIFO S (one single-port 256x64 SRAM, so one read or one write per edge) and a four-entry landing queue L fed by EN3.
 The rules below keep the order and the rate.
 
 * S is read at every edge at which it holds words and B has room for the data, counting a read still in flight. Reads have priority over writes.
-* A word from EN3 goes straight to OUT when OUT is empty or being taken and S, B, L and every read are empty.
-* Otherwise a word goes from L (or EN3) into B when S is empty, no read is in flight and B has room.
+* A word from EN3 goes to OUT when OUT is free and B is empty, and into B otherwise, provided that L, S and every read are empty and B has room. Otherwise it enters L.
+* A word goes from L into B when S is empty, no read is in flight and B has room.
 * S is written from L only when the word cannot go to B and the port is not reading. While S is empty but its last read is still in flight, the word is not written either. It waits one cycle in L and then enters B behind the returning read.
 
-The last condition is what keeps full rate after a back-pressure dip.
+Room in B is taken from registers alone, so ``rep_ready`` never reaches the SRAM pins.
+The next state of B and OUT is prepared for both values of ``rep_ready``, which selects between them at the end of the cycle.
+
+The last rule above is what keeps full rate after a back-pressure dip.
 If a word arriving while the last read is in flight were written to S, the port would alternate between a write and a read for as long as reports continue, and egress would fall to one word every two cycles.
 Waiting in L costs nothing, because the returning read fills B in that cycle.
 After ``P`` cycles of back-pressure the backlog drains at one word per cycle, and full rate returns within about ``P`` cycles.
+While words wait behind OUT with ``rep_ready`` high, the ingress takes no beat, so that the beats after the backlog again give their first word after 9 edges.
 When S is full, L fills, ``egress_hold`` stops EN2, and ``pipe_hold`` then stops the pipeline and ``in_ready`` falls.
-``REPORT_COUNT`` counts the reports in each word taken at OUT, one or two.
+``REPORT_COUNT`` counts the reports in each word taken at OUT, one or two, through a register, so that ``rep_ready`` does not reach the counter.
 
 Register port and crossing
 --------------------------
@@ -221,10 +233,12 @@ A core access crosses to ``clk`` by a four-phase request and acknowledge handsha
 Address, write data, direction and the four table data words are held stable as qualified data while the request is up, and ``hreadyout`` is low while the access waits.
 These hold registers have no reset, and ``hresetn`` clears only the request, so that a request already seen by the core completes as issued.
 The core acts only on a rising edge of the synchronized request, and the edge detector's previous value resets to one, so a request left high across a core reset is never executed.
+The core registers the read address at that edge, selects the read data from the registered address, and raises the acknowledge one cycle later.
+No path from the held request data therefore runs through the read multiplexer within one ``clk`` cycle.
 
 A core write is posted.
-The core takes it into a one-entry command register and acknowledges it at once.
-The command enters FS as a bubble, with priority over beats, and travels down the pipeline in the place of a beat.
+The core takes it into a one-entry command register and acknowledges it.
+The command enters FS as a bubble, with priority over the beats that arrive after it, and travels down the pipeline in the place of a beat.
 A table row is written into all four lane copies of its group at the edge at which the bubble enters LK, because no held beat can need to read the macros again after that edge.
 A ``start``, ``self`` or ``end`` word is written at the edge at which the bubble leaves UP.
 Beats ahead of the bubble see the old contents and beats behind it the new.
@@ -236,7 +250,7 @@ An access that has waited 256 ``hclk`` cycles for this ends with an ERROR respon
 Reads of configuration words and counters are captured by the core when it takes the request and return as qualified data with the acknowledge.
 
 A synchronized copy of the core reset status, and a sticky flag set by every core reset event, end any waiting core access with ERROR.
-The core domain stays in reset for at least eight ``clk`` cycles after its synchronizer output rises, so the ``hclk`` side, which samples every 2 ns, cannot miss it.
+The core domain stays in reset for eight ``clk`` cycles after its synchronized reset is released, so the ``hclk`` side, which samples every 2 ns, cannot miss it.
 After either reset the ``hclk`` side waits one synchronizer round trip and then for ``busy`` and the acknowledge to be low before it loads any request register.
 
 Clocks
@@ -259,20 +273,25 @@ Clocks
      - asynchronous to ``clk``
 
 The only crossings are the request, acknowledge, ``busy`` and reset status synchronizers and the qualified data beside them.
-The core clock enters at the middle of the west edge.
-A trunk runs east along the north edge of the macro band and drops into each channel and into the south band.
-The SRAM clock pins are left out of tree building and joined to its leaf level afterwards.
+
+The core clock enters at the middle of the west edge, at the height of the macro band.
+A root buffer beside the pin drives a trunk up the west strip to the north edge of the macro band, and along that edge to one buffer over each group.
+Each group buffer drives taps at the top of its two channels, in the south band under the group and, where registers stand there, in the north band over it, and a tap in the west strip serves the ingress.
+The tree builder adds the levels below the taps and balances the branches behind the clock gates against the rest.
+The SRAM clock pins are left out of tree building and joined afterwards, each through a buffer of its own beside its pin, fed from the nearest tap.
 ``hclk`` has a small tree of its own in the north band.
+In run r05 the ``clk`` insertion delay at the clock tree stage is 348 to 374 ps at the registers, with 26 ps of skew.
 
 Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asynchronous at the pins.
 Each enters its own domain through ``rxe_reset_sync``, and every other register has a synchronous reset, because the ASAP7 scan flops have no reset pin.
+The core instance holds its reset for eight ``clk`` cycles after the synchronized ``rst_n`` rises, and the ``hclk`` instance has no hold.
 
 A core reset alone clears the pipeline, the state register, the ``start``, ``self`` and ``end`` flops, the flow valid bits, the counters and the egress queue, and drops beats and reports in flight.
-``in_ready`` and ``rep_valid`` are low while it lasts, so no transfer is accepted while the logic behind the port is in reset.
-The symbol SRAMs keep their contents.
+``in_ready`` and ``rep_valid`` are gated by the core reset itself, so they are low from the first cycle of the reset, and no transfer is accepted while the logic behind the port is in reset.
+The symbol SRAMs keep their contents, and a table write still in FS when the reset asserts is dropped.
 After the reset the ingress is outside a packet with no current flow, so the rest of a packet cut by the reset is discarded up to the next SOP.
 The feedthrough belongs to the neighbours' datapath.
 It has no reset, its valid flops are clocked every cycle, and its data stages are gated by valid, so it passes every beat through a core reset.
@@ -289,23 +308,26 @@ Every flop is a scan flop, stitched into 16 chains balanced by length within eac
 Chains 0 to 13 are on ``clk`` and chains 14 and 15 on ``hclk``.
 The chains are inserted in the netlist, so ``scan_in`` is unused and ``scan_out`` is driven low in the RTL.
 Clock gates are ASAP7 ICG cells behind ``rxe_clock_gate`` with the test enable on ``scan_en``.
-They gate the state register on advance, each configuration word on its write, the hit copies, the feedthrough data stages on valid and the context save path.
+They gate the state register on advance, each configuration word on its write, the hit copies, the table row register, the egress register, the feedthrough data stages on valid and the context save path.
+
+Synthesis at 384 states keeps 9,695 flops (run r01).
+The split between the domains below is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - domain
-     - flops (estimate)
+     - flops
      - chains
      - length
      - shift time at 100 MHz
    * - clk
-     - 11,100
+     - about 9,450
      - 14
-     - about 790
-     - 7.9 us
+     - about 680
+     - 6.8 us
    * - hclk
-     - 250
+     - about 250
      - 2
      - about 125
      - 1.3 us
@@ -320,25 +342,25 @@ Memories
      - macro
      - count
      - size (um)
-     - area at 512 (um2)
+     - area (um2)
      - wrapper
    * - symbol tables
      - ``fakeram_256x128``
-     - ``4*GROUPS`` (16)
+     - ``4*GROUPS`` (12)
      - 16.72 x 84.0
-     - 22,472
+     - 16,853.8
      - ``rxe_sram_256x128``
    * - context store
      - ``fakeram7_64x256``
      - ``ceil(STATES/256)`` (2)
      - 33.25 x 46.8
-     - 3,112
+     - 3,112.2
      - ``rxe_sram_64x256``
    * - report FIFO
      - ``fakeram_256x64``
      - 1
      - 16.72 x 42.0
-     - 702
+     - 702.2
      - ``rxe_sram_256x64``
 
 The macros have a typical Liberty view only (218 ps clock to output, 50 ps setup and hold).
@@ -352,12 +374,9 @@ Its output changes after any access and is unknown after an edge with no access,
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle at 50% starting utilization, macros included.
-From the cell estimate below, the logic takes about 7,400 um2 (11,340 scan flops at 0.365 um2 and about 38,500 other cells at an average of 0.085 um2), and the macros 26,290 um2.
-The core is therefore about 67,400 um2, or 367 x 184 um.
-The outline is recomputed from the first synthesis and fixed at RTL freeze.
-
-The core has three bands and a west strip.
+The outline is a 2:1 rectangle at 50% starting utilization, macros included, and is derived under RTL freeze below.
+The core is 328.32 x 164.16 um and the die 332.64 x 168.48 um.
+It has three bands and a west strip.
 
 .. list-table::
    :header-rows: 1
@@ -366,56 +385,65 @@ The core has three bands and a west strip.
      - height (um)
      - contents
    * - north band
-     - 46
-     - AHB port and registers under the north pins, the 32-bit byte address bus and the 128-bit table write bus running east above the macros' upper pin region, the feedthrough with its stages at one third and two thirds of the width
+     - 30.34
+     - AHB port and registers under the north pins, the byte address bus and the table write bus running east above the macros' address pins, and the feedthrough with its stages at one third and two thirds of the width
    * - macro band
-     - 84
-     - the symbol SRAMs in group order from west to east, with the state logic in channels between them
+     - 84.0
+     - the 12 symbol SRAMs in group order from west to east, flush with the east core edge, with the state logic in six channels between them
    * - south band
-     - 54
-     - hit copies and chunk encoders under their own group, the context SRAMs flush with the south edge (one under groups 0 and 1, one under groups 2 and 3), EN3, the egress queue and the report FIFO under the report pins at the centre
+     - 49.82
+     - the context SRAMs flush with the south edge, the hit copies and chunk encoders under their own channel, and the report merge, prefix and egress queue around the report FIFO at the centre
    * - west strip
-     - 84
+     - 84.0
      - ingress and flow switch beside the byte stream pins, at the height of the macro band
 
-Each group has four symbol SRAMs in two mirrored pairs.
-The pair for lanes 0 and 1 (orientations FN and N) faces channel A with its pin edges, and the pair for lanes 2 and 3 faces channel B.
-The backs of adjacent pairs abut with a small halo.
-A group is therefore 4 x 16.72 + 2 x 10.0 = 86.9 um wide, and the four groups take 347.5 um of the 367 um core width, leaving the west strip and the east margin.
-The state logic of a group is bit-sliced in its two channels in state order over the full 84 um height.
-Channel A holds the state register, the ``start`` and ``self`` flops and lanes 0 and 1 with their hit gates, and channel B holds the ``end`` flops and lanes 2 and 3 with theirs.
-Slices run upwards in even groups and downwards in odd groups, so that the chain link from state 127 to 128 (and 383 to 384) is a horizontal wire of about 87 um at the top of the band, and the link from 255 to 256 one at the bottom.
-The row halo at the pin edges is 1 um.
+The south band is the height of a context SRAM (46.8 um) with 3 um of clearance above it, rounded up to the M4 track pitch so that the symbol SRAM pins sit on tracks, and the north band takes the rest of the height.
 
-Channel width follows from routing rather than cell area.
+Each group has four symbol SRAMs in two mirrored pairs.
+The pair for lanes 0 and 1 faces channel A with its pin edges, and the pair for lanes 2 and 3 faces channel B.
+The backs of neighbouring pairs abut.
+The row of 12 SRAMs is 200.64 um wide.
+The west strip is set to 12 um, and the remaining 115.68 um of the core width are shared among the six channels and rounded down to the site grid, which gives 19.278 um between pin edges.
+A group is therefore 4 x 16.72 + 2 x 19.278 = 105.44 um wide, and the west strip takes the rounding at 12.01 um.
+The flow stops when a channel would fall below 10 um.
+At 640 states the 20 symbol SRAMs alone are 334 um wide, so that size would need another macro arrangement before it could be chosen.
+
+The context SRAM of bank ``i`` holds groups ``2i`` and ``2i+1`` and stands under the one of them that is farther from the middle of the core.
+Bank 0 is therefore under group 0 with its pins turned east, and bank 1 under group 2 with its pins turned west, so both face the middle.
+The band under the middle is left to the report FIFO, placed at the south centre under the report pins, and to the report merge beside it.
+
+The state logic of a group is held to its own two channels by a placement region, with a density cap of 40% in the channels and of 50% in the 3 um at each channel mouth, where the channel's wires turn out of the band.
+The ``start``, ``self`` and ``end`` flops of a group have a region of their own above the read pins, so that their static wires cross between the channels above the read band.
+The plan had spread each group's logic over the full 84 um height of its channels (review finding R3).
+With a 20% channel density cap, which forces this spread, the context-restore path into the four-lane chain reached -189 ps at placement, and congestion rose (run r05).
+With 19.3 um channels the rows beside the read pins are only 18 to 20% full (run r05), so the group's logic stays in its own channels at the 40% cap, and the floorplan check holds the rows beside the read pins to at most 60% fill.
+The same check requires 90% of a group's cells in its two channels and 90% of its encoder cells in the south band under it, or within a quarter of a group's width beside it.
+The south band is cut from west to east into one region for each half-group encoder and one for the report centre, each as wide as its cell area needs, with a density cap of 50%.
+The north band has a density cap of 30%, which spreads the register port over its span.
+The regions and density caps steer global placement only, and legalization and repair are free of them.
+
+The channel width follows from the outline, and the table below sets it against the routing demand of one channel.
+The supply counts the vertical tracks of one 19.278 um channel.
 
 .. list-table::
    :header-rows: 1
 
-   * - item (one channel, 10 um wide)
+   * - vertical wires at the worst cut (near the top of the write data pins)
      - demand
      - supply
      - use
-   * - cell rows, 10.2 um of cells per state split over two channels
-     - 653 um
-     - 311 rows x 8 um = 2,488 um
-     - 26%
-   * - vertical wires at the worst cut (near the top of the write data pins): 128 write data, 16 address and control, 24 read bits
+   * - 128 write data, 16 address and control, 24 read bits
      - 168
-     - M3 277 + M5 208 + M7 156 = 641 tracks
-     - 26%
+     - M3 535 + M5 401 + M7 301 = 1,237 tracks
+     - 14%
    * - the same with the 256 hit wires of the channel kept inside it instead of on M7 over the macros
      - 424
-     - 641 tracks
-     - 66%
+     - 1,237 tracks
+     - 34%
 
-The read-bit demand is highest at the top of the read pin region, where the read wires of states 56 to 127 of both macros (144) climb to slices above it.
-A 6 um channel would leave 385 vertical tracks, too few if the router keeps the hit wires in the channel, so 10 um is kept.
-Between channels A and B of a group, 640 wires cross (lane 1 and lane 3 state vectors and the static ``start``, ``self`` and ``end`` wires).
-Only M6 is free for them over the macros, with 1,312 tracks over the 84 um band.
-The 384 static wires are routed above the read pin region (47 um, 734 tracks), which leaves the read band to the 256 that change every cycle.
-
-At 640 states the 20 symbol SRAMs alone are 334 um wide and the channels would add 100 um, so that size needs another macro arrangement before it can be chosen.
+The read-bit demand is highest at the top of the read pin region, where the read wires of states 56 to 127 of both facing macros (144) climb to slices above it.
+Between the two channels of a group, wires cross the middle pair of SRAMs, where only M6 runs horizontally free of the macro pins, with 1,312 tracks over the 84 um band.
+The static ``start``, ``self`` and ``end`` wires cross above the read pin region (47 um, 734 tracks), which leaves the read band to the wires that change every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -423,22 +451,25 @@ At 640 states the 20 symbol SRAMs alone are 334 um wide and the channels would a
    * - edge
      - pins
    * - west
-     - ``clk``, ``rst_n`` and the byte stream at the middle, ``ft_in_valid`` and ``ft_in_data`` along the north band stretch on M4 and M6
+     - ``clk`` on M4 at the middle of the macro band, ``rst_n`` and the byte stream within the height of the macro band, and ``ft_in_valid`` and ``ft_in_data`` over the north band on M4 and M6
    * - east
-     - ``ft_out_valid`` and ``ft_out_data`` in the same order and on the same layers as on the west edge
+     - ``ft_out_valid`` and ``ft_out_data`` on the same tracks and layers as their inputs on the west edge
    * - south
-     - ``rep_valid``, ``rep_ready`` and ``rep_data`` at the centre
+     - ``rep_valid``, ``rep_ready`` and ``rep_data`` within 60 um of the centre
    * - north
-     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``scan_in`` and ``scan_out``
+     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``scan_in`` and ``scan_out``, between the two feedthrough stages
 
-The 513 feedthrough pins on a 46 um stretch take 31% of the M4 and M6 tracks there (958 and 718).
+The 513 feedthrough inputs are spread evenly over the 27.3 um of the north band between 2 um above the macros and 1 um below the core edge, 257 on M4 (2.2 tracks apart) and 256 on M6 (1.7 tracks apart), and each output leaves on the track of its input.
 Signal routing stops at M7.
-The power grid has M1 and M2 rails, M8 horizontal and M9 vertical straps with stacked vias between them, and M5 straps over the macros joining their M4 supply pins.
+
+The power grid has M1 and M2 rails under M9 straps in pairs over the middle of every channel and every macro, joined by stacked vias from M2 to M9, and one further pair over the west strip.
+Over every macro, M5 straps join its M4 supply pins and M8 straps carry them to M9.
+M8 is kept off the cell rows, where it would shade the rails of the other net from M9.
 
 Timing budgets
 --------------
 
-All figures are estimates at the slow corner from cell and macro data, before any synthesis or placement run.
+All figures in the table are estimates at the slow corner for 512 states, made from cell and macro data before any synthesis or placement run.
 Uncertainty takes 30 ps and OCV 5% of each path, so a path of ``d`` ps closes when ``1.05*d + 30`` is at most 1,000 ps, that is ``d`` up to 923 ps.
 ASAP7 AO21 at the slow corner is about 30 ps in LVT and 40 ps in RVT.
 SLVT is used only where LVT misses, within 32% of cells.
@@ -458,7 +489,7 @@ SLVT is used only where LVT misses, within 32% of cells.
    * - emission inside a chunk: 55 + 210 lowest and second-lowest of 128 bits + 80 rank compare + 60 select and clear + 120 rank update + 25 setup
      - 550
      - 608
-   * - chunk prefix: 55 + 90 wire to the centre + 400 prefix of 16 counts + 90 wire back + 25 setup
+   * - chunk prefix in one cycle, as first planned: 55 + 90 wire to the centre + 400 prefix of 16 counts + 90 wire back + 25 setup
      - 660
      - 723
    * - byte address from FS to 16 macros over 340 um: 55 + 240 buffered wire + 55 macro setup
@@ -467,6 +498,12 @@ SLVT is used only where LVT misses, within 32% of cells.
    * - feedthrough port to first stage: 500 input delay (not derated) + 60 wire over 122 um + 25 setup
      - 585
      - 619
+
+The first placement at 512 states missed by 210 ps on the 128-bit population count of a chunk (run r02).
+The count was split into two 64-bit halves and the prefix adders written out as carry networks, and placement then met the clock with +14.2 ps (run r04).
+The prefix is now also split over two cycles, with ranks saturated at four for the first two emission cycles.
+The layout at 384 states closes with setup +13.7 ps at the slow corner and hold +22.3 ps at the fast corner in the flow, and with +26.0 ps and +20.7 ps in sign-off's own timing check (run r05).
+It has no SLVT cells.
 
 Cell count and area
 -------------------
@@ -516,12 +553,17 @@ The estimate is bottom-up at 512 states, before any synthesis run.
 The units that scale with ``STATES`` come to about 72 cells per state, or about 10,100 per step of 128 states with the clock tree and repair share.
 The estimate is therefore about 39,700 cells at 384 states and 59,900 at 640.
 
+The RTL at commit cd5e1dc synthesizes to 43,906 cells at 384 states (run r05).
+After fill the layout of run r05 holds 60,771 standard cells of 8,204 um2, not counting fill and 7,472 tap cells, and 15 macros, which together take 54% of the core.
+6,436 of these cells are hold buffers, mostly on scan-in paths, inserted at a hold margin of 20 ps.
+
 Power and IR drop
 -----------------
 
-The symbol SRAMs take 48 mW (16 x 3.0 mW, read every cycle), the context SRAMs 2 mW and the report FIFO 0.8 mW.
-The logic is estimated at 60 to 100 mW until the workload run gives its activity.
-The static drop limit of 3% per rail is 21 mV at the 0.7 V nominal supply, with up to about 215 mA drawn over 0.067 mm2, so the straps over the macro band are dense.
+The symbol SRAMs take 36 mW (12 x 3.0 mW, read every cycle), the context SRAMs 2 mW and the report FIFO 0.8 mW.
+The logic is estimated at 60 to 100 mW, a figure made for 512 states, until the workload run gives its activity.
+The static drop limit of 3% per rail is 21 mV at the 0.7 V nominal supply, with up to about 200 mA drawn over 0.054 mm2 of core, so the straps over the macro band are dense.
+Power and static IR drop have not yet been run on a layout at 384 states.
 
 Size
 ----
@@ -537,7 +579,7 @@ STATES   cells   flops   report unit     macros
 640      68,144  14,382  46,314          24
 =======  ======  ======  ==============  ========
 
-384 is 4,176 cells short of 48,000 and 512 is 8,042 over it, so the block is built with ``STATES`` = 384: three state groups, 12 symbol SRAMs, two context SRAMs (the upper half of the second unused) and the report FIFO SRAM.
+384 is 4,176 cells short of 48,000 and 512 is 8,042 over it, so the block is built with ``STATES`` = 384: three state groups, 12 symbol SRAMs, two context SRAMs and the report FIFO SRAM.
 The report unit is larger than the bottom-up estimate because each of its three hit copies (``H0``, ``H1``, ``M``) is a full scan flop with an inverter, and its adders are written out for speed.
 The clock tree, repair and hold buffers come on top of the synthesized count.
 Rule capacity falls to 384 states, and throughput does not change.
@@ -545,4 +587,23 @@ Rule capacity falls to 384 states, and throughput does not change.
 RTL freeze
 ----------
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit cd5e1dc, whose RTL is the one laid out in run r05.
+The outline is fixed with it.
+
+=================  ==========
+figure             value
+=================  ==========
+core width         328.32 um
+core height        164.16 um
+die width          332.64 um
+die height         168.48 um
+``die_area_um2``   56,043.2
+=================  ==========
+
+The synthesized cells of the frozen RTL take 5,939.6 um2 and the 15 macros 20,668.2 um2 (run r05).
+Their sum over the starting utilization of 0.5 gives a core area of 53,215.6 um2, which at 2:1 is 326.24 x 163.12 um.
+The height is rounded to the nearest multiple of 2.16 um (eight rows, 40 sites or 45 M4 tracks), which gives 164.16 um, and the width is twice the height.
+A core margin of 2.16 um on every side gives the die.
+At the floorplan the cells and macros fill 49.4% of the core.
+
+After the freeze every RTL change needs a reason from a report, a review or a failing test, and its commit message states that reason.
