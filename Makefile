@@ -150,7 +150,7 @@ equivalence: $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth.v
 
 # sign-off
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
