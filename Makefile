@@ -157,6 +157,7 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 
 signoff: gds
 	signoff run $(CONFIG)
+	$(MAKE) own-checks
 
 # continuous integration
 # the bench build of sign-off and the layout checks share no files, so they run side by side

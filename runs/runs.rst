@@ -1,0 +1,23 @@
+Runs
+====
+
+One line for each run that decided something.
+WNS and TNS are setup at the slow corner, hold is at the fast corner, both after extraction from detailed routing on, and with ideal clocks before the tree.
+Overflow counts global-route edges short of tracks.
+DRC is the router's violation count, and in r06 the sign-off deck's markers beyond those of a stock block.
+Area is the core area taken by cells and macros, or the cell area where marked.
+Runs r02 and r03 used the RTL and flow of the working tree before they were committed, and their records say what they held.
+
+===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
+run  states       commit   stage reached  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area (um2)
+===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
+r01  384/512/640  7378e7c  synthesis      -         -           -          -         -    cells only
+r02  512          -        detail_place   -221      -1,654,969  -          0 short   -    52% util.
+r03  512          -        fill, GDS      -242.2    -2,212,248  +2.69      0 short   0    36,574
+r04  512          7378e7c  detail_place   +14.2     0           -          -         -    -
+r05  384          cd5e1dc  fill, GDS      +13.7     0           +22.3      0 short   0    29,090
+r06  384          89ca2fc  sign-off       +57.6     0           +5.1       0         0    8,169 cells
+===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
+
+Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off.
+``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record``.
