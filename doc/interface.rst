@@ -363,6 +363,7 @@ A core access in flight when it asserts may or may not take effect.
 While the ``hclk`` domain is in reset, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
 A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the domain enters reset.
 After the reset, the first core access waits until the handshake from before the reset has finished.
+It also waits, as any core access does, until a write that the core accepted before the reset has been applied, since the ``hclk`` side reads that from the core.
 
 An access in the first cycle after either domain leaves reset is handled as any other.
 A local access completes at once.
