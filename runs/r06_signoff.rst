@@ -90,4 +90,5 @@ coverage, lines / branches                  99.63% / 99.62%
 The verdict is SIGNOFF FAIL on two items.
 ``mutants`` stops before drawing a mutant: with no mutant on, the workload run fails on the RTL as the mutation flow reads it, flattened and simulated in Verilator, where the first report word is lost and later words come late.
 The same flattened RTL, written by the run into its mutants folder, passes the workload run in the four-state simulator, and the RTL and both netlists pass every run in Verilator (bench and gatesim), so the difference lies in how that build orders the flattened netlist; the cause is not yet found and the item stands in the pending list.
-``record`` fails because no record of the figures existed; the next run made it with ``--record``.
+``record`` fails because no record of the figures existed.
+A second whole run on the same layout with ``--record`` wrote ``signoff.csv`` and ended SIGNOFF OPEN: 27 checks passed, mutants open, and record, frozen, antenna, rebuilt, levels and faults not applicable.
