@@ -38,7 +38,7 @@ Every check of `signoff run signoff/rxe.toml` passed in run r06 except these two
 - `mutants`: before any mutant is drawn, the workload run fails on the RTL as the mutation flow reads it (flattened by Yosys and simulated in Verilator), losing the first report word. The same flattened RTL passes in the four-state simulator, and the RTL and both netlists pass in Verilator. The cause is not found, and the item stands in `signoff/pending`.
 - `record`: no record existed before r06; a second whole run with `--record` on the same layout wrote `runs/signoff.csv` and ended SIGNOFF OPEN, with 27 checks passed and mutants open.
 
-Also open: the locked planned size of 96,000 cells is twice the specification's 48,000, which `signoff/pending` lists; the review of the plan asks for the state logic to spread over the full band height, which cost timing, so each group's logic stays in its own channels (run r05); 6,400 of the placed cells are hold buffers, mostly on scan paths.
+Also open: the review of the plan asks for the state logic to spread over the full band height, which cost timing, so each group's logic stays in its own channels (run r05); 6,400 of the placed cells are hold buffers, mostly on scan paths.
 The project's own checks (`make own-checks`) pass on the r06 layout: scan shift through all 16 chains, the four-state reset simulation, the SLVT share, utilization and clock arrivals, and both latencies.
 
 ## Building and testing
