@@ -223,11 +223,12 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# layout picture for the README, drawn by openroad from the final DEF and scaled by ImageMagick
-doc/images/rxe_layout.png: $(BUILD)/fill.odb
+# layout picture for the README, drawn by openroad from the final DEF with its legend added by ImageMagick
+# highlighting needs the GUI, so openroad starts it on an offscreen display
+doc/images/rxe_layout.png: $(BUILD)/fill.odb flow/picture.tcl
 	@mkdir -p $(LOGS) doc/images
 	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE_STAGE=fill RXE_PICTURE=$(abspath $@) RXE_PICTURE_WIDTH=800 \
-		openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+		openroad -gui -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 .PHONY: picture
 picture: doc/images/rxe_layout.png
