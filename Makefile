@@ -155,7 +155,7 @@ signoff-ci:
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
 
-signoff: gds
+signoff: gds view-files
 	signoff run $(CONFIG)
 	$(MAKE) own-checks
 
@@ -188,7 +188,7 @@ FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
 CLOCK_GATE_MODEL := $(filter tb/models/ICG%,$(BENCH_FILES))
-OWN_CHECKS := scan-shift xprop vt-share layout-figures bench-latency
+OWN_CHECKS := scan-shift xprop vt-share layout-figures bench-latency views
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift:
@@ -232,3 +232,60 @@ doc/images/rxe_layout.png: $(BUILD)/fill.odb flow/picture.tcl
 
 .PHONY: picture
 picture: doc/images/rxe_layout.png
+
+# hand-off views of the final layout
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_LAYOUT := $(BUILD)/rxe.v $(BUILD)/rxe_power.v $(BUILD)/rxe.lef $(BUILD)/rxe.spef $(BUILD)/rxe_pins.csv
+VIEW_TIMING := $(VIEW_CORNERS:%=$(BUILD)/rxe_%.lib)
+VIEW_SDC := $(VIEW_MODES:%=$(BUILD)/rxe_%.sdc)
+VIEWS := $(BUILD)/rxe.gds $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SDC)
+VIEW_SCRIPTS := scripts/write_views.tcl scripts/write_mode_sdc.tcl flow/views.tcl flow/common.tcl
+.PHONY: views view-files
+
+$(BUILD)/views.stamp: $(BUILD)/fill.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(VIEW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $< --value "$(PNR_VERSION)"
+
+$(VIEW_LAYOUT) &: $(BUILD)/views.stamp
+	@mkdir -p $(LOGS)
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
+		$(PNR) scripts/write_views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
+
+# each corner's view comes from a session that loads that corner alone, since with both loaded the fast view
+# takes the slow clock-to-output; the sessions share one copy of the constraints, so they run in turn
+$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/rxe.spef
+	@for corner in $(VIEW_CORNERS); do \
+		rm -f $(BUILD)/rxe_$$corner.lib; \
+		echo "timing view $$corner"; \
+		RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
+			$(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+		test -s $(BUILD)/rxe_$$corner.lib || { echo "no timing view of corner $$corner" >&2; exit 1; }; \
+	done
+
+# the functional mode holds scan_en low, as sign-off does
+MODE_VARIABLES_func := RXE_SCAN_EN=0
+$(VIEW_SDC): $(BUILD)/rxe_%.sdc: $(BUILD)/views.stamp constraints/rxe_%.sdc
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=constraints/rxe_$*.sdc RXE_VIEW=$@ $(MODE_VARIABLES_$*) \
+		$(PNR) scripts/write_mode_sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -30 $(LOGS)/sdc_$*.log; exit 1; }
+
+view-files: $(VIEWS)
+
+# the own check of the views: names, sides and sizes, and a few ports' arcs against the block's timing
+VIEW_DIE_UM := 332.64x168.48
+# a view may promise at most 2 ps and 1% more than the block's timing, and may be up to 20 ps more pessimistic,
+# because the two timers pick different conditional arcs of some multi-input cells, such as AO32x1
+VIEW_OPTIMISM := 2 1
+VIEW_PESSIMISM := 20 0
+VIEW_PORTS := in_data[13]:clk in_valid:clk rep_data[37]:clk rep_valid:clk ft_in_data[300]:clk ft_out_data[300]:clk \
+	haddr[2]:hclk hwdata[9]:hclk
+VIEW_TIMER := sta -no_init -exit
+fast_cells = $(subst _SS_,_FF_,$(call slow_cells,$(1)))
+
+views: view-files
+	$(PYTHON) scripts/check_views.py --views $(BUILD) --die $(VIEW_DIE_UM) \
+		--corner slow "$(call slow_cells,LVT RVT SLVT) $(MACRO_LIBERTY)" \
+		--corner fast "$(call fast_cells,LVT RVT SLVT) $(MACRO_LIBERTY)" \
+		$(foreach mode,$(VIEW_MODES),--mode $(mode) constraints/rxe_$(mode).sdc) \
+		--rules $(PLATFORM_DIR)/rcx_patterns.rules --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) \
+		$(foreach port,$(VIEW_PORTS),--port $(subst :, ,$(port))) \
+		--timer "$(VIEW_TIMER)" --work $(OWN)/views --jobs 2

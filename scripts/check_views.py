@@ -1,0 +1,858 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import csv
+import hashlib
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+TOP = "rxe_top"
+SUPPLIES = ("VDD", "VSS")
+SIDES = ("west", "east", "south", "north")
+MACRO_PREFIX = "fakeram"
+POSITION_TOLERANCE_UM = 0.001
+SCAN_ENABLE_BY_MODE = {"func": "0", "shift": "1"}
+SHOWN_FAULTS = 20
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+
+
+# liberty
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = {}
+        self.groups = []
+
+    def name(self):
+        return self.arguments[0] if self.arguments else ""
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') and token.endswith('"') else token
+
+
+def parse_liberty(text, source="liberty"):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    tokens = LIBERTY_TOKEN.findall(text)
+    root = Group("root", [])
+    stack = [root]
+    position = 0
+    count = len(tokens)
+    while position < count:
+        token = tokens[position]
+        if token == "}":
+            if len(stack) == 1:
+                raise CheckError(f"{source}: unbalanced closing brace")
+            stack.pop()
+            position += 1
+            continue
+        if token == ";":
+            position += 1
+            continue
+        if position + 1 >= count:
+            raise CheckError(f"{source}: statement cut off at {token}")
+        following = tokens[position + 1]
+        if following == ":":
+            end = position + 2
+            while end < count and tokens[end] not in (";", "}"):
+                end += 1
+            if end == position + 2:
+                raise CheckError(f"{source}: attribute {token} has no value")
+            stack[-1].attributes[token] = " ".join(unquote(value) for value in tokens[position + 2:end])
+            position = end + 1 if end < count and tokens[end] == ";" else end
+        elif following == "(":
+            end = position + 2
+            arguments = []
+            while end < count and tokens[end] != ")":
+                if tokens[end] != ",":
+                    arguments.append(unquote(tokens[end]))
+                end += 1
+            if end >= count:
+                raise CheckError(f"{source}: unclosed argument list of {token}")
+            end += 1
+            if end < count and tokens[end] == "{":
+                group = Group(token, arguments)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                position = end + 1
+            else:
+                stack[-1].attributes[token] = arguments
+                position = end + 1 if end < count and tokens[end] == ";" else end
+        else:
+            raise CheckError(f"{source}: unparsed Liberty near '{token} {following}'")
+    if len(stack) != 1:
+        raise CheckError(f"{source}: {len(stack) - 1} groups left open")
+    libraries = root.children("library")
+    if len(libraries) != 1:
+        raise CheckError(f"{source}: {len(libraries)} library groups, not one")
+    return libraries[0]
+
+
+class LibertyCell:
+    def __init__(self, library, source):
+        self.source = source
+        cells = [cell for cell in library.children("cell") if cell.name() == TOP]
+        if len(cells) != 1:
+            raise CheckError(f"{source}: no single cell {TOP}")
+        self.cell = cells[0]
+        self.templates = {group.name(): group for group in library.children("lu_table_template")}
+        self.time_unit = library.attributes.get("time_unit", "")
+        load_unit = library.attributes.get("capacitive_load_unit", [])
+        self.load_unit = "".join(load_unit) if isinstance(load_unit, list) else load_unit
+        self.pins = {}
+        for group in self.cell.groups:
+            if group.kind == "pin":
+                self.add_pin(group, group.attributes.get("direction"))
+            elif group.kind == "bus":
+                for pin in group.children("pin"):
+                    self.add_pin(pin, pin.attributes.get("direction", group.attributes.get("direction")))
+
+    def add_pin(self, group, direction):
+        name = group.name()
+        if name in self.pins:
+            raise CheckError(f"{self.source}: pin {name} stands twice")
+        if direction is None:
+            raise CheckError(f"{self.source}: pin {name} has no direction")
+        self.pins[name] = (direction, group)
+
+    def arcs(self, pin, timing_type, related):
+        if pin not in self.pins:
+            return []
+        return [timing for timing in self.pins[pin][1].children("timing")
+                if timing.attributes.get("timing_type") == timing_type
+                and timing.attributes.get("related_pin") == related]
+
+    def table(self, timing, kind, point):
+        tables = timing.children(kind)
+        if len(tables) != 1:
+            raise CheckError(f"{self.source}: {len(tables)} {kind} tables in one timing group")
+        return evaluate_table(tables[0], self.templates, point, self.source)
+
+
+def numbers(text, source):
+    try:
+        return [float(value) for value in text.replace(",", " ").split()]
+    except ValueError:
+        raise CheckError(f"{source}: unparsed numbers '{text[:60]}'")
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    index = 0
+    while index < len(axis) - 2 and point > axis[index + 1]:
+        index += 1
+    low, high = axis[index], axis[index + 1]
+    share = (point - low) / (high - low)
+    return values[index] + share * (values[index + 1] - values[index])
+
+
+def evaluate_table(table, templates, point, source):
+    values = [numbers(row, source) for row in table.attributes.get("values", [])]
+    if not values:
+        raise CheckError(f"{source}: table {table.kind} has no values")
+    if table.name() == "scalar":
+        return values[0][0]
+    template = templates.get(table.name())
+    if template is None:
+        raise CheckError(f"{source}: no template {table.name()}")
+    axes = []
+    for number in (1, 2, 3):
+        variable = template.attributes.get(f"variable_{number}")
+        if variable is None:
+            break
+        index = table.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
+        if index is None:
+            raise CheckError(f"{source}: template {table.name()} has no index_{number}")
+        if variable not in point:
+            raise CheckError(f"{source}: no value given for {variable}")
+        axes.append((numbers(" ".join(index), source), point[variable]))
+    if len(axes) == 1:
+        flat = [value for row in values for value in row]
+        return interpolate(axes[0][0], flat, axes[0][1])
+    if len(axes) == 2:
+        rows = [interpolate(axes[1][0], row, axes[1][1]) for row in values]
+        return interpolate(axes[0][0], rows, axes[0][1])
+    raise CheckError(f"{source}: table {table.kind} has {len(axes)} axes")
+
+
+def read_liberty(path):
+    return LibertyCell(parse_liberty(read_text(path), str(path)), str(path))
+
+
+# physical views
+
+def read_lef(path):
+    tokens = read_text(path).replace(";", " ; ").split()
+    macro = None
+    pins = {}
+    size = None
+    position = 0
+    pin = None
+    block = None
+    layer = None
+    while position < len(tokens):
+        token = tokens[position]
+        following = tokens[position + 1] if position + 1 < len(tokens) else ""
+        if token == "MACRO":
+            if macro is not None:
+                raise CheckError(f"{path}: more than one macro")
+            macro = following
+            position += 2
+        elif token == "SIZE" and macro:
+            if position + 3 >= len(tokens) or tokens[position + 2] != "BY":
+                raise CheckError(f"{path}: unparsed SIZE")
+            size = (float(tokens[position + 1]), float(tokens[position + 3]))
+            position += 4
+        elif token == "PIN" and macro and block is None:
+            pin = following
+            pins[pin] = {"direction": None, "use": "SIGNAL", "shapes": []}
+            position += 2
+        elif token == "DIRECTION" and pin:
+            pins[pin]["direction"] = following.lower()
+            position += 2
+        elif token == "USE" and pin:
+            pins[pin]["use"] = following
+            position += 2
+        elif token in ("PORT", "OBS"):
+            block = token
+            position += 1
+        elif token == "LAYER" and block:
+            layer = following
+            position += 2
+        elif token == "RECT" and block:
+            start = position + 1
+            if tokens[start] == "MASK":
+                start += 2
+            try:
+                rect = tuple(float(value) for value in tokens[start:start + 4])
+            except ValueError:
+                raise CheckError(f"{path}: unparsed RECT near {' '.join(tokens[position:position + 6])}")
+            if block == "PORT":
+                pins[pin]["shapes"].append((layer, rect))
+            position = start + 4
+        elif token in ("POLYGON", "PATH") and block == "PORT":
+            raise CheckError(f"{path}: pin {pin} has a {token} shape, which the check does not read")
+        elif token == "END":
+            if block and following != pin:
+                block = None
+                layer = None
+                position += 1
+            elif pin and following == pin:
+                pin = None
+                position += 2
+            else:
+                position += 2
+        else:
+            position += 1
+    if macro is None or size is None:
+        raise CheckError(f"{path}: no macro with a SIZE")
+    return {"macro": macro, "size": size, "pins": pins}
+
+
+def read_def(path):
+    unit = None
+    die = None
+    pins = {}
+    statement = []
+    in_pins = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    with handle:
+        for line in handle:
+            if not in_pins:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    unit = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    values = [int(value) for value in re.findall(r"-?\d+", line)]
+                    if len(values) != 4:
+                        raise CheckError(f"{path}: DIEAREA is not a rectangle")
+                    die = values
+                elif line.startswith("PINS "):
+                    in_pins = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            statement.append(line.strip())
+            if line.rstrip().endswith(";"):
+                add_def_pin(" ".join(statement), pins, path)
+                statement = []
+    if unit is None or die is None:
+        raise CheckError(f"{path}: no UNITS or DIEAREA line")
+    if not in_pins:
+        raise CheckError(f"{path}: no PINS section")
+    scale = float(unit)
+    size = ((die[2] - die[0]) / scale, (die[3] - die[1]) / scale)
+    for pin in pins.values():
+        pin["shapes"] = [(layer, tuple(value / scale for value in rect)) for layer, rect in pin["shapes"]]
+    return {"die": size, "pins": pins}
+
+
+def add_def_pin(text, pins, path):
+    head = re.match(r"^- (\S+) \+ NET (\S+)", text)
+    if not head:
+        raise CheckError(f"{path}: unparsed pin {text[:100]}")
+    if "+ SPECIAL" in text or "USE POWER" in text or "USE GROUND" in text:
+        return
+    direction = re.search(r"\+ DIRECTION (\w+)", text)
+    shapes = re.findall(r"\+ LAYER (\w+)(?: MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    places = re.findall(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+    if not direction or not shapes or len(places) != 1:
+        raise CheckError(f"{path}: pin {head.group(1)} has no single placed shape: {text[:100]}")
+    x, y, orient = places[0]
+    if orient != "N":
+        raise CheckError(f"{path}: pin {head.group(1)} has orientation {orient}, which the check does not read")
+    placed = []
+    for layer, *corner in shapes:
+        x1, y1, x2, y2 = (int(value) for value in corner)
+        placed.append((layer, (int(x) + x1, int(y) + y1, int(x) + x2, int(y) + y2)))
+    pins[head.group(1)] = {"direction": direction.group(1).lower(), "shapes": placed}
+
+
+def read_netlist_ports(path):
+    ports = {}
+    in_module = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    with handle:
+        for line in handle:
+            words = line.strip()
+            if not in_module:
+                if re.match(rf"^module\s+{TOP}\b", words):
+                    in_module = True
+                continue
+            match = re.match(r"^(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([^;]+);", words)
+            if match:
+                direction, left, right, names = match.groups()
+                for name in names.split(","):
+                    name = name.strip()
+                    if left is None:
+                        ports[name] = direction
+                    else:
+                        low, high = sorted((int(left), int(right)))
+                        for bit in range(low, high + 1):
+                            ports[f"{name}[{bit}]"] = direction
+            elif re.match(r"^(wire|assign|[A-Za-z_]\w*\s+[\\A-Za-z_])", words) and ports:
+                break
+    if not in_module:
+        raise CheckError(f"{path}: no module {TOP}")
+    if not ports:
+        raise CheckError(f"{path}: module {TOP} declares no ports")
+    return ports
+
+
+def read_pin_table(path):
+    rows = {}
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    with handle:
+        reader = csv.DictReader(handle)
+        wanted = ["port", "direction", "side", "layer", "x_um", "y_um"]
+        if reader.fieldnames != wanted:
+            raise CheckError(f"{path}: columns {reader.fieldnames}, not {wanted}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                point = (float(row["x_um"]), float(row["y_um"]))
+            except (TypeError, ValueError):
+                raise CheckError(f"{path} line {number}: unparsed position")
+            if row["side"] not in SIDES:
+                raise CheckError(f"{path} line {number}: side {row['side']}")
+            rows.setdefault(row["port"], []).append(
+                {"direction": row["direction"], "side": row["side"], "layer": row["layer"], "point": point})
+    if not rows:
+        raise CheckError(f"{path}: no rows")
+    return rows
+
+
+def side_of(rect, size):
+    x1, y1, x2, y2 = rect
+    width, height = size
+    near = POSITION_TOLERANCE_UM
+    if abs(x1) <= near:
+        return "west"
+    if abs(x2 - width) <= near:
+        return "east"
+    if abs(y1) <= near:
+        return "south"
+    if abs(y2 - height) <= near:
+        return "north"
+    return "inside"
+
+
+def centre(rect):
+    return ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+
+
+def read_gds_extent(path):
+    try:
+        import klayout.db
+    except ImportError as error:
+        raise CheckError(f"the GDS reader is missing: {error}")
+    if not os.path.isfile(path):
+        raise CheckError(f"cannot read {path}")
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    tops = [cell for cell in layout.top_cells()]
+    if len(tops) != 1:
+        raise CheckError(f"{path}: {len(tops)} top cells")
+    box = tops[0].dbbox()
+    return tops[0].name, (box.left, box.bottom, box.right, box.top)
+
+
+# constraints
+
+def sdc_commands(text):
+    return [" ".join(command.split()) for command in text.replace("\\\n", " ").splitlines()]
+
+
+def strip_driving_cells(text):
+    kept = [line for line in sdc_commands(text) if not line.startswith("set_driving_cell")]
+    return "\n".join(kept) + "\n"
+
+
+def output_load(commands, source):
+    if any(command.startswith("set_input_transition") for command in commands):
+        raise CheckError(f"{source}: set_input_transition found, and the timing check assumes ideal input slews")
+    loads = [re.match(r"^set_load (\S+) \[all_outputs\]$", command) for command in commands]
+    loads = [float(match.group(1)) for match in loads if match]
+    if len(loads) != 1:
+        raise CheckError(f"{source}: no single 'set_load VALUE [all_outputs]'")
+    return loads[0]
+
+
+def clock_periods(commands):
+    periods = {}
+    for command in commands:
+        match = re.match(r"^create_clock -name (\S+) -period (\S+)", command)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+    return periods
+
+
+def scan_enable_case(commands):
+    for command in commands:
+        match = re.match(r"^set_case_analysis (\S+) \[get_ports \{?scan_en\}?\]$", command)
+        if match:
+            return match.group(1)
+    return None
+
+
+# comparisons
+
+class Faults:
+    def __init__(self):
+        self.kinds = {}
+
+    def add(self, kind, text):
+        self.kinds.setdefault(kind, []).append(text)
+
+    def count(self):
+        return sum(len(texts) for texts in self.kinds.values())
+
+    def lines(self):
+        for kind, texts in self.kinds.items():
+            for text in texts[:SHOWN_FAULTS]:
+                yield f"FAULT {kind}: {text}"
+            if len(texts) > SHOWN_FAULTS:
+                yield f"FAULT {kind}: {len(texts) - SHOWN_FAULTS} more"
+
+
+def check_files(views, expected_die, corners, faults):
+    lef = read_lef(views / "rxe.lef")
+    layout = read_def(views / "fill.def")
+    netlist = read_netlist_ports(views / "rxe.v")
+    power_netlist = read_netlist_ports(views / "rxe_power.v")
+    table = read_pin_table(views / "rxe_pins.csv")
+    liberty = {corner: read_liberty(views / f"rxe_{corner}.lib") for corner in corners}
+
+    if lef["macro"] != TOP:
+        faults.add("lef", f"macro {lef['macro']}, not {TOP}")
+    for name, size in (("fill.def DIEAREA", layout["die"]), ("the floorplan", expected_die)):
+        if any(abs(a - b) > POSITION_TOLERANCE_UM for a, b in zip(lef["size"], size)):
+            faults.add("lef", f"SIZE {lef['size'][0]:.3f} x {lef['size'][1]:.3f} um differs from "
+                       f"{name} {size[0]:.3f} x {size[1]:.3f} um")
+
+    lef_signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for supply in SUPPLIES:
+        if supply not in lef["pins"] or not lef["pins"][supply]["shapes"]:
+            faults.add("lef", f"no supply pin {supply}")
+        if supply not in power_netlist:
+            faults.add("netlist", f"rxe_power.v has no supply port {supply}")
+    power_signals = {name: direction for name, direction in power_netlist.items() if name not in SUPPLIES}
+
+    ports = netlist
+    views_of_ports = {
+        "rxe.lef": {name: pin["direction"] for name, pin in lef_signals.items()},
+        "rxe_power.v": power_signals,
+        "rxe_pins.csv": {name: rows[0]["direction"] for name, rows in table.items()},
+        "fill.def": {name: pin["direction"] for name, pin in layout["pins"].items()},
+    }
+    for corner, cell in liberty.items():
+        views_of_ports[f"rxe_{corner}.lib"] = {name: pin[0] for name, pin in cell.pins.items()}
+    for view, found in views_of_ports.items():
+        for name in sorted(set(ports) - set(found)):
+            faults.add("ports", f"{name} of rxe.v is missing from {view}")
+        for name in sorted(set(found) - set(ports)):
+            faults.add("ports", f"{name} of {view} is not a port of rxe.v")
+        for name in sorted(set(ports) & set(found)):
+            if found[name] != ports[name]:
+                faults.add("ports", f"{name} is an {ports[name]} in rxe.v and an {found[name]} in {view}")
+
+    for name in sorted(set(table) & set(lef_signals)):
+        shapes = lef_signals[name]["shapes"]
+        rows = table[name]
+        if len(shapes) != len(rows):
+            faults.add("pins", f"{name} has {len(shapes)} shapes in the LEF and {len(rows)} rows in the pin table")
+            continue
+        for (layer, rect), row in zip(sorted(shapes, key=lambda s: centre(s[1])), sorted(rows, key=lambda r: r["point"])):
+            side = side_of(rect, lef["size"])
+            point = centre(rect)
+            if side == "inside":
+                faults.add("pins", f"{name} on {layer} touches no edge of the LEF outline")
+            elif side != row["side"] or layer != row["layer"]:
+                faults.add("pins", f"{name} is on the {side} side on {layer} in the LEF and on the "
+                           f"{row['side']} side on {row['layer']} in the pin table")
+            elif max(abs(a - b) for a, b in zip(point, row["point"])) > POSITION_TOLERANCE_UM:
+                faults.add("pins", f"{name} stands at {point[0]:.3f}, {point[1]:.3f} um in the LEF and at "
+                           f"{row['point'][0]:.3f}, {row['point'][1]:.3f} um in the pin table")
+    for name in sorted(set(table) & set(layout["pins"])):
+        shapes = layout["pins"][name]["shapes"]
+        for layer, rect in shapes:
+            side = side_of(rect, layout["die"])
+            if not any(row["side"] == side and row["layer"] == layer
+                       and max(abs(a - b) for a, b in zip(centre(rect), row["point"])) <= POSITION_TOLERANCE_UM
+                       for row in table[name]):
+                faults.add("pins", f"{name} on {layer} at {centre(rect)[0]:.3f}, {centre(rect)[1]:.3f} um "
+                           f"in fill.def has no matching row in the pin table")
+    return {"ports": len(ports), "lef_size": lef["size"], "die": layout["die"], "liberty": liberty}
+
+
+def check_spef(path, rules, faults):
+    header = []
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("*NAME_MAP") or len(header) > 40:
+                    break
+                header.append(line.strip())
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if not header or not header[0].startswith("*SPEF"):
+        raise CheckError(f"{path}: no SPEF header")
+    if f'*DESIGN "{TOP}"' not in header:
+        faults.add("spef", f"{path} is not of design {TOP}")
+    noted = [re.match(r"^// extraction rules (\S+) sha256 (\w+)$", line) for line in header]
+    noted = [match for match in noted if match]
+    if len(noted) != 1:
+        faults.add("spef", f"{path} does not name its extraction rules")
+        return None
+    named, digest = noted[0].groups()
+    if pathlib.Path(named).resolve() != pathlib.Path(rules).resolve():
+        faults.add("spef", f"{path} was extracted with {named}, not with {rules}")
+    else:
+        with open(rules, "rb") as handle:
+            if hashlib.sha256(handle.read()).hexdigest() != digest:
+                faults.add("spef", f"{path} was extracted with another version of {rules}")
+    return named
+
+
+def check_mode_sdc(views, sources, faults):
+    for mode, source in sources.items():
+        written = sdc_commands(read_text(views / f"rxe_{mode}.sdc"))
+        wanted = clock_periods(sdc_commands(read_text(source)))
+        found = clock_periods(written)
+        if not wanted:
+            raise CheckError(f"{source}: no create_clock")
+        if found != wanted:
+            faults.add("sdc", f"rxe_{mode}.sdc has the clocks {found}, and {source} {wanted}")
+        case = scan_enable_case(written)
+        if case != SCAN_ENABLE_BY_MODE.get(mode):
+            faults.add("sdc", f"rxe_{mode}.sdc holds scan_en at {case}, not at {SCAN_ENABLE_BY_MODE.get(mode)}")
+
+
+def check_gds(path, die, faults):
+    name, extent = read_gds_extent(path)
+    if name != TOP:
+        faults.add("gds", f"{path} has the top cell {name}, not {TOP}")
+    wanted = (0.0, 0.0, die[0], die[1])
+    if max(abs(a - b) for a, b in zip(extent, wanted)) > POSITION_TOLERANCE_UM:
+        faults.add("gds", f"{path} spans {extent}, not the die {wanted}")
+
+
+# timing
+
+def parse_timer_output(text, source):
+    unit = None
+    paths = []
+    missing = []
+    for line in text.splitlines():
+        if line.startswith("unit "):
+            unit = float(line.split()[1])
+        elif line.startswith("missing "):
+            missing.append(line.split("=", 1)[1])
+        elif line.startswith("path "):
+            fields = dict(field.split("=", 1) for field in line.split()[1:])
+            try:
+                for key in ("period", "slack", "start_arrival", "arrival"):
+                    fields[key] = float(fields[key])
+            except (KeyError, ValueError):
+                raise CheckError(f"{source}: unparsed path line {line[:120]}")
+            paths.append(fields)
+    if unit is None:
+        raise CheckError(f"{source}: the timer printed no time unit")
+    for path in paths:
+        for key in ("period", "slack", "start_arrival", "arrival"):
+            path[key] /= unit
+    return paths, missing
+
+
+def port_timing(paths, port, clock):
+    """The block's own figures for one port: setup and hold requirements of an input, and the latest and
+    earliest clock-to-output delays of an output, by transition, in ps from the clock's edge at the clock port."""
+    figures = {}
+    for path in paths:
+        if path["port"] != port or path["clock"] != clock:
+            continue
+        macro = path["start_cell"].startswith(MACRO_PREFIX) or path["end_cell"].startswith(MACRO_PREFIX)
+        transition = path["transition"]
+        if path["direction"] == "input" and path["kind"] == "check":
+            if path["role"] == "setup":
+                value = path["period"] - path["start_arrival"] - path["slack"]
+                arc = "setup"
+            elif path["role"] == "hold":
+                value = path["start_arrival"] - path["slack"]
+                arc = "hold"
+            else:
+                continue
+            better = max
+        elif path["direction"] == "output" and path["kind"] == "output":
+            value = path["arrival"]
+            arc = "late" if path["delay"] == "max" else "early"
+            better = max if arc == "late" else min
+        else:
+            continue
+        key = (arc, transition)
+        if key not in figures or better(value, figures[key][0]) == value:
+            figures[key] = (value, macro)
+    return figures
+
+
+def liberty_timing(cell, port, clock, load):
+    figures = {}
+    if port not in cell.pins:
+        return figures
+    direction = cell.pins[port][0]
+    if direction == "input":
+        for arc, timing_type in (("setup", "setup_rising"), ("hold", "hold_rising")):
+            groups = cell.arcs(port, timing_type, clock)
+            if len(groups) > 1:
+                raise CheckError(f"{cell.source}: {len(groups)} {timing_type} groups on {port}")
+            for group in groups:
+                point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+                for transition in ("rise", "fall"):
+                    figures[(arc, transition)] = cell.table(group, f"{transition}_constraint", point)
+    elif direction == "output":
+        for group in cell.arcs(port, "rising_edge", clock):
+            arc = "early" if "sdf_cond" in group.attributes else "late"
+            if any(key[0] == arc for key in figures):
+                raise CheckError(f"{cell.source}: two {arc} rising_edge groups on {port}")
+            point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+            for transition in ("rise", "fall"):
+                figures[(arc, transition)] = cell.table(group, f"cell_{transition}", point)
+    return figures
+
+
+def derates(commands, source):
+    """The design-wide late and early derates, which must be equal for cell and net delays."""
+    found = {}
+    for command in commands:
+        match = re.match(r"^set_timing_derate -(early|late) -(cell|net)_delay (\S+)$", command)
+        if match:
+            found[(match.group(1), match.group(2))] = float(match.group(3))
+    factors = {}
+    for side in ("early", "late"):
+        cell = found.get((side, "cell"), 1.0)
+        net = found.get((side, "net"), 1.0)
+        if cell != net:
+            raise CheckError(f"{source}: the {side} cell and net derates differ, so no one factor scales an arc")
+        factors[side] = cell
+    return factors
+
+
+def compare_timing(corner, cell, paths, missing, ports, load, factors, limits, faults):
+    """Each arc of the view against the block's timing. The view's clock-to-output arcs come without the
+    design's derate and take it at the top, so they are scaled by it here; its setup and hold arcs carry it.
+    Optimism is what the view promises beyond the block's timing."""
+    rows = []
+    for port in missing:
+        faults.add("timing", f"{corner}: the timer has no port {port}")
+    for port, clock in ports:
+        view = liberty_timing(cell, port, clock, load)
+        block = port_timing(paths, port, clock)
+        if not view:
+            faults.add("timing", f"{corner}: rxe_{corner}.lib has no arcs from {clock} on {port}")
+        if not block:
+            faults.add("timing", f"{corner}: the timer found no path of {port} on {clock}")
+        for key in sorted(set(view) | set(block)):
+            arc, transition = key
+            if key not in view or key not in block:
+                where = f"rxe_{corner}.lib" if key not in view else "the timer"
+                faults.add("timing", f"{corner}: {port} {arc} {transition} is missing from {where}")
+                continue
+            value, macro = block[key]
+            scaled = view[key] * factors.get(arc, 1.0)
+            optimism = scaled - value if arc == "early" else value - scaled
+            limit = limits["optimism"] if optimism >= 0 else limits["pessimism"]
+            bound = limit[0] + limit[1] / 100 * abs(value)
+            rows.append((port, corner, arc, transition, view[key], scaled, value, optimism, bound, macro))
+            if abs(optimism) > bound:
+                sense = "optimistic" if optimism >= 0 else "pessimistic"
+                faults.add("timing", f"{corner}: {port} {arc} {transition} is {scaled:.1f} ps in rxe_{corner}.lib and "
+                           f"{value:.1f} ps in the block's timing, {abs(optimism):.1f} ps {sense} (limit {bound:.1f})")
+    return rows
+
+
+def run_timer(command, script, corner, liberty, views, sdc, ports, work, timeout):
+    log = work / f"timing_{corner}.log"
+    environment = dict(os.environ)
+    environment.update({
+        "RXE_CHECK_LIBERTY": " ".join(liberty),
+        "RXE_CHECK_NETLIST": str(views / "rxe.v"),
+        "RXE_CHECK_SPEF": str(views / "rxe.spef"),
+        "RXE_CHECK_SDC": str(sdc),
+        "RXE_CHECK_PORTS": " ".join(port for port, _ in ports),
+        "RXE_SCAN_EN": "0",
+    })
+    try:
+        result = subprocess.run(command.split() + [str(script)], env=environment, capture_output=True,
+                                text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"the timer at the {corner} corner ran past {timeout} s")
+    except OSError as error:
+        raise CheckError(f"the timer did not start: {error}")
+    log.write_text(result.stdout + result.stderr)
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("Error")]
+    if result.returncode != 0 or errors:
+        raise CheckError(f"the timer at the {corner} corner failed (exit {result.returncode}), see {log}: "
+                         f"{errors[0] if errors else ''}")
+    return parse_timer_output(result.stdout, str(log))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, type=pathlib.Path)
+    parser.add_argument("--die", required=True, help="WIDTHxHEIGHT in um")
+    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"),
+                        help="corner name and the cell and macro Liberty files of that corner")
+    parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("NAME", "SDC"))
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--port", nargs=2, action="append", required=True, metavar=("PORT", "CLOCK"))
+    parser.add_argument("--optimism", nargs=2, type=float, required=True, metavar=("PS", "PERCENT"),
+                        help="largest difference by which the view may promise more than the block's timing")
+    parser.add_argument("--pessimism", nargs=2, type=float, required=True, metavar=("PS", "PERCENT"))
+    parser.add_argument("--timer", required=True)
+    parser.add_argument("--work", required=True, type=pathlib.Path)
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900)
+    arguments = parser.parse_args()
+
+    faults = Faults()
+    try:
+        width, height = (float(value) for value in arguments.die.split("x"))
+        corners = {name: files.split() for name, files in arguments.corner}
+        modes = dict(arguments.mode)
+        ports = [tuple(pair) for pair in arguments.port]
+        arguments.work.mkdir(parents=True, exist_ok=True)
+
+        figures = check_files(arguments.views, (width, height), list(corners), faults)
+        print(f"ports: {figures['ports']} in the netlist, checked in the LEF, both netlists, "
+              f"{', '.join(f'rxe_{corner}.lib' for corner in corners)}, the pin table and fill.def")
+        print(f"size: LEF {figures['lef_size'][0]:.3f} x {figures['lef_size'][1]:.3f} um, "
+              f"die {figures['die'][0]:.3f} x {figures['die'][1]:.3f} um, floorplan {width:.3f} x {height:.3f} um")
+        rules = check_spef(arguments.views / "rxe.spef", arguments.rules, faults)
+        print(f"parasitics: rxe.spef from {rules}, one set of rules read at every corner")
+        check_mode_sdc(arguments.views, modes, faults)
+        print(f"constraints: {', '.join(f'rxe_{mode}.sdc' for mode in modes)} against their sources")
+        check_gds(arguments.views / "rxe.gds", figures["die"], faults)
+        print("layout: rxe.gds top cell and extent")
+
+        source = modes.get("func")
+        if source is None:
+            raise CheckError("no functional mode given")
+        text = strip_driving_cells(read_text(source))
+        commands = sdc_commands(text)
+        if any(command.startswith("set_driving_cell") for command in commands):
+            raise CheckError("set_driving_cell is left in the timing check's constraints")
+        load = output_load(commands, source)
+        factors = derates(commands, source)
+        sdc = arguments.work / "func_undriven.sdc"
+        sdc.write_text(text)
+
+        script = pathlib.Path(__file__).with_suffix(".tcl")
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            runs = {corner: pool.submit(run_timer, arguments.timer, script, corner, liberty, arguments.views, sdc,
+                                        ports, arguments.work, arguments.timeout)
+                    for corner, liberty in corners.items()}
+            results = {corner: run.result() for corner, run in runs.items()}
+        rows = []
+        for corner, (paths, missing) in results.items():
+            rows += compare_timing(corner, figures["liberty"][corner], paths, missing, ports, load, factors,
+                                   {"optimism": arguments.optimism, "pessimism": arguments.pessimism}, faults)
+    except CheckError as error:
+        print(f"FAULT check could not run: {error}")
+        return 1
+
+    print(f"timing: view against the block's timing at zero input slew and {load:g} fF; clock-to-output arcs "
+          f"scaled by the derates {factors['late']:g} (late) and {factors['early']:g} (early)")
+    print(f"limits: optimism {arguments.optimism[0]:g} ps + {arguments.optimism[1]:g}%, "
+          f"pessimism {arguments.pessimism[0]:g} ps + {arguments.pessimism[1]:g}% of the block's figure")
+    print(f"{'port':18} {'corner':6} {'arc':6} {'edge':5} {'view':>7} {'scaled':>7} {'block':>7} {'optimism':>9} {'limit':>6}")
+    estimates = False
+    for port, corner, arc, transition, view, scaled, block, optimism, bound, macro in rows:
+        note = " estimate" if macro else ""
+        estimates = estimates or macro
+        print(f"{port:18} {corner:6} {arc:6} {transition:5} {view:7.1f} {scaled:7.1f} {block:7.1f} {optimism:+9.1f} "
+              f"{bound:6.1f}{note}")
+    if estimates:
+        print("an estimate rests on a path that starts or ends at an SRAM, whose timing view is typical-only")
+    for line in faults.lines():
+        print(line)
+    if faults.count():
+        print(f"views: {faults.count()} faults")
+        return 1
+    print(f"views: pass, {len(rows)} arcs within the limit")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,59 @@
+foreach file $::env(RXE_CHECK_LIBERTY) {
+  read_liberty $file
+}
+read_verilog $::env(RXE_CHECK_NETLIST)
+link_design rxe_top
+read_spef $::env(RXE_CHECK_SPEF)
+read_sdc $::env(RXE_CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# a block's timing view leaves clock uncertainty to the design that uses it
+set_clock_uncertainty 0 [all_clocks]
+
+# one line a path, in the constraints' time unit
+puts "unit [sta::time_sta_ui 1e-12]"
+proc cell_at {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  return [get_name [[$pin instance] cell]]
+}
+
+foreach port $::env(RXE_CHECK_PORTS) {
+  set object [get_ports -quiet $port]
+  if {$object eq ""} {
+    puts "missing port=$port"
+    continue
+  }
+  set direction [get_property $object direction]
+  foreach transition {rise fall} {
+    foreach delay {max min} {
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -${transition}_from $object -path_delay $delay -group_path_count 20]
+      } else {
+        set ends [find_timing_paths -${transition}_to $object -path_delay $delay -group_path_count 20]
+      }
+      foreach end $ends {
+        set start [[$end path] start_path]
+        set clock [$end target_clk]
+        if {[$end is_path_delay]} {
+          set kind path_delay
+        } elseif {[$end is_output_delay]} {
+          set kind output
+        } elseif {[$end is_check]} {
+          set kind check
+        } else {
+          set kind other
+        }
+        set fields [list port=$port direction=$direction transition=$transition delay=$delay kind=$kind \
+                      role=[string map {" " _} [$end check_role]] \
+                      clock=[expr {$clock eq "NULL" ? "none" : [get_name $clock]}] \
+                      period=[expr {$clock eq "NULL" ? 0 : [get_property $clock period]}] \
+                      slack=[sta::time_sta_ui [$end slack]] start_arrival=[sta::time_sta_ui [$start arrival]] \
+                      arrival=[sta::time_sta_ui [$end data_arrival_time]] \
+                      start_cell=[cell_at [$start pin]] end_cell=[cell_at [$end pin]]]
+        puts "path [join $fields]"
+      }
+    }
+  }
+}

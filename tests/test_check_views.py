@@ -1,0 +1,130 @@
+import pathlib
+import shutil
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "views"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import check_views  # noqa: E402
+
+DIE = (20.0, 10.0)
+CORNERS = ["slow", "fast"]
+PORTS = [("in_valid", "clk"), ("rep_valid", "clk")]
+FACTORS = {"early": 0.95, "late": 1.05}
+LIMITS = {"optimism": (2.0, 1.0), "pessimism": (20.0, 0.0)}
+LOAD = 5.0
+
+
+def views_with(tmp_path, replacements):
+    folder = tmp_path / "views"
+    shutil.copytree(CASES, folder)
+    for name, source in replacements.items():
+        shutil.copyfile(CASES / source, folder / name)
+    return folder
+
+
+def fault_texts(folder, die=DIE):
+    faults = check_views.Faults()
+    check_views.check_files(folder, die, CORNERS, faults)
+    return list(faults.lines())
+
+
+def timing_faults(text):
+    faults = check_views.Faults()
+    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
+    paths, missing = check_views.parse_timer_output(text, "timer")
+    rows = check_views.compare_timing("slow", cell, paths, missing, PORTS, LOAD, FACTORS, LIMITS, faults)
+    return rows, list(faults.lines())
+
+
+def test_case_views_agree(tmp_path):
+    assert fault_texts(views_with(tmp_path, {})) == []
+
+
+def test_wrong_lef_size_fails(tmp_path):
+    faults = fault_texts(views_with(tmp_path, {"rxe.lef": "rxe_wrong_size.lef"}))
+    assert "FAULT lef: SIZE 20.000 x 12.000 um differs from fill.def DIEAREA 20.000 x 10.000 um" in faults
+    assert any("differs from the floorplan" in text for text in faults)
+
+
+def test_die_other_than_floorplan_fails(tmp_path):
+    faults = fault_texts(views_with(tmp_path, {}), die=(332.64, 168.48))
+    assert any("differs from the floorplan 332.640 x 168.480 um" in text for text in faults)
+
+
+def test_port_missing_from_lef_fails(tmp_path):
+    faults = fault_texts(views_with(tmp_path, {"rxe.lef": "rxe_missing_port.lef"}))
+    assert faults == ["FAULT ports: rep_valid of rxe.v is missing from rxe.lef"]
+
+
+def test_pin_on_wrong_side_fails(tmp_path):
+    faults = fault_texts(views_with(tmp_path, {"rxe_pins.csv": "rxe_pins_wrong_side.csv"}))
+    assert "FAULT pins: in_valid is on the west side on M4 in the LEF and on the north side on M4 in the pin table" in faults
+    assert any("in_valid on M4" in text and "fill.def has no matching row" in text for text in faults)
+
+
+def test_bus_bits_and_directions_are_read():
+    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
+    assert cell.pins["in_data[0]"][0] == "input"
+    assert cell.pins["rep_valid"][0] == "output"
+    ports = check_views.read_netlist_ports(CASES / "rxe_power.v")
+    assert ports == {"VDD": "inout", "VSS": "inout", "clk": "input", "in_valid": "input", "rep_valid": "output",
+                     "in_data[0]": "input", "in_data[1]": "input"}
+
+
+def test_view_arcs_at_zero_slew_and_load():
+    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
+    arcs = check_views.liberty_timing(cell, "rep_valid", "clk", LOAD)
+    assert arcs[("late", "rise")] == pytest.approx(160.0)
+    assert arcs[("early", "fall")] == pytest.approx(130.0)
+    arcs = check_views.liberty_timing(cell, "in_valid", "clk", LOAD)
+    assert arcs[("setup", "rise")] == pytest.approx(50.0)
+    assert arcs[("hold", "fall")] == pytest.approx(35.0)
+
+
+def test_block_timing_agrees():
+    rows, faults = timing_faults((CASES / "timer_slow.txt").read_text())
+    assert faults == []
+    assert len(rows) == 8
+    estimates = [row for row in rows if row[-1]]
+    assert [(row[0], row[2], row[3]) for row in estimates] == [("in_valid", "setup", "fall")]
+
+
+def test_optimistic_view_fails():
+    text = (CASES / "timer_slow.txt").read_text().replace("slack=-30.5", "slack=-40.0")
+    rows, faults = timing_faults(text)
+    assert faults == ["FAULT timing: slow: in_valid hold rise is 30.0 ps in rxe_slow.lib and 40.0 ps in the "
+                      "block's timing, 10.0 ps optimistic (limit 2.4)"]
+
+
+def test_underated_output_arcs_fail_against_derated_timing():
+    rows, faults = timing_faults((CASES / "timer_slow.txt").read_text().replace("arrival=168.0", "arrival=190.0"))
+    assert any("rep_valid late rise" in text and "optimistic" in text for text in faults)
+
+
+def test_missing_arc_fails():
+    lines = [line for line in (CASES / "timer_slow.txt").read_text().splitlines() if "delay=min kind=output" not in line]
+    rows, faults = timing_faults("\n".join(lines))
+    assert "FAULT timing: slow: rep_valid early rise is missing from the timer" in faults
+
+
+def test_timer_without_unit_cannot_pass():
+    with pytest.raises(check_views.CheckError):
+        check_views.parse_timer_output("path port=in_valid\n", "timer")
+
+
+def test_broken_liberty_cannot_pass():
+    text = (CASES / "rxe_slow.lib").read_text()
+    with pytest.raises(check_views.CheckError):
+        check_views.parse_liberty(text[: text.rindex("}")], "cut")
+
+
+def test_driving_cells_are_stripped():
+    text = "set_load 5 [all_outputs]\nset_driving_cell -lib_cell BUFx4_ASAP7_75t_R \\\n    -pin Y [all_inputs]\n"
+    stripped = check_views.strip_driving_cells(text)
+    assert "set_driving_cell" not in stripped
+    assert "-pin Y" not in stripped
+    assert check_views.output_load(check_views.sdc_commands(stripped), "sdc") == 5.0
