@@ -1,0 +1,515 @@
+Marbachi-RXE integration notes
+==============================
+
+Marbachi-RXE is the regular-expression match engine of one 25 Gb/s flow group, and the SmartNIC carries 16 instances of it.
+Each instance is the hardened block ``rxe`` (top module ``rxe_top``), laid out flat in ASAP7 with 384 states and 15 SRAM macros.
+It runs its datapath on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 500 MHz, and it carries two register stages of the 512-bit packet datapath between the parser and the DMA block.
+What is seen at the ports and registers is specified in "Marbachi-RXE interface", and the floorplan and clock structure are derived in "Marbachi-RXE design plan".
+
+Figures marked run r06 come from the layout of commit 89ca2fc and the sign-off run on it, as the run record "r06 whole sign-off" describes.
+Clock and port figures were measured again on the final layout of that run, and each section says how.
+The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
+The block is not signed off, because run r06 ended SIGNOFF OPEN with the mutant check open.
+
+Outline and pins
+----------------
+
+==========================  ==============================================
+figure                      value, run r06
+==========================  ==============================================
+die                         332.64 x 168.48 um (56,043.2 um2)
+core                        328.32 x 164.16 um, 2.16 um inside the die
+signal routing              M2 to M7
+supply                      M1 and M2 rails, M5 and M8 over the macros, M9
+pins                        M4 and M6 on the west and east edges, M5 and M7 on the north and south edges
+supply pins                 VDD and VSS on M9 (see Power)
+==========================  ==============================================
+
+The sides below hold for the block placed in R0.
+The byte stream and the feedthrough enter on the west edge, the feedthrough leaves on the east edge, the reports leave on the south edge, and the AHB-Lite port is on the north edge.
+Mirroring about the vertical axis (MY) swaps west and east, and mirroring about the horizontal axis (MX) swaps north and south.
+
+Positions are pin centres from the south-west corner of the die, given as y on the west and east edges and as x on the south and north edges.
+The feedthrough pins are in bit order from the top of the band down.
+Within the other ranges the pin placer has set the bits in no bus order, and the pin table among the views gives the place of each bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - direction
+     - layer
+     - position (um), run r06
+   * - west
+     - ``clk``
+     - in
+     - M4
+     - 93.996
+   * - west
+     - ``rst_n``
+     - in
+     - M4
+     - 54.540
+   * - west
+     - ``in_valid``, ``in_sop``, ``in_eop``, ``in_keep[3:0]``, ``in_flow[5:0]``, ``in_ready``
+     - in, ``in_ready`` out
+     - M4, M6
+     - 54.03 to 54.80
+   * - west
+     - ``in_data[31:0]``
+     - in
+     - M4 (18 bits), M6 (14 bits)
+     - 54.83 to 133.93
+   * - west
+     - ``ft_in_valid``
+     - in
+     - M4
+     - 165.276
+   * - west
+     - ``ft_in_data[255:0]``
+     - in
+     - M4
+     - 165.180 (bit 0) down to 138.060 (bit 255)
+   * - west
+     - ``ft_in_data[511:256]``
+     - in
+     - M6
+     - 165.264 (bit 256) down to 138.064 (bit 511)
+   * - east
+     - ``ft_out_valid``, ``ft_out_data[511:0]``
+     - out
+     - M4, M6
+     - the layer and position of the matching input
+   * - south
+     - ``rep_valid``
+     - out
+     - M7
+     - 141.968
+   * - south
+     - ``rep_ready``
+     - in
+     - M7
+     - 142.480
+   * - south
+     - ``rep_data[63:0]``
+     - out
+     - M5 (33 bits), M7 (31 bits)
+     - 142.76 to 156.49
+   * - north
+     - ``hclk``
+     - in
+     - M5
+     - 143.148
+   * - north
+     - ``hresetn``
+     - in
+     - M5
+     - 144.588
+   * - north
+     - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hreadyout``, ``hresp``
+     - in, ``hreadyout`` and ``hresp`` out
+     - M5, M7
+     - 144.40 to 147.18
+   * - north
+     - ``hburst[2:0]``
+     - in
+     - M5, M7
+     - 146.51 to 189.71
+   * - north
+     - ``haddr[31:0]``
+     - in
+     - M5 (15 bits), M7 (17 bits)
+     - 143.50 to 191.25
+   * - north
+     - ``hwdata[31:0]``
+     - in
+     - M5 (19 bits), M7 (13 bits)
+     - 141.97 to 146.89
+   * - north
+     - ``hrdata[31:0]``
+     - out
+     - M5 (17 bits), M7 (15 bits)
+     - 141.32 to 147.22
+   * - north
+     - ``scan_in[15:0]``
+     - in
+     - M5 (11 bits), M7 (5 bits)
+     - 143.24 to 147.28
+   * - north
+     - ``scan_en``
+     - in
+     - M7
+     - 158.352
+   * - north
+     - ``scan_out[15:0]``
+     - out
+     - M5 (10 bits), M7 (6 bits)
+     - 188.75 to 190.96
+
+Inside the block, signals are routed on M2 to M7.
+M8 carries supply straps over the macros, and M9 carries supply straps across the whole block.
+The LEF abstract obstructs M1 to M9 over the whole outline.
+The top therefore routes nothing over an instance and meets it only at its pins.
+
+Clocks
+------
+
+``clk`` enters at the middle of the west edge and drives a root buffer beside the pin, a trunk up the west strip and along the north edge of the macro band to one buffer over each group, and tap buffers at the top of each channel, in the bands under and over each group and in the west strip.
+The tree builder has added the leaf levels below the taps (design plan, section Clocks).
+The SRAM clock pins hang on buffers of their own, fed from the nearest tap.
+``hclk`` enters on the north edge and has a small tree in the north band.
+
+The insertion delays below were read from the final DEF of run r06 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
+The edge at the clock pin is ideal, and each figure lies midway between the early and the late arrival, which takes the 5% derate out.
+Port registers are the flops that take an input or drive an output of the byte stream, report, feedthrough and AHB-Lite ports.
+
+.. list-table:: Insertion delay from the clock pin, run r06
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ``clk``
+     - slow
+     - 9,457 flops
+     - 305.8
+     - 330.5
+     - 347.6
+   * - ``clk``
+     - slow
+     - 1,193 port flops
+     - 321.0
+     - 328.8
+     - 337.7
+   * - ``clk``
+     - slow
+     - 15 SRAMs
+     - 242.0
+     - 270.4
+     - 309.8
+   * - ``clk``
+     - fast
+     - 9,457 flops
+     - 193.3
+     - 210.1
+     - 223.3
+   * - ``clk``
+     - fast
+     - 1,193 port flops
+     - 198.3
+     - 206.3
+     - 214.3
+   * - ``clk``
+     - fast
+     - 15 SRAMs
+     - 155.0
+     - 171.0
+     - 196.7
+   * - ``hclk``
+     - slow
+     - 242 flops
+     - 61.2
+     - 65.0
+     - 67.8
+   * - ``hclk``
+     - slow
+     - 211 port flops
+     - 61.2
+     - 64.8
+     - 67.8
+   * - ``hclk``
+     - fast
+     - 242 flops
+     - 36.5
+     - 40.4
+     - 43.3
+   * - ``hclk``
+     - fast
+     - 211 port flops
+     - 36.5
+     - 40.3
+     - 43.2
+
+The timing views carry this spread as the minimum and maximum clock tree path of each clock pin.
+In the r06 views, for a rising edge at zero input slew, without derates and with the SRAM clock pins included, these are 238.7 to 356.4 ps for ``clk`` and 58.1 to 70.7 ps for ``hclk`` at the slow corner, and 152.7 to 228.0 ps and 35.2 to 44.7 ps at the fast corner.
+
+Sign-off reports a larger mean, because it keeps the BUFx4 that the constraints put on all inputs, clock pins included, and extracts the parasitics again.
+The driving cell adds 9.7 ps on ``clk`` and 18.3 ps on ``hclk`` at the slow corner, and sign-off's extraction reads the ``clk`` tree 9.5 ps slower than the hand-off SPEF does.
+
+=============================================  ===========  ===========  ===========
+sign-off figure, run r06                       slow         typical      fast
+=============================================  ===========  ===========  ===========
+``clk`` mean at the registers (ps)             349.7        267.9        222.2
+``hclk`` mean at the registers (ps)            83.3         60.2         48.0
+``clk`` skew (ps)                              39.3
+port register skew, ``clk`` / ``hclk`` (ps)    18.1 / 3.8   13.9 / 3.9   12.6 / 4.0
+clock slew at the clock pins, max (ps)                      32.9
+=============================================  ===========  ===========  ===========
+
+The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
+The top's tree must therefore reach each instance's ``clk`` pin about 330 ps (slow corner) or 210 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 65 ps or 40 ps ahead.
+The ``clk`` insertion changes by 120 ps between the corners, and a top tree whose delay scales otherwise leaves the difference as skew at one of them.
+The skew that each interface tolerates is given under Port timing.
+
+Port timing
+-----------
+
+In the functional mode each data port is timed against the mean register arrival of its clock, with the budget below as its maximum delay and 0 as its minimum delay on all inputs and outputs.
+The constraints add 30 ps setup and 8 ps hold uncertainty and 5% derates on cells and nets.
+A driving neighbour must therefore bring an input to the pin no later than the budget after its clock edge and must not change it before that edge.
+A receiving neighbour may spend at most the budget from the pin to its register, setup included, and its path from the pin must cover its register's hold time.
+
+The slacks were read from the final DEF of run r06 with sign-off's extraction and the functional constraints as written, one corner a session.
+The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+57.6 ps and +5.1 ps).
+With the hand-off SPEF the port slacks differ from these by at most 23 ps in setup and 3.3 ps in hold.
+No port path passes through an SRAM, and none of these figures rests on the SRAM models.
+
+.. list-table:: Port timing in the functional mode, run r06
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - budget (ps)
+     - setup slack at slow, in / out (ps)
+     - hold slack at fast, in / out (ps)
+   * - byte stream
+     - ``in_valid``, ``in_data``, ``in_keep``, ``in_flow``, ``in_sop``, ``in_eop``
+     - ``in_ready``
+     - ``clk``
+     - 400
+     - 117.4 / 183.3
+     - 27.6 / 67.7
+   * - reports
+     - ``rep_ready``
+     - ``rep_valid``, ``rep_data``
+     - ``clk``
+     - 550
+     - 87.4 / 171.7
+     - 38.6 / 66.7
+   * - feedthrough
+     - ``ft_in_valid``, ``ft_in_data``
+     - ``ft_out_valid``, ``ft_out_data``
+     - ``clk``
+     - 500
+     - 140.8 / 152.3
+     - 5.1 / 63.0
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hmastlock``, ``hwdata``, ``hready``
+     - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     - 900
+     - 607.0 / 364.5
+     - 22.1 / 70.3
+   * - scan chains 0 to 13
+     - ``scan_in[13:0]``
+     - ``scan_out[13:0]``
+     - ``clk``
+     - 400
+     - 184.3 / 170.7
+     - 28.2 / 73.9
+   * - scan chains 14 and 15
+     - ``scan_in[15:14]``
+     - ``scan_out[15:14]``
+     - ``hclk``
+     - 800
+     - 1,005.2 / 942.0
+     - 30.9 / 56.4
+
+A block clocked later than its neighbour gains setup and loses hold on the inputs that the neighbour drives, and the reverse on the outputs that the neighbour receives.
+The table below turns the slacks above into the skew that the top may leave between an instance's registers and those of each neighbour, with the neighbour at its budget.
+It takes setup from the slow corner and hold from the fast one and leaves nothing for the top's uncertainty.
+It bounds the skew rather than budgets it.
+
+=============================  ===========================  ============================
+neighbour, run r06             instance later by (ps)       instance earlier by (ps)
+=============================  ===========================  ============================
+byte stream                    27.6                         67.7
+reports                        38.6                         66.7
+parser, feedthrough input      5.1                          140.8
+DMA block, feedthrough output  152.3                        63.0
+AHB-Lite fabric                22.1                         70.3
+=============================  ===========================  ============================
+
+The least hold margin of the block is at the feedthrough input, from ``ft_in_data[0]`` to its first stage, with +5.1 ps at the fast corner in both modes (sign-off, run r06).
+A parser whose clock-to-pin delay is above zero at the fast corner gives that much more room.
+
+The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 11 testbench runs of run r06 measured.
+The first stage stands at x = 96 to 125 um and the second at x = 206 to 235 um, both in the north band at y = 137 to 166 um.
+Each neighbour has 500 ps of the 1.0 ns cycle, and the block has the rest for about 100 um of wire from the west pins to the first stage, and as much from the second stage to the east pins.
+In run r06 the path from the pins to the first stage has 140.8 ps of setup slack at the slow corner, the path between the stages 576.2 ps of setup slack at the slow corner and 51.6 ps of hold slack at the fast corner, and the path from the second stage to the pins 152.3 ps of setup slack.
+The data stages are clock-gated by valid, the valid stages are clocked every cycle, and nothing in the feedthrough is reset.
+It therefore passes every beat while ``clk`` runs, through a core reset too, and stopping an instance's ``clk`` stops the datapath between the parser and the DMA block.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins and enter their domains through two-flop synchronizers, so the top may assert and release them at any time.
+A domain's clock must run while its reset is low, because the registers behind it reset synchronously.
+Each reset can be applied alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - domain in reset
+     - first access after the reset ends
+   * - ``rst_n``
+     - two ``clk`` cycles
+     - from the third ``clk`` edge after the fall to the eleventh edge after the rise
+     - a beat offered in the first cycle is accepted within two cycles, and a core register access ends with ERROR for up to three ``hclk`` cycles while the ``hclk`` side still sees the core in reset
+   * - ``hresetn``
+     - two ``hclk`` cycles
+     - from the third ``hclk`` edge after the fall
+     - a transfer whose address phase is sampled on the fourth ``hclk`` edge after the rise or later is handled, a local register access completes at once, and the first core access waits until the handshake from before the reset has finished
+
+A core reset alone clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
+``in_ready`` and ``rep_valid`` are low while it lasts.
+The symbol tables, the ``hclk`` side and the feedthrough carry on.
+An AHB reset alone clears the request and response state of the ``hclk`` side, and traffic on ``clk`` continues.
+The exact edges, and the outcome of an access in flight when a reset asserts, are given in "Marbachi-RXE interface", sections Resets and Local and core accesses.
+
+Scan
+----
+
+Every flop is a scan flop.
+The chains were stitched in the layout after global placement, in stripes from west to east and back, and split within each clock domain into lengths that differ by one flop at most, and no chain ends on a synchronizer's first stage.
+``scan_in`` and ``scan_out`` have no function in the RTL and are connected only in the layout netlist.
+
+=============  =======  ================  ======================
+chains         clock    flops, run r06    shift time at 100 MHz
+=============  =======  ================  ======================
+0 to 6         clk      676               6.76 us
+7 to 13        clk      675               6.75 us
+14 and 15      hclk     121               1.21 us
+=============  =======  ================  ======================
+
+The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r06 gives them.
+``scan_en`` high selects the shift mode and opens every clock gate through its test enable.
+It reaches the 9,699 flops and 79 clock gates through a tree of 1,355 buffers and inverters, and it must be held low in functional operation.
+In shift both clocks run at 100 MHz from the tester, still with no phase relation, and all ports have a budget of 4,000 ps (40% of the period).
+The shift mode has +215.8 ps of setup slack at the slow corner and +5.1 ps of hold slack at the fast corner (sign-off, run r06).
+No capture mode is constrained and no test patterns exist.
+A shift simulation through all 16 chains of the r06 netlist passed (the project's scan shift check).
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.7 V nominal.
+M1 and M2 rails under the rows are joined by stacked vias to M9 straps, which run north to south over the full core height in pairs, one pair over the middle of each logic channel and each macro and one over the west strip (design plan, section Floorplan).
+Over each macro, M5 straps (0.216 um at a 4.8 um pitch) and M8 straps (0.8 um at a 10.8 um pitch) carry its M4 supply pins up to M9.
+The M9 straps are the supply pins of the abstract, and the top connects to them from above.
+
+=====  ======  =======  ====================================================  =================
+net    straps  width    centres, x (um), run r06                               span, y (um)
+=====  ======  =======  ====================================================  =================
+VDD    25      1.2 um   5.966, and 25.152 to 328.292 at a pitch of 13.18 um    2.15 to 166.33
+VSS    24      1.2 um   9.166, and 28.352 to 318.312 at a pitch of 13.18 um    2.12 to 166.36
+=====  ======  =======  ====================================================  =================
+
+Each VSS strap lies 3.2 um east of a VDD strap, with 2.0 um between their edges, and the easternmost VDD strap has no VSS partner.
+On the workload run at the typical corner an instance takes 101.4 mW, 81.3 mW of it in the SRAMs, which is about 145 mA at 0.7 V (sign-off, run r06).
+The SRAM share is an estimate, because it rests on assumed macro power and typical-only views.
+
+Sign-off's static drop analysis holds each M9 strap at the supply over its whole length, with the workload run's activity.
+The specification's limit of 3% applies to the sum of the drops of all levels, and what the block's drop leaves of it belongs to the levels above.
+
+=====  ============================  ==============  ==========================
+rail   drop of the block, run r06    limit           left to the levels above
+=====  ============================  ==============  ==========================
+VDD    9.22 mV (1.32%)               21 mV (3%)      11.8 mV (1.68%)
+VSS    7.82 mV (1.12%)               21 mV (3%)      13.2 mV (1.88%)
+=====  ============================  ==============  ==========================
+
+The worst points lie in the south band, at a clock buffer under group 0 for VDD (47.79, 22.95 um) and under group 2 for VSS (296.03, 49.14 um).
+The drop along the straps between the points where the top feeds them, and the top's grid, bumps and package, must fit into the share left to the levels above.
+
+Programming
+-----------
+
+Each instance is an AHB-Lite slave that decodes ``haddr[11:0]``, and the fabric's decoder selects the instance with ``hsel``.
+The register map and access rules are given in "Marbachi-RXE interface", sections Registers and Local and core accesses.
+After power-up the rule tables are loaded as follows.
+
+#. Hold ``rst_n`` and ``hresetn`` low for at least two cycles of their running clocks, and release them.
+#. Poll ``STATUS`` until ``CORE_RESET`` reads 0, because a core access ends with ERROR while the core domain is in reset.
+#. For each group ``g`` from 0 to ``STATES``/128 - 1 (0 to 2) that holds rules, and each byte value ``b`` from 0 to 255, write the row to ``TABLE_DATA0`` to ``TABLE_DATA3`` and then ``b | g << 8`` to ``TABLE_CMD``. Each row of such a group is loaded, because the symbol tables are undefined at power-up and any byte value can arrive.
+#. Write the ``END[w]`` and ``SELF[w]`` words, and the ``START[w]`` words last, for ``w`` from 0 to ``STATES``/32 - 1 (0 to 11). No rule can then match before its chain is complete, because a state becomes active only through a ``start`` bit or an active state below it.
+
+``TABLE_DATA0`` to ``TABLE_DATA3`` are local registers and complete with no wait state.
+``TABLE_CMD`` and the configuration words are core writes, which are posted and applied in the order issued, each taking the place of one beat in the stream.
+A core access waits until all earlier core writes have been applied, and one that has waited 256 ``hclk`` cycles ends with ERROR and no effect and can be repeated.
+Writes made during traffic take effect between two beats.
+
+The flow context store needs no programming.
+On a flow change the engine saves the state vector of the old flow and restores that of the new one, and a flow not saved since the last core reset starts from all zeros.
+Writes to the rules leave the saved vectors as they are.
+To restart every flow from zeros under a new rule set, apply a core reset, which drops the traffic in flight, keeps the symbol tables and clears the ``start``, ``self`` and ``end`` bits with the flow valid bits, and then write the ``END``, ``SELF`` and ``START`` words again.
+
+Views
+-----
+
+``make views`` builds the hand-off views of the final layout into ``build/rxe`` and checks them for die size, the side and layer of each port in each view, and the arcs of eight ports against the block's timing at both corners.
+None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``rxe.gds``
+     - the final DEF merged with the cell layouts; the three SRAM masters are empty cells, because the platform has no layout for them
+   * - abstract
+     - ``rxe.lef``
+     - pins as in the pin table, ``VDD`` and ``VSS`` on the M9 straps, M1 to M9 obstructed over the outline
+   * - netlist
+     - ``rxe.v``, ``rxe_power.v``
+     - the final netlist with scan chains, without and with supply pins
+   * - timing
+     - ``rxe_slow.lib``, ``rxe_fast.lib``
+     - each written in a session that loads its corner alone, from the functional constraints without the driving cells and with ``scan_en`` held low
+   * - parasitics
+     - ``rxe.spef``
+     - one SPEF for both corners, from the kit's single set of extraction rules, which its header names with their hash
+   * - constraints
+     - ``rxe_func.sdc``, ``rxe_shift.sdc``
+     - the constraints of each mode written against the final clock tree, with the reference pins of the port budgets resolved
+   * - pin table
+     - ``rxe_pins.csv``
+     - one row for each pin shape, with port, direction, side, layer and position
+
+Sources of the figures
+----------------------
+
+=========================================================  ==================================================================
+figures                                                    source
+=========================================================  ==================================================================
+outline, pins, straps                                      read from the final DEF and LEF abstract of run r06
+insertion delays, port registers                           measured on the final DEF of run r06 with the hand-off SPEF
+port slacks, feedthrough stages                            measured on the final DEF of run r06 with sign-off's extraction
+sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r06
+clock tree paths of the views                              timing views of run r06
+scan chains                                                chain list of the r06 layout
+resets, programming                                        "Marbachi-RXE interface"
+=========================================================  ==================================================================
+
+The typical corner was not measured apart from sign-off's figures, and no timing view exists for it.
+Port slacks were measured in the functional mode only, and the shift mode rests on sign-off's worst figures.
+
+What was not checked
+--------------------
+
+* Timing paths through an SRAM, the SRAM power and the IR drop are estimates, because they rest on typical-only SRAM views, derated by 10% at the slow and fast corners, and on assumed macro power.
+* No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
+* The connection of a top grid to the M9 pins of the abstract was not tried, and the IR drop assumes an ideal supply along each strap.
+* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 64,190 markers in 16 rules that stock blocks also break were not judged.
+* LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
+* No capture mode, test patterns or fault coverage exist for the scan chains.
