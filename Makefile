@@ -53,6 +53,7 @@ FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl,
 EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
 
+.PHONY: scan-hold-paths
 .PHONY: all test ci-layout sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
 .DEFAULT_GOAL := all
 all: test
@@ -155,8 +156,9 @@ signoff-ci:
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
 
+SIGNOFF_ARGS ?=
 signoff: gds view-files
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 # continuous integration
@@ -228,6 +230,13 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# scan-input hold paths of the final layout at the fast corner, by how each chain link shares its clock
+scan-hold-paths:
+	@test -f $(BUILD)/fill.odb || { echo "no final layout: run make gds first"; exit 1; }
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/eco.spef \
+		RXE_PATHS=$(BUILD)/scan_hold_paths.tsv $(PNR) scripts/scan_hold_paths.tcl > $(LOGS)/scan_hold_paths.log 2>&1
+	@grep -A 9 "^scan hold paths" $(LOGS)/scan_hold_paths.log
 
 # layout picture for the README, drawn by openroad from the final DEF with its legend added by ImageMagick
 # highlighting needs the GUI, so openroad starts it on an offscreen display
