@@ -6,16 +6,18 @@ Each instance is the hardened block ``rxe`` (top module ``rxe_top``), laid out f
 It runs its datapath on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 500 MHz, and it carries two register stages of the 512-bit packet datapath between the parser and the DMA block.
 What is seen at the ports and registers is specified in "Marbachi-RXE interface", and the floorplan and clock structure are derived in "Marbachi-RXE design plan".
 
-Figures marked run r06 come from the layout of commit 89ca2fc and the sign-off run on it, as the run record "r06 whole sign-off" describes.
+Figures marked run r09 come from the layout of commit 41952ee and the sign-off run on it, as the run record "r09 whole sign-off" describes.
 Clock and port figures were measured again on the final layout of that run, and each section says how.
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
-The block is not signed off, because run r06 ended SIGNOFF OPEN with the mutant check open.
+The block is not signed off.
+The whole sign-off of run r09 ends SIGNOFF OPEN with one open item, the mutant check, whose fault lies in the simulator that the sign-off command uses for it (see the README).
+The project's own mutant check passes.
 
 Outline and pins
 ----------------
 
 ==========================  ==============================================
-figure                      value, run r06
+figure                      value, run r09
 ==========================  ==============================================
 die                         332.64 x 168.48 um (56,043.2 um2)
 core                        328.32 x 164.16 um, 2.16 um inside the die
@@ -40,7 +42,7 @@ Within the other ranges the pin placer has set the bits in no bus order, and the
      - ports
      - direction
      - layer
-     - position (um), run r06
+     - position (um), run r09
    * - west
      - ``clk``
      - in
@@ -160,11 +162,11 @@ The tree builder has added the leaf levels below the taps (design plan, section 
 The SRAM clock pins hang on buffers of their own, fed from the nearest tap.
 ``hclk`` enters on the north edge and has a small tree in the north band.
 
-The insertion delays below were read from the final DEF of run r06 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
+The insertion delays below were read from the final DEF of run r09 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
 The edge at the clock pin is ideal, and each figure lies midway between the early and the late arrival, which takes the 5% derate out.
 Port registers are the flops that take an input or drive an output of the byte stream, report, feedthrough and AHB-Lite ports.
 
-.. list-table:: Insertion delay from the clock pin, run r06
+.. list-table:: Insertion delay from the clock pin, run r09
    :header-rows: 1
 
    * - clock
@@ -176,83 +178,83 @@ Port registers are the flops that take an input or drive an output of the byte s
    * - ``clk``
      - slow
      - 9,457 flops
-     - 305.8
-     - 330.5
-     - 347.6
+     - 307.0
+     - 323.9
+     - 338.7
    * - ``clk``
      - slow
      - 1,193 port flops
-     - 321.0
-     - 328.8
-     - 337.7
+     - 307.0
+     - 321.3
+     - 331.7
    * - ``clk``
      - slow
      - 15 SRAMs
-     - 242.0
-     - 270.4
-     - 309.8
+     - 234.6
+     - 263.7
+     - 299.0
    * - ``clk``
      - fast
      - 9,457 flops
-     - 193.3
-     - 210.1
-     - 223.3
+     - 185.8
+     - 202.7
+     - 214.7
    * - ``clk``
      - fast
      - 1,193 port flops
-     - 198.3
-     - 206.3
-     - 214.3
+     - 192.4
+     - 200.2
+     - 203.6
    * - ``clk``
      - fast
      - 15 SRAMs
-     - 155.0
-     - 171.0
-     - 196.7
+     - 149.4
+     - 163.5
+     - 187.4
    * - ``hclk``
      - slow
      - 242 flops
-     - 61.2
-     - 65.0
-     - 67.8
+     - 64.7
+     - 66.5
+     - 68.7
    * - ``hclk``
      - slow
      - 211 port flops
-     - 61.2
-     - 64.8
-     - 67.8
+     - 64.7
+     - 66.5
+     - 68.7
    * - ``hclk``
      - fast
      - 242 flops
-     - 36.5
+     - 38.6
      - 40.4
-     - 43.3
+     - 42.5
    * - ``hclk``
      - fast
      - 211 port flops
-     - 36.5
+     - 38.6
      - 40.3
-     - 43.2
+     - 42.4
 
 The timing views carry this spread as the minimum and maximum clock tree path of each clock pin.
-In the r06 views, for a rising edge at zero input slew, without derates and with the SRAM clock pins included, these are 238.7 to 356.4 ps for ``clk`` and 58.1 to 70.7 ps for ``hclk`` at the slow corner, and 152.7 to 228.0 ps and 35.2 to 44.7 ps at the fast corner.
+In the r09 views, for a rising edge at zero input slew, without derates and with the SRAM clock pins included, these are 231.3 to 348.0 ps for ``clk`` and 62.4 to 71.1 ps for ``hclk`` at the slow corner, and 147.5 to 218.8 ps and 37.6 to 43.7 ps at the fast corner.
 
 Sign-off reports a larger mean, because it keeps the BUFx4 that the constraints put on all inputs, clock pins included, and extracts the parasitics again.
-The driving cell adds 9.7 ps on ``clk`` and 18.3 ps on ``hclk`` at the slow corner, and sign-off's extraction reads the ``clk`` tree 9.5 ps slower than the hand-off SPEF does.
+In run r09 the driving cell adds 9.7 ps on ``clk`` and 19.5 ps on ``hclk`` at the slow corner, and sign-off's extraction reads the ``clk`` tree 11.7 ps slower than the hand-off SPEF does.
 
 =============================================  ===========  ===========  ===========
-sign-off figure, run r06                       slow         typical      fast
+sign-off figure, run r09                       slow         typical      fast
 =============================================  ===========  ===========  ===========
-``clk`` mean at the registers (ps)             349.7        267.9        222.2
-``hclk`` mean at the registers (ps)            83.3         60.2         48.0
-``clk`` skew (ps)                              39.3
-port register skew, ``clk`` / ``hclk`` (ps)    18.1 / 3.8   13.9 / 3.9   12.6 / 4.0
-clock slew at the clock pins, max (ps)                      32.9
+``clk`` mean at the registers (ps)             345.3        262.8        216.6
+``hclk`` mean at the registers (ps)            85.5         61.3         48.2
+``clk`` skew (ps)                              27.3         30.0         32.8
+port register skew, ``clk`` / ``hclk`` (ps)    14.6 / 1.9   9.9 / 1.8    9.6 / 1.8
+clock slew at the clock pins, max (ps)                      31.6
 =============================================  ===========  ===========  ===========
 
 The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
-The top's tree must therefore reach each instance's ``clk`` pin about 330 ps (slow corner) or 210 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 65 ps or 40 ps ahead.
-The ``clk`` insertion changes by 120 ps between the corners, and a top tree whose delay scales otherwise leaves the difference as skew at one of them.
+The top's tree must therefore reach each instance's ``clk`` pin about 324 ps (slow corner) or 203 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 67 ps or 40 ps ahead.
+The ``clk`` insertion changes by 121 ps between the corners, and a top tree whose delay scales otherwise leaves the difference as skew at one of them.
 The skew that each interface tolerates is given under Port timing.
 
 Port timing
@@ -263,12 +265,12 @@ The constraints add 30 ps setup and 8 ps hold uncertainty and 5% derates on cell
 A driving neighbour must therefore bring an input to the pin no later than the budget after its clock edge and must not change it before that edge.
 A receiving neighbour may spend at most the budget from the pin to its register, setup included, and its path from the pin must cover its register's hold time.
 
-The slacks were read from the final DEF of run r06 with sign-off's extraction and the functional constraints as written, one corner a session.
-The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+57.6 ps and +5.1 ps).
-With the hand-off SPEF the port slacks differ from these by at most 23 ps in setup and 3.3 ps in hold.
+The slacks were read from the final DEF of run r09 with sign-off's extraction and the functional constraints as written, with ``scan_en`` held low as sign-off holds it, one corner a session.
+The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+17.2 ps and +21.0 ps).
+With the hand-off SPEF the port slacks differ from these by at most 19.3 ps in setup and 3.9 ps in hold.
 No port path passes through an SRAM, and none of these figures rests on the SRAM models.
 
-.. list-table:: Port timing in the functional mode, run r06
+.. list-table:: Port timing in the functional mode, run r09
    :header-rows: 1
 
    * - interface
@@ -283,43 +285,43 @@ No port path passes through an SRAM, and none of these figures rests on the SRAM
      - ``in_ready``
      - ``clk``
      - 400
-     - 117.4 / 183.3
-     - 27.6 / 67.7
+     - 17.2 / 214.8
+     - 59.3 / 66.1
    * - reports
      - ``rep_ready``
      - ``rep_valid``, ``rep_data``
      - ``clk``
      - 550
-     - 87.4 / 171.7
-     - 38.6 / 66.7
+     - 73.7 / 148.6
+     - 51.7 / 47.1
    * - feedthrough
      - ``ft_in_valid``, ``ft_in_data``
      - ``ft_out_valid``, ``ft_out_data``
      - ``clk``
      - 500
-     - 140.8 / 152.3
-     - 5.1 / 63.0
+     - 81.1 / 171.2
+     - 39.2 / 66.6
    * - AHB-Lite
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hmastlock``, ``hwdata``, ``hready``
      - ``hreadyout``, ``hresp``, ``hrdata``
      - ``hclk``
      - 900
-     - 607.0 / 364.5
-     - 22.1 / 70.3
+     - 604.8 / 347.1
+     - 23.1 / 79.0
    * - scan chains 0 to 13
      - ``scan_in[13:0]``
      - ``scan_out[13:0]``
      - ``clk``
      - 400
-     - 184.3 / 170.7
-     - 28.2 / 73.9
+     - 165.1 / 191.0
+     - 51.4 / 77.4
    * - scan chains 14 and 15
      - ``scan_in[15:14]``
      - ``scan_out[15:14]``
      - ``hclk``
      - 800
-     - 1,005.2 / 942.0
-     - 30.9 / 56.4
+     - 1,007.7 / 880.7
+     - 28.4 / 105.4
 
 A block clocked later than its neighbour gains setup and loses hold on the inputs that the neighbour drives, and the reverse on the outputs that the neighbour receives.
 The table below turns the slacks above into the skew that the top may leave between an instance's registers and those of each neighbour, with the neighbour at its budget.
@@ -327,22 +329,25 @@ It takes setup from the slow corner and hold from the fast one and leaves nothin
 It bounds the skew rather than budgets it.
 
 =============================  ===========================  ============================
-neighbour, run r06             instance later by (ps)       instance earlier by (ps)
+neighbour, run r09             instance later by (ps)       instance earlier by (ps)
 =============================  ===========================  ============================
-byte stream                    27.6                         67.7
-reports                        38.6                         66.7
-parser, feedthrough input      5.1                          140.8
-DMA block, feedthrough output  152.3                        63.0
-AHB-Lite fabric                22.1                         70.3
+byte stream                    59.3                         17.2
+reports                        51.7                         47.1
+parser, feedthrough input      39.2                         81.1
+DMA block, feedthrough output  171.2                        66.6
+AHB-Lite fabric                23.1                         79.0
 =============================  ===========================  ============================
 
-The least hold margin of the block is at the feedthrough input, from ``ft_in_data[0]`` to its first stage, with +5.1 ps at the fast corner in both modes (sign-off, run r06).
-A parser whose clock-to-pin delay is above zero at the fast corner gives that much more room.
+The least hold margin of the block is +21.0 ps at the fast corner in both modes, on a scan link inside the feedthrough's first stage, from ``feedthrough.first_data[268]`` to the scan input of ``feedthrough.first_data[269]`` (sign-off, run r09).
+No port takes part in that path.
+At the ports the least hold margin is +23.1 ps at the fast corner, from ``hwdata[2]`` to ``ahb.table_data[66]`` (run r09), so the AHB-Lite fabric bounds how much later an instance may be clocked.
+A fabric whose clock-to-pin delay is above zero at the fast corner gives that much more room.
+The byte stream bounds the other direction, because the setup of ``in_valid`` to ``ingress.slot`` at the slow corner leaves 17.2 ps for an instance clocked earlier than the stream source.
 
-The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 11 testbench runs of run r06 measured.
+The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 12 testbench runs of run r09 measured.
 The first stage stands at x = 96 to 125 um and the second at x = 206 to 235 um, both in the north band at y = 137 to 166 um.
 Each neighbour has 500 ps of the 1.0 ns cycle, and the block has the rest for about 100 um of wire from the west pins to the first stage, and as much from the second stage to the east pins.
-In run r06 the path from the pins to the first stage has 140.8 ps of setup slack at the slow corner, the path between the stages 576.2 ps of setup slack at the slow corner and 51.6 ps of hold slack at the fast corner, and the path from the second stage to the pins 152.3 ps of setup slack.
+In run r09 the path from the pins to the first stage has 81.1 ps of setup slack at the slow corner, the path between the stages 551.0 ps of setup slack at the slow corner and 41.8 ps of hold slack at the fast corner, and the path from the second stage to the pins 171.2 ps of setup slack.
 The data stages are clock-gated by valid, the valid stages are clocked every cycle, and nothing in the feedthrough is reset.
 It therefore passes every beat while ``clk`` runs, through a core reset too, and stopping an instance's ``clk`` stops the datapath between the parser and the DMA block.
 
@@ -379,24 +384,26 @@ Scan
 ----
 
 Every flop is a scan flop.
-The chains were stitched in the layout after global placement, in stripes from west to east and back, and split within each clock domain into lengths that differ by one flop at most, and no chain ends on a synchronizer's first stage.
+The chains were stitched in the layout after global placement.
+Within each clock domain the flops of one clock gate follow each other, the gates are taken in the order of their centres along a Hilbert curve and the flops of each gate along the same curve, and the domain is split into chains whose lengths differ by one flop at most.
+No chain ends on a synchronizer's first stage.
 ``scan_in`` and ``scan_out`` have no function in the RTL and are connected only in the layout netlist.
 
 =============  =======  ================  ======================
-chains         clock    flops, run r06    shift time at 100 MHz
+chains         clock    flops, run r09    shift time at 100 MHz
 =============  =======  ================  ======================
 0 to 6         clk      676               6.76 us
 7 to 13        clk      675               6.75 us
 14 and 15      hclk     121               1.21 us
 =============  =======  ================  ======================
 
-The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r06 gives them.
+The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r09 gives them.
 ``scan_en`` high selects the shift mode and opens every clock gate through its test enable.
-It reaches the 9,699 flops and 79 clock gates through a tree of 1,355 buffers and inverters, and it must be held low in functional operation.
+It reaches the 9,699 flops and 79 clock gates through a tree of 562 buffers and inverters (run r09), and it must be held low in functional operation.
 In shift both clocks run at 100 MHz from the tester, still with no phase relation, and all ports have a budget of 4,000 ps (40% of the period).
-The shift mode has +215.8 ps of setup slack at the slow corner and +5.1 ps of hold slack at the fast corner (sign-off, run r06).
+The shift mode has +321.7 ps of setup slack at the slow corner and +21.0 ps of hold slack at the fast corner (sign-off, run r09).
 No capture mode is constrained and no test patterns exist.
-A shift simulation through all 16 chains of the r06 netlist passed (the project's scan shift check).
+A shift simulation through all 16 chains of the r09 netlist passed (the project's scan shift check).
 
 Power
 -----
@@ -407,27 +414,27 @@ Over each macro, M5 straps (0.216 um at a 4.8 um pitch) and M8 straps (0.8 um at
 The M9 straps are the supply pins of the abstract, and the top connects to them from above.
 
 =====  ======  =======  ====================================================  =================
-net    straps  width    centres, x (um), run r06                               span, y (um)
+net    straps  width    centres, x (um), run r09                               span, y (um)
 =====  ======  =======  ====================================================  =================
 VDD    25      1.2 um   5.966, and 25.152 to 328.292 at a pitch of 13.18 um    2.15 to 166.33
 VSS    24      1.2 um   9.166, and 28.352 to 318.312 at a pitch of 13.18 um    2.12 to 166.36
 =====  ======  =======  ====================================================  =================
 
 Each VSS strap lies 3.2 um east of a VDD strap, with 2.0 um between their edges, and the easternmost VDD strap has no VSS partner.
-On the workload run at the typical corner an instance takes 101.4 mW, 81.3 mW of it in the SRAMs, which is about 145 mA at 0.7 V (sign-off, run r06).
+On the workload run at the typical corner an instance takes 101.4 mW, 81.3 mW of it in the SRAMs, which is about 145 mA at 0.7 V (sign-off, run r09).
 The SRAM share is an estimate, because it rests on assumed macro power and typical-only views.
 
 Sign-off's static drop analysis holds each M9 strap at the supply over its whole length, with the workload run's activity.
 The specification's limit of 3% applies to the sum of the drops of all levels, and what the block's drop leaves of it belongs to the levels above.
 
 =====  ============================  ==============  ==========================
-rail   drop of the block, run r06    limit           left to the levels above
+rail   drop of the block, run r09    limit           left to the levels above
 =====  ============================  ==============  ==========================
-VDD    9.22 mV (1.32%)               21 mV (3%)      11.8 mV (1.68%)
-VSS    7.82 mV (1.12%)               21 mV (3%)      13.2 mV (1.88%)
+VDD    11.09 mV (1.58%)              21 mV (3%)      9.9 mV (1.42%)
+VSS    8.40 mV (1.20%)               21 mV (3%)      12.6 mV (1.80%)
 =====  ============================  ==============  ==========================
 
-The worst points lie in the south band, at a clock buffer under group 0 for VDD (47.79, 22.95 um) and under group 2 for VSS (296.03, 49.14 um).
+The worst points lie in the south band, at a clock buffer under group 0 for VDD (47.47, 24.03 um) and under group 2 for VSS (296.03, 49.14 um).
 The drop along the straps between the points where the top feeds them, and the top's grid, bumps and package, must fit into the share left to the levels above.
 
 Programming
@@ -492,12 +499,12 @@ Sources of the figures
 =========================================================  ==================================================================
 figures                                                    source
 =========================================================  ==================================================================
-outline, pins, straps                                      read from the final DEF and LEF abstract of run r06
-insertion delays, port registers                           measured on the final DEF of run r06 with the hand-off SPEF
-port slacks, feedthrough stages                            measured on the final DEF of run r06 with sign-off's extraction
-sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r06
-clock tree paths of the views                              timing views of run r06
-scan chains                                                chain list of the r06 layout
+outline, pins, straps                                      read from the final DEF and LEF abstract of run r09
+insertion delays, port registers                           measured on the final DEF of run r09 with the hand-off SPEF
+port slacks, feedthrough stages                            measured on the final DEF of run r09 with sign-off's extraction
+sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r09
+clock tree paths of the views                              timing views of run r09
+scan chains                                                chain list of the r09 layout
 resets, programming                                        "Marbachi-RXE interface"
 =========================================================  ==================================================================
 
@@ -510,6 +517,6 @@ What was not checked
 * Timing paths through an SRAM, the SRAM power and the IR drop are estimates, because they rest on typical-only SRAM views, derated by 10% at the slow and fast corners, and on assumed macro power.
 * No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
 * The connection of a top grid to the M9 pins of the abstract was not tried, and the IR drop assumes an ideal supply along each strap.
-* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 64,190 markers in 16 rules that stock blocks also break were not judged.
+* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 63,452 markers in 16 rules that stock blocks also break were not judged.
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
 * No capture mode, test patterns or fault coverage exist for the scan chains.
