@@ -20,7 +20,8 @@ r06  384          89ca2fc  sign-off       +57.6     0           +5.1       0    
 r07  384          6d192ea  mutants        -         -           -          -         -    -
 r08  384          41952ee  GDS, slack     +17.2     0           +21.0      -         -    8,081 cells
 r09  384          41952ee  sign-off       +17.2     0           +21.0      0         0    8,081 cells
+r10  384          58b8936  release run    +17.2     0           +21.0      0         0    8,081 cells
 ===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
 
-Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout.
+Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run.
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record``.
