@@ -238,6 +238,45 @@ scan-hold-paths:
 		RXE_PATHS=$(BUILD)/scan_hold_paths.tsv $(PNR) scripts/scan_hold_paths.tcl > $(LOGS)/scan_hold_paths.log 2>&1
 	@grep -A 9 "^scan hold paths" $(LOGS)/scan_hold_paths.log
 
+# the final layout's hold buffers by the paths that they delay
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/eco.odb
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
+		$(PNR) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
+	@grep "^hold buffers" $(LOGS)/hold_buffers.log
+
+# clock arrival at the port registers against the port reference, one corner a session
+.PHONY: port-clocks
+port-clocks: $(BUILD)/eco.odb
+	@for corner in $(VIEW_CORNERS); do \
+		RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/eco.spef \
+			RXE_CORNER=$$corner $(PNR) scripts/port_clocks.tcl > $(LOGS)/port_clocks_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/port_clocks_$$corner.log; exit 1; }; \
+		grep "^port clocks" $(LOGS)/port_clocks_$$corner.log; \
+	done
+
+# the flow's hold slack after the last repair against sign-off's, endpoint by endpoint at the fast corner in each
+# mode, and against a flat reading with the hand-off spef, as a top would read the block; needs a sign-off run of
+# this layout in HOLD_REPORT
+HOLD_REPORT ?= build/signoff/rxe
+HOLD_WORK := $(BUILD)/hold_margin
+HOLD_MARGIN_PS = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/common.tcl)
+.PHONY: hold-margin
+hold-margin: $(BUILD)/eco.odb $(BUILD)/rxe.spef
+	@mkdir -p $(HOLD_WORK)
+	@for mode in $(VIEW_MODES); do \
+		held=$$(test $$mode = func && echo RXE_SCAN_EN=0 || true); \
+		env $$held RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
+			RXE_SPEF=$(BUILD)/eco.spef RXE_SLACKS=$(HOLD_WORK)/flow_$$mode.tsv \
+			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flow_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flow_$$mode.log; exit 1; }; \
+		env $$held RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
+			RXE_SPEF=$(BUILD)/rxe.spef RXE_CORNER=fast RXE_NO_DRIVERS=1 RXE_SLACKS=$(HOLD_WORK)/flat_$$mode.tsv \
+			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flat_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flat_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_margin.py --margin-ps $(HOLD_MARGIN_PS) \
+		$(foreach mode,$(VIEW_MODES),--mode $(mode) $(HOLD_WORK)/flow_$(mode).tsv $(HOLD_WORK)/flat_$(mode).tsv \
+			$(HOLD_REPORT)/timing/$(mode)/FF/sta.tsv)
+
 # layout picture for the README, drawn by openroad from the final DEF with its legend added by ImageMagick
 # highlighting needs the GUI, so openroad starts it on an offscreen display
 doc/images/rxe_layout.png: $(BUILD)/fill.odb flow/picture.tcl
