@@ -218,7 +218,7 @@ bench-latency: $(SIM_DIR)/$(BENCH_TOP)
 # mutants of the rtl in one netlist, since the sign-off command's netlist of mutants is misread by its simulator
 mutants-own:
 	$(PYTHON) scripts/mutants.py --simulator "$(SIM_BUILD)" --models "$(MACRO_MODELS) $(CLOCK_GATE_MODEL)" \
-		--work $(OWN)/mutants --jobs $(OWN_THREADS)
+		--clock-gate $(basename $(notdir $(CLOCK_GATE_MODEL))):CLK:GCLK --work $(OWN)/mutants --jobs $(OWN_THREADS)
 
 # every check runs, and the target fails if any of them did
 own-checks:
