@@ -71,7 +71,7 @@ survivor  change                                                 why no output c
                                                                  7-bit inputs it fails at 46 + 83)
 ========  =====================================================  ===============================================================
 
-These proofs ran on the 384-state build in a scratch folder outside the repository, and are neither kept in it nor run in CI.
+These first proofs ran on the 384-state build in a scratch folder outside the repository. The check now makes its own, as the last section describes.
 Three survivors lie on constant bits that ``opt_clean`` leaves in the netlist before the draw, which is a weakness of the own draw.
 A word access with ``haddr[0]`` set is already in the ``ahbreset`` run, which checks its ERROR response, and does not reach survivor 25.
 
@@ -79,4 +79,33 @@ The check was seen to fail on bad inputs: with only the replay run (``--runs "+t
 ``tests/test_mutants.py`` keeps the cases that need no bench runs (an unknown run, a draw tool that fails or is missing, a simulator build that fails) in CI.
 
 Limits of the own check against the sign-off's:
-it proves no survivor unreachable and sets none aside; its draw follows Yosys's cell names, which move with RTL edits; it cleans the netlist with ``opt_clean`` only; and its control set is its own rule by cell type and width, not the sign-off's structural one.
+its proofs start from all-zero registers, not from any state that a reset leaves, and a difference that they find reachable on this design ends undecided rather than as a counterexample; its draw follows Yosys's cell names, which move with RTL edits; it cleans the netlist with ``opt_clean`` only; and its control set is its own rule by cell type and width, not the sign-off's structural one.
+
+Proofs in the check
+-------------------
+
+``make mutants-own`` now proves each survivor after the bench runs, with Yosys and its ABC.
+The two copies of a miter of the design and the mutant are cut at every register, macro and clock gate, so a difference that no register state gives is ruled out with no assumption on the start, the resets or the clocks.
+Otherwise the registers of one clock input are closed again, together with those behind its clock gates (``ICGx1_ASAP7_75t_R``), which may load or hold in any cycle, and PDR asks whether the difference is reachable.
+Every register starts at zero, as the bench's simulator starts it, the inputs and both resets are free after that, and the registers of the other clock and the macro outputs are free in every cycle.
+Each survivor ends as proved equivalent, counterexample found or undecided, and an undecided proof fails the check.
+A counterexample can only be shown for a design with one clock and no macro or clock gate, where a miter of two whole copies is exact, so on this design a reachable difference ends undecided.
+A survivor proved equivalent is set aside beside the bars, which still count every mutant.
+
+Result on 2026-12-21, 127 s at 4 jobs, of which the proofs took 74 s::
+
+    survivor 11 (all): mutate -mode cnot1 ... -src rtl/rxe_report_pick.sv:37.31-37.81: proved equivalent (combinational)
+    survivor 12 (all): mutate -mode const1 ... -src rtl/rxe_report_pick.sv:39.32-41.51: proved equivalent (combinational)
+    survivor 22 (all): mutate -mode const0 ... -src rtl/rxe_report_pick.sv:37.31-37.81: proved equivalent (combinational)
+    survivor 25 (all): mutate -mode const0 ... -src rtl/rxe_ahb.sv:98.66-98.87: proved equivalent (PDR over the hclk registers)
+    survivor 34 (control): mutate -mode const0 ... -src rtl/rxe_report_adder.sv:25.54-25.112: proved equivalent (PDR over the clk registers and its clock gates)
+    all: 26 of 30 caught (at least 26), 4 proved equivalent, so 26 of 26 caught without them
+    control: 19 of 20 caught (at least 14), 1 proved equivalent, so 19 of 19 caught without them
+    MUTANTS PASS
+
+The proof of survivor 25 rests on the zero start, since a start in state code 5 differs in the first cycle, before a reset can take effect.
+The proof of survivor 34 needs the registers behind the clock gates, because the counts it rests on are held in them.
+
+The proofs were seen to fail on bad inputs.
+Near mutations of the same cells (the bits of survivors 25 and 34 held at 1, survivor 11's bit inverted when bit 2 is set, and bit 0 of survivor 22's node held at 0) each ended undecided, with a difference reachable in the cut model, and with 5 s allowed for each proof all five survivors ended undecided and the check failed.
+``tests/test_mutants.py`` gives the prover the small cases in ``tests/cases/mutant_proofs.il`` in CI: an output change must end as counterexample found, three equivalent mutants must be proved, a difference behind a macro must end undecided and fail, and a missing Yosys or ABC must fail.
