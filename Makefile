@@ -304,3 +304,31 @@ views: view-files
 		--rules $(PLATFORM_DIR)/rcx_patterns.rules --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) \
 		$(foreach port,$(VIEW_PORTS),--port $(subst :, ,$(port))) \
 		--timer "$(VIEW_TIMER)" --work $(OWN)/views --jobs 2
+
+# abstract trial: a top that places and routes the block from its lef abstract, outside ci
+TRIAL := build/abstract_trial
+TRIAL_LEF ?= $(BUILD)/rxe.lef
+TRIAL_BLOCK_NETLIST ?= $(BUILD)/rxe.v
+TRIAL_CHECK = RXE_TRIAL_LEF=$(TRIAL_LEF) RXE_TRIAL_LAYOUT=$(TRIAL)/rxe_trial.def RXE_TRIAL_DRC=$(TRIAL)/rxe_trial_drc.rpt \
+	FLOW_HOME=$(FLOW_HOME) $(PNR) scripts/abstract_trial_check.tcl > $(TRIAL)/check.log 2>&1 \
+	|| { grep -h "^trial\|FAULT\|ERROR\|Error" $(TRIAL)/check.log | head -30; exit 1; }; \
+	grep -h "^trial\|^abstract trial" $(TRIAL)/check.log
+.PHONY: abstract-trial abstract-trial-check
+
+# the block's stages run on 8 threads, the trial on 4
+abstract-trial abstract-trial-check: THREADS := 4
+abstract-trial:
+	@for view in $(TRIAL_LEF) $(TRIAL_BLOCK_NETLIST); do \
+		test -f $$view || { echo "no block view $$view: run make view-files first" >&2; exit 1; }; \
+	done
+	@mkdir -p $(TRIAL)
+	$(PYTHON) scripts/abstract_trial_top.py $(TRIAL_BLOCK_NETLIST) $(TRIAL)/rxe_trial.v
+	RXE_BUILD=$(TRIAL) RXE_THREADS=$(THREADS) RXE_TRIAL_LEF=$(TRIAL_LEF) RXE_TRIAL_NETLIST=$(TRIAL)/rxe_trial.v \
+		FLOW_HOME=$(FLOW_HOME) $(PNR) scripts/abstract_trial.tcl > $(TRIAL)/layout.log 2>&1 \
+		|| { tail -30 $(TRIAL)/layout.log; exit 1; }
+	@grep -h "^trial" $(TRIAL)/layout.log
+	@$(TRIAL_CHECK)
+
+# the check alone, on a trial layout already written
+abstract-trial-check:
+	@$(TRIAL_CHECK)
