@@ -411,7 +411,7 @@ Power
 The block has one supply domain, ``VDD`` and ``VSS``, at 0.7 V nominal.
 M1 and M2 rails under the rows are joined by stacked vias to M9 straps, which run north to south over the full core height in pairs, one pair over the middle of each logic channel and each macro and one over the west strip (design plan, section Floorplan).
 Over each macro, M5 straps (0.216 um at a 4.8 um pitch) and M8 straps (0.8 um at a 10.8 um pitch) carry its M4 supply pins up to M9.
-The M9 straps are the supply pins of the abstract, and the top connects to them from above.
+The M9 straps are the supply pins of the abstract, and the top connects to them from above, with V9 vias from straps on Pad (see Connecting a top).
 
 =====  ======  =======  ====================================================  =================
 net    straps  width    centres, x (um), run r09                               span, y (um)
@@ -476,7 +476,7 @@ None of them is committed.
      - the final DEF merged with the cell layouts; the three SRAM masters are empty cells, because the platform has no layout for them
    * - abstract
      - ``rxe.lef``
-     - pins as in the pin table, ``VDD`` and ``VSS`` on the M9 straps, M1 to M9 obstructed over the outline
+     - pins as in the pin table, ``VDD`` and ``VSS`` on the M9 straps, M1 to M9 obstructed over the outline, so that a top reaches the straps from Pad only
    * - netlist
      - ``rxe.v``, ``rxe_power.v``
      - the final netlist with scan chains, without and with supply pins
@@ -492,6 +492,88 @@ None of them is committed.
    * - pin table
      - ``rxe_pins.csv``
      - one row for each pin shape, with port, direction, side, layer and position
+
+Connecting a top
+----------------
+
+``make abstract-trial`` builds a top around one instance of the block from the abstract ``rxe.lef`` and the ports of ``rxe.v``, places and routes it, and checks that every pin and supply strap of the block is reached.
+The top holds no cells.
+Each signal pin of the block is tied to a top port of its own, and the top's grid carries ``VDD`` and ``VSS``.
+The target runs outside CI, on 4 threads, and reads the views that ``make view-files`` wrote.
+
+The block is placed fixed in R0, with its origin 17.28 um (two steps of 8.64 um) from the south-west corner of the die on both axes.
+Every track pattern of the kit and the row height repeat after 8.64 um, so an origin on that step puts every pin of the block on a track of the top.
+A top must keep the pins on its tracks, because the router finds no access to a block pin that lies off them.
+For the signal pins, which are on M4 to M7, any origin on a step of 0.192 um does that with the kit's tracks.
+The pin placer sets each port on the die edge of its block pin, on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges, and the signals are routed on M2 to M7.
+
+The abstract obstructs M1 to M9 over the whole outline, and the M9 straps end 2.15 um inside the north and south edges, so a top cannot reach them on M9 or any layer below.
+Pad is the only layer of the kit above M9.
+The top therefore runs ``VDD`` and ``VSS`` straps on Pad across the block, and the grid generator places a V9 via array wherever a Pad strap crosses an M9 strap of its own net.
+Each array stands wholly on the M9 pin shape, inside the abstract's M9 obstruction.
+The grid generator accepts this, and a design-rule check of the trial layout that also pairs fixed shapes (straps, vias and the block's obstructions) found no violation, so the abstract was left unchanged.
+That check was run once and is not part of the target.
+Around the block the top's grid has M8 and M9 straps, joined to the Pad straps.
+
+=====  ========================  ======  =======  ===============
+layer  straps                    width   spacing  pitch of a pair
+=====  ========================  ======  =======  ===============
+Pad    east to west, over all    2.7 um  2.0 um   21.6 um
+M9     north to south, outside   1.2 um  2.0 um   17.28 um
+M8     east to west, outside     0.8 um  2.0 um   10.8 um
+=====  ========================  ======  =======  ===============
+
+The Pad straps cover 25% of the top's area and, counted by hand, more than 20% of any 100 um window, which is the kit's minimum Pad density.
+No density check was run.
+
+The target fails on any of the following.
+
+* A violation in the router's report, or no report.
+* A signal net whose wire, port and block pin do not form one connected piece, counting shapes that touch on one layer as connected.
+* A net without exactly one port and one block pin, a block pin without a net, or a port on another edge than its block pin.
+* A block pin off the top's tracks, or a block that is not fixed.
+* A ``VDD`` or ``VSS`` pin shape of the block that holds no via of its own net from the top grid.
+* A grid shape that overlaps the block's obstructions outside a pin shape of its own net.
+* A grid that the power grid check finds broken.
+
+The power grid check alone does not show the connection, because it found both grids whole with one ``VDD`` strap of the abstract moved to M8.
+The vias on each pin shape are counted for that reason.
+
+=========================  ====================================================================
+figure                     trial on the views of run r09
+=========================  ====================================================================
+die                        367.20 x 203.04 um
+signal nets routed         1,289 of 1,289, with no block pin off the tracks
+router violations          0, with no global routing overflow
+wire length                22,508 um (M2 1,909, M3 44, M4 8,900, M5 2,159, M6 7,753, M7 1,739)
+vias                       2,366
+``VDD`` straps reached     25 of 25, each by 8 via arrays
+``VSS`` straps reached     24 of 24, each by 8 via arrays
+run time                   6 s on 4 threads, 2.5 s of it for the layout
+=========================  ====================================================================
+
+Three broken copies of the r09 abstract were run through the target, and each failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - fault
+   * - pin ``in_valid`` removed
+     - net ``in_valid`` has no block pin
+   * - ``VDD`` strap at x = 5.966 um moved to M8
+     - the M8 shape takes no via
+   * - ``VDD`` strap at x = 156.952 um cut to y = 4.0 to 10.0 um, between two ``VDD`` straps on Pad
+     - the cut shape takes no via
+
+The project's abstract trial tests run the target on a small abstract (51.84 x 34.56 um, eleven signal pins on four edges, two straps for each supply), which passes.
+They break it by removing a pin, adding a pin, and moving a ``VDD`` strap to M8, and break its routed layout by unrouting a net, adding a stray wire piece, swapping two ports across the die, moving the block off the tracks, adding a router violation and adding an M8 strap over the block.
+Each of the nine broken cases fails.
+
+The trial leaves out the top's cells, its timing, the IR drop of its grid and its GDS.
+Its routes cross an empty margin of 17.28 um, so the congestion of a top with neighbours next to the block was not tried.
+Its check reads a block placed in R0 only.
+A top whose grid ends at M9 cannot connect to the abstract.
 
 Sources of the figures
 ----------------------
@@ -516,7 +598,7 @@ What was not checked
 
 * Timing paths through an SRAM, the SRAM power and the IR drop are estimates, because they rest on typical-only SRAM views, derated by 10% at the slow and fast corners, and on assumed macro power.
 * No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
-* The connection of a top grid to the M9 pins of the abstract was not tried, and the IR drop assumes an ideal supply along each strap.
+* A top grid was connected to the M9 pins of the abstract only in the trial top, which holds no cells (see Connecting a top). No IR drop of a top grid was analysed, and the block's IR drop assumes an ideal supply along each strap.
 * The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 63,452 markers in 16 rules that stock blocks also break were not judged.
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
 * No capture mode, test patterns or fault coverage exist for the scan chains.
