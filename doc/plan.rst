@@ -279,6 +279,7 @@ A root buffer beside the pin drives a trunk up the west strip to the north edge 
 Each group buffer drives taps at the top of its two channels, in the south band under the group and, where registers stand there, in the north band over it, and a tap in the west strip serves the ingress.
 The tree builder adds the levels below the taps and balances the branches behind the clock gates against the rest.
 The SRAM clock pins are left out of tree building and joined afterwards, each through a buffer of its own beside its pin, fed from the nearest tap.
+The feedthrough's two clock gates are then moved one buffer up the tree, to the net that feeds the north tap they hang on, so that both stages are clocked ahead of the port reference (section Timing closure).
 ``hclk`` has a small tree of its own in the north band.
 In run r05 the ``clk`` insertion delay at the clock tree stage is 348 to 374 ps at the registers, with 26 ps of skew.
 
@@ -505,6 +506,49 @@ The prefix is now also split over two cycles, with ranks saturated at four for t
 The layout at 384 states closes with setup +13.7 ps at the slow corner and hold +22.3 ps at the fast corner in the flow, and with +26.0 ps and +20.7 ps in sign-off's own timing check (run r05).
 It has no SLVT cells.
 
+Timing closure
+--------------
+
+The layout flow repairs setup at the slow and fast corners together, with no margin, after placement, after the clock tree and on the global routes.
+It repairs hold at both corners after the clock tree, on placement estimates, and again in the eco stage on the routed block, whose wires OpenROAD extracts as sign-off does.
+The global-route stage repairs no hold, because its estimate reads the clock trunk half again as slow as the extracted wires do (the west trunk buffer 43.8 against 29.2 ps at the fast corner in run r09), and its hold repair padded port paths that the routed block did not need.
+The layout tool's own extractor is not used for the repair either: on the layout of run r11 it read the repeaters on the feedthrough's inputs about a quarter slower and the clock trunk a tenth faster than sign-off's, and so read hold on those ports up to 22 ps above sign-off.
+
+Hold repair aims at 8 ps of slack beyond the 8 ps hold uncertainty of the constraints.
+This margin must cover two other readings of the finished block: sign-off's, and that of a top that times the block flat with the hand-off SPEF, which the layout tool extracts.
+``make hold-margin`` compares the flow's hold slack after its last repair with each of them, endpoint by endpoint at the fast corner in each mode, over every endpoint under 50 ps in either reading.
+The clock pin's driver is common to both ends of every path inside the block, so a top's own clock tree changes none of these paths beyond what the hand-off SPEF does.
+Because the two readings are of the same paths, the margin is the larger of the two worst gaps, rounded up.
+
+.. list-table:: Worst gap by which the flow reads hold above another reading, fast corner, both modes alike
+   :header-rows: 1
+
+   * - layout and the flow's extraction
+     - endpoints under 50 ps
+     - less sign-off (ps)
+     - less flat reading, inner paths (ps)
+   * - r09, layout tool
+     - 12,914
+     - +9.7 (feedthrough scan link)
+     - 0.0
+   * - r09, OpenROAD
+     - 13,024
+     - +1.5 (``rep_data[57]``)
+     - +6.6 (report chunk scan link)
+   * - r11, OpenROAD
+     - 13,633
+     - +7.8 (feedthrough first stage input)
+     - +5.6 (state group scan link)
+   * - r12, OpenROAD, margin 8 ps
+     - 13,629
+     - +2.3 (feedthrough first stage input)
+     - +6.6 (register port scan link)
+
+The median gap against sign-off is 0.0 ps with OpenROAD's extraction.
+The worst gap, 7.8 ps, sets the margin at 8 ps.
+A scan link between two flops on one clock leaf leaves about 10.7 ps of hold slack without a buffer (run r08), so such links need no hold delay at this margin.
+Before the hold repair after the clock tree, a net that drives both a pin on a path with under 100 ps of setup slack and pins that need hold delay has the latter moved behind a buffer of their own, so that the hold repair pads only them.
+
 Cell count and area
 -------------------
 
@@ -556,6 +600,7 @@ The estimate is therefore about 39,700 cells at 384 states and 59,900 at 640.
 The RTL at commit cd5e1dc synthesizes to 43,906 cells at 384 states (run r05).
 After fill the layout of run r05 holds 60,771 standard cells of 8,204 um2, not counting fill and 7,472 tap cells, and 15 macros, which together take 54% of the core.
 6,436 of these cells are hold buffers, mostly on scan-in paths, inserted at a hold margin of 20 ps.
+With the hold margin of 8 ps and the changes under Timing closure, the layout of run r12 holds 54,722 standard cells of 7,741 um2, 462 of them hold buffers.
 
 Power and IR drop
 -----------------
