@@ -266,15 +266,23 @@ $(VIEW_LAYOUT) &: $(BUILD)/views.stamp
 	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
 		$(PNR) scripts/write_views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
 
+$(BUILD)/timing_views.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/derate_view.py
+
 # each corner's view comes from a session that loads that corner alone, since with both loaded the fast view
 # takes the slow clock-to-output; the sessions share one copy of the constraints, so they run in turn
-$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/rxe.spef
+# the model derates setup and hold arcs but not clock-to-output arcs, so those are scaled afterwards
+# by the constraints' factors; RXE_THREADS, not THREADS, keeps the sessions to 4 threads, since THREADS
+# goes into the layout stamps
+VIEW_THREADS := 4
+$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/timing_views.stamp $(BUILD)/rxe.spef
 	@for corner in $(VIEW_CORNERS); do \
 		rm -f $(BUILD)/rxe_$$corner.lib; \
 		echo "timing view $$corner"; \
-		RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
+		RXE_BUILD=$(BUILD) RXE_THREADS=$(VIEW_THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
 			$(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
 		test -s $(BUILD)/rxe_$$corner.lib || { echo "no timing view of corner $$corner" >&2; exit 1; }; \
+		$(PYTHON) scripts/derate_view.py $(BUILD)/rxe_$$corner.lib --sdc $(SDC_FUNC) || exit 1; \
 	done
 
 # the functional mode holds scan_en low, as sign-off does

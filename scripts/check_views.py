@@ -615,11 +615,17 @@ def parse_timer_output(text, source):
     unit = None
     paths = []
     missing = []
+    macro_starts = []
+    fanin = None
     for line in text.splitlines():
         if line.startswith("unit "):
             unit = float(line.split()[1])
         elif line.startswith("missing "):
             missing.append(line.split("=", 1)[1])
+        elif line.startswith("macro_start "):
+            macro_starts.append(line.split("=", 1)[1])
+        elif line.startswith("output_fanin "):
+            fanin = line
         elif line.startswith("path "):
             fields = dict(field.split("=", 1) for field in line.split()[1:])
             try:
@@ -630,10 +636,12 @@ def parse_timer_output(text, source):
             paths.append(fields)
     if unit is None:
         raise CheckError(f"{source}: the timer printed no time unit")
+    if fanin is None:
+        raise CheckError(f"{source}: the timer printed no fan-in of the outputs")
     for path in paths:
         for key in ("period", "slack", "start_arrival", "arrival"):
             path[key] /= unit
-    return paths, missing
+    return paths, missing, macro_starts
 
 
 def port_timing(paths, port, clock):
@@ -709,13 +717,38 @@ def derates(commands, source):
     return factors
 
 
-def compare_timing(corner, cell, paths, missing, ports, load, factors, limits, faults):
-    """Each arc of the view against the block's timing. The view's clock-to-output arcs come without the
-    design's derate and take it at the top, so they are scaled by it here; its setup and hold arcs carry it.
+def view_derates(path):
+    """The derates that the view says its clock-to-output arcs carry, from its opening comments."""
+    try:
+        with open(path) as handle:
+            head = "".join(handle.readline() for _ in range(5))
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    match = re.search(r"clock-to-output arcs derated as the constraints derate the block: "
+                      r"late (\S+), early (\S+)\.", head)
+    if not match:
+        return None
+    return {"late": float(match.group(1)), "early": float(match.group(2))}
+
+
+def check_view_derates(views, corners, factors, faults):
+    for corner in corners:
+        found = view_derates(views / f"rxe_{corner}.lib")
+        if found != factors:
+            faults.add("derate", f"rxe_{corner}.lib says its clock-to-output arcs carry the derates {found}, "
+                       f"and the constraints give {factors}")
+
+
+def compare_timing(corner, cell, paths, missing, macro_starts, ports, load, limits, faults):
+    """Each arc of the view against the block's timing, both with the constraints' derates.
     Optimism is what the view promises beyond the block's timing."""
     rows = []
     for port in missing:
         faults.add("timing", f"{corner}: the timer has no port {port}")
+    # the clock-to-output arcs carry the cells' derate alone, which a path from an SRAM would exceed
+    for pin in macro_starts:
+        faults.add("timing", f"{corner}: {pin} starts a path to an output, so the view's derate of that output "
+                   f"is short of the SRAM's")
     for port, clock in ports:
         view = liberty_timing(cell, port, clock, load)
         block = port_timing(paths, port, clock)
@@ -730,14 +763,13 @@ def compare_timing(corner, cell, paths, missing, ports, load, factors, limits, f
                 faults.add("timing", f"{corner}: {port} {arc} {transition} is missing from {where}")
                 continue
             value, macro = block[key]
-            scaled = view[key] * factors.get(arc, 1.0)
-            optimism = scaled - value if arc == "early" else value - scaled
+            optimism = view[key] - value if arc == "early" else value - view[key]
             limit = limits["optimism"] if optimism >= 0 else limits["pessimism"]
             bound = limit[0] + limit[1] / 100 * abs(value)
-            rows.append((port, corner, arc, transition, view[key], scaled, value, optimism, bound, macro))
+            rows.append((port, corner, arc, transition, view[key], value, optimism, bound, macro))
             if abs(optimism) > bound:
                 sense = "optimistic" if optimism >= 0 else "pessimistic"
-                faults.add("timing", f"{corner}: {port} {arc} {transition} is {scaled:.1f} ps in rxe_{corner}.lib and "
+                faults.add("timing", f"{corner}: {port} {arc} {transition} is {view[key]:.1f} ps in rxe_{corner}.lib and "
                            f"{value:.1f} ps in the block's timing, {abs(optimism):.1f} ps {sense} (limit {bound:.1f})")
     return rows
 
@@ -815,6 +847,7 @@ def main():
             raise CheckError("set_driving_cell is left in the timing check's constraints")
         load = output_load(commands, source)
         factors = derates(commands, source)
+        check_view_derates(arguments.views, list(corners), factors, faults)
         sdc = arguments.work / "func_undriven.sdc"
         sdc.write_text(text)
 
@@ -825,24 +858,25 @@ def main():
                     for corner, liberty in corners.items()}
             results = {corner: run.result() for corner, run in runs.items()}
         rows = []
-        for corner, (paths, missing) in results.items():
-            rows += compare_timing(corner, figures["liberty"][corner], paths, missing, ports, load, factors,
+        for corner, (paths, missing, macro_starts) in results.items():
+            rows += compare_timing(corner, figures["liberty"][corner], paths, missing, macro_starts, ports, load,
                                    {"optimism": arguments.optimism, "pessimism": arguments.pessimism}, faults)
     except CheckError as error:
         print(f"FAULT check could not run: {error}")
         return 1
 
-    print(f"timing: view against the block's timing at zero input slew and {load:g} fF; clock-to-output arcs "
-          f"scaled by the derates {factors['late']:g} (late) and {factors['early']:g} (early)")
+    print(f"timing: view against the block's timing at zero input slew and {load:g} fF, both with the derates "
+          f"{factors['late']:g} (late) and {factors['early']:g} (early)")
+    counts = ", ".join(f"{len(run[2])} ({corner})" for corner, run in results.items())
+    print(f"SRAM pins in the fan-in of the outputs: {counts}")
     print(f"limits: optimism {arguments.optimism[0]:g} ps + {arguments.optimism[1]:g}%, "
           f"pessimism {arguments.pessimism[0]:g} ps + {arguments.pessimism[1]:g}% of the block's figure")
-    print(f"{'port':18} {'corner':6} {'arc':6} {'edge':5} {'view':>7} {'scaled':>7} {'block':>7} {'optimism':>9} {'limit':>6}")
+    print(f"{'port':18} {'corner':6} {'arc':6} {'edge':5} {'view':>7} {'block':>7} {'optimism':>9} {'limit':>6}")
     estimates = False
-    for port, corner, arc, transition, view, scaled, block, optimism, bound, macro in rows:
+    for port, corner, arc, transition, view, block, optimism, bound, macro in rows:
         note = " estimate" if macro else ""
         estimates = estimates or macro
-        print(f"{port:18} {corner:6} {arc:6} {transition:5} {view:7.1f} {scaled:7.1f} {block:7.1f} {optimism:+9.1f} "
-              f"{bound:6.1f}{note}")
+        print(f"{port:18} {corner:6} {arc:6} {transition:5} {view:7.1f} {block:7.1f} {optimism:+9.1f} {bound:6.1f}{note}")
     if estimates:
         print("an estimate rests on a path that starts or ends at an SRAM, whose timing view is typical-only")
     for line in faults.lines():

@@ -19,6 +19,17 @@ proc cell_at {pin} {
   return [get_name [[$pin instance] cell]]
 }
 
+# the view derates clock-to-output arcs by the cells' factor, which holds only if no sram starts such a path
+set starts [get_fanin -to [all_outputs] -startpoints_only -flat]
+set macro_starts 0
+foreach start $starts {
+  if {![$start is_top_level_port] && [string match fakeram* [get_name [[$start instance] cell]]]} {
+    puts "macro_start pin=[get_full_name $start]"
+    incr macro_starts
+  }
+}
+puts "output_fanin starts=[llength $starts] macros=$macro_starts"
+
 foreach port $::env(RXE_CHECK_PORTS) {
   set object [get_ports -quiet $port]
   if {$object eq ""} {

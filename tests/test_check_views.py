@@ -9,6 +9,7 @@ CASES = ROOT / "tests" / "cases" / "views"
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import check_views  # noqa: E402
+import derate_view  # noqa: E402
 
 DIE = (20.0, 10.0)
 CORNERS = ["slow", "fast"]
@@ -32,11 +33,11 @@ def fault_texts(folder, die=DIE):
     return list(faults.lines())
 
 
-def timing_faults(text):
+def timing_faults(text, view="rxe_slow.lib"):
     faults = check_views.Faults()
-    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
-    paths, missing = check_views.parse_timer_output(text, "timer")
-    rows = check_views.compare_timing("slow", cell, paths, missing, PORTS, LOAD, FACTORS, LIMITS, faults)
+    cell = check_views.read_liberty(CASES / view)
+    paths, missing, macro_starts = check_views.parse_timer_output(text, "timer")
+    rows = check_views.compare_timing("slow", cell, paths, missing, macro_starts, PORTS, LOAD, LIMITS, faults)
     return rows, list(faults.lines())
 
 
@@ -78,8 +79,8 @@ def test_bus_bits_and_directions_are_read():
 def test_view_arcs_at_zero_slew_and_load():
     cell = check_views.read_liberty(CASES / "rxe_slow.lib")
     arcs = check_views.liberty_timing(cell, "rep_valid", "clk", LOAD)
-    assert arcs[("late", "rise")] == pytest.approx(160.0)
-    assert arcs[("early", "fall")] == pytest.approx(130.0)
+    assert arcs[("late", "rise")] == pytest.approx(168.0)
+    assert arcs[("early", "fall")] == pytest.approx(123.5)
     arcs = check_views.liberty_timing(cell, "in_valid", "clk", LOAD)
     assert arcs[("setup", "rise")] == pytest.approx(50.0)
     assert arcs[("hold", "fall")] == pytest.approx(35.0)
@@ -100,9 +101,43 @@ def test_optimistic_view_fails():
                       "block's timing, 10.0 ps optimistic (limit 2.4)"]
 
 
-def test_underated_output_arcs_fail_against_derated_timing():
-    rows, faults = timing_faults((CASES / "timer_slow.txt").read_text().replace("arrival=168.0", "arrival=190.0"))
-    assert any("rep_valid late rise" in text and "optimistic" in text for text in faults)
+def test_view_without_derate_fails():
+    rows, faults = timing_faults((CASES / "timer_slow.txt").read_text(), view="rxe_underated.lib")
+    assert sorted(faults) == [
+        "FAULT timing: slow: rep_valid early fall is 130.0 ps in rxe_slow.lib and 123.5 ps in the block's timing, "
+        "6.5 ps optimistic (limit 3.2)",
+        "FAULT timing: slow: rep_valid early rise is 140.0 ps in rxe_slow.lib and 133.0 ps in the block's timing, "
+        "7.0 ps optimistic (limit 3.3)",
+        "FAULT timing: slow: rep_valid late fall is 150.0 ps in rxe_slow.lib and 157.5 ps in the block's timing, "
+        "7.5 ps optimistic (limit 3.6)",
+        "FAULT timing: slow: rep_valid late rise is 160.0 ps in rxe_slow.lib and 168.0 ps in the block's timing, "
+        "8.0 ps optimistic (limit 3.7)",
+    ]
+
+
+def test_view_must_state_the_constraints_derate(tmp_path):
+    folder = views_with(tmp_path, {"rxe_fast.lib": "rxe_underated.lib"})
+    faults = check_views.Faults()
+    check_views.check_view_derates(folder, CORNERS, FACTORS, faults)
+    assert list(faults.lines()) == ["FAULT derate: rxe_fast.lib says its clock-to-output arcs carry the derates "
+                                    "None, and the constraints give {'early': 0.95, 'late': 1.05}"]
+    faults = check_views.Faults()
+    check_views.check_view_derates(folder, ["slow"], {"early": 0.9, "late": 1.1}, faults)
+    assert len(list(faults.lines())) == 1
+
+
+def test_output_reached_from_sram_fails():
+    text = (CASES / "timer_slow.txt").read_text().replace(
+        "output_fanin starts=12 macros=0", "macro_start pin=symbol.table_sram.sram/clk\noutput_fanin starts=12 macros=1")
+    rows, faults = timing_faults(text)
+    assert faults == ["FAULT timing: slow: symbol.table_sram.sram/clk starts a path to an output, so the view's "
+                      "derate of that output is short of the SRAM's"]
+
+
+def test_timer_without_fanin_cannot_pass():
+    text = (CASES / "timer_slow.txt").read_text().replace("output_fanin starts=12 macros=0\n", "")
+    with pytest.raises(check_views.CheckError):
+        check_views.parse_timer_output(text, "timer")
 
 
 def test_missing_arc_fails():
@@ -128,3 +163,37 @@ def test_driving_cells_are_stripped():
     assert "set_driving_cell" not in stripped
     assert "-pin Y" not in stripped
     assert check_views.output_load(check_views.sdc_commands(stripped), "sdc") == 5.0
+
+
+def test_case_view_is_the_derated_model():
+    factors = derate_view.sdc_derates((CASES / "derates.sdc").read_text())
+    assert factors == FACTORS
+    text, counts = derate_view.derate((CASES / "rxe_underated.lib").read_text(), factors)
+    assert counts == {"early": 1, "late": 1}
+    assert text == (CASES / "rxe_slow.lib").read_text()
+
+
+def test_derate_applies_once():
+    with pytest.raises(derate_view.ViewError, match="already"):
+        derate_view.derate((CASES / "rxe_slow.lib").read_text(), FACTORS)
+
+
+def test_derate_needs_one_factor_for_cells_and_nets():
+    text = (CASES / "derates.sdc").read_text()
+    with pytest.raises(derate_view.ViewError, match="differ"):
+        derate_view.sdc_derates(text.replace("-late -net_delay 1.05", "-late -net_delay 1.08"))
+    with pytest.raises(derate_view.ViewError, match="no design-wide early"):
+        derate_view.sdc_derates(text.replace("set_timing_derate -early -net_delay 0.95\n", ""))
+
+
+def test_derate_refuses_early_group_later_than_late():
+    text = (CASES / "rxe_underated.lib").read_text().replace('values("100,180", "110,190")', 'values("300,380", "310,390")')
+    with pytest.raises(derate_view.ViewError, match="later than the late one"):
+        derate_view.derate(text, FACTORS)
+
+
+def test_derate_refuses_delay_tables_of_unknown_kind():
+    text = (CASES / "rxe_underated.lib").read_text().replace("timing_type : rising_edge;\n        sdf_cond",
+                                                              "timing_type : three_state_enable;\n        sdf_cond")
+    with pytest.raises(derate_view.ViewError, match="three_state_enable"):
+        derate_view.derate(text, FACTORS)

@@ -1,3 +1,5 @@
+/* timing view of the test case */
+/* clock-to-output arcs derated as the constraints derate the block: late 1.05, early 0.95. Clock tree paths carry no derate. */
 library (rxe_slow) {
   delay_model : table_lookup;
   time_unit : "1ps";
@@ -74,20 +76,20 @@ library (rxe_slow) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(delay) {
-          values("100,180", "110,190");
+          values("95,171", "104.5,180.5");
         }
         cell_fall(delay) {
-          values("90,170", "100,180");
+          values("85.5,161.5", "95,171");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(delay) {
-          values("120,200", "130,210");
+          values("126,210", "136.5,220.5");
         }
         cell_fall(delay) {
-          values("110,190", "120,200");
+          values("115.5,199.5", "126,210");
         }
       }
     }
