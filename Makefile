@@ -295,10 +295,12 @@ view-files: $(VIEWS)
 
 # the own check of the views: names, sides and sizes, and a few ports' arcs against the block's timing
 VIEW_DIE_UM := 332.64x168.48
-# a view may promise at most 2 ps and 1% more than the block's timing, and may be up to 20 ps more pessimistic,
-# because the two timers pick different conditional arcs of some multi-input cells, such as AO32x1
-VIEW_OPTIMISM := 2 1
-VIEW_PESSIMISM := 20 0
+# limits from the derated views of the r09 layout, all 1,255 ports with arcs: at most 2.7 ps optimistic, on
+# feedthrough outputs whose model arcs fall that much short of the layout tool's own timing, and at most
+# 17.9 ps pessimistic, through gates with one net on two inputs (AO32x1 A2 and A3), which the layout tool
+# times as switching together and sign-off's timer one input at a time
+VIEW_OPTIMISM := 3 0
+VIEW_PESSIMISM := 18 0
 VIEW_PORTS := in_data[13]:clk in_valid:clk rep_data[37]:clk rep_valid:clk ft_in_data[300]:clk ft_out_data[300]:clk \
 	haddr[2]:hclk hwdata[9]:hclk
 VIEW_TIMER := sta -no_init -exit

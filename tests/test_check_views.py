@@ -15,7 +15,7 @@ DIE = (20.0, 10.0)
 CORNERS = ["slow", "fast"]
 PORTS = [("in_valid", "clk"), ("rep_valid", "clk")]
 FACTORS = {"early": 0.95, "late": 1.05}
-LIMITS = {"optimism": (2.0, 1.0), "pessimism": (20.0, 0.0)}
+LIMITS = {"optimism": (3.0, 0.0), "pessimism": (18.0, 0.0)}
 LOAD = 5.0
 
 
@@ -98,20 +98,27 @@ def test_optimistic_view_fails():
     text = (CASES / "timer_slow.txt").read_text().replace("slack=-30.5", "slack=-40.0")
     rows, faults = timing_faults(text)
     assert faults == ["FAULT timing: slow: in_valid hold rise is 30.0 ps in rxe_slow.lib and 40.0 ps in the "
-                      "block's timing, 10.0 ps optimistic (limit 2.4)"]
+                      "block's timing, 10.0 ps optimistic (limit 3.0)"]
+
+
+def test_pessimistic_view_beyond_limit_fails():
+    text = (CASES / "timer_slow.txt").read_text().replace("arrival=168.0", "arrival=149.0")
+    rows, faults = timing_faults(text)
+    assert faults == ["FAULT timing: slow: rep_valid late rise is 168.0 ps in rxe_slow.lib and 149.0 ps in the "
+                      "block's timing, 19.0 ps pessimistic (limit 18.0)"]
 
 
 def test_view_without_derate_fails():
     rows, faults = timing_faults((CASES / "timer_slow.txt").read_text(), view="rxe_underated.lib")
     assert sorted(faults) == [
         "FAULT timing: slow: rep_valid early fall is 130.0 ps in rxe_slow.lib and 123.5 ps in the block's timing, "
-        "6.5 ps optimistic (limit 3.2)",
+        "6.5 ps optimistic (limit 3.0)",
         "FAULT timing: slow: rep_valid early rise is 140.0 ps in rxe_slow.lib and 133.0 ps in the block's timing, "
-        "7.0 ps optimistic (limit 3.3)",
+        "7.0 ps optimistic (limit 3.0)",
         "FAULT timing: slow: rep_valid late fall is 150.0 ps in rxe_slow.lib and 157.5 ps in the block's timing, "
-        "7.5 ps optimistic (limit 3.6)",
+        "7.5 ps optimistic (limit 3.0)",
         "FAULT timing: slow: rep_valid late rise is 160.0 ps in rxe_slow.lib and 168.0 ps in the block's timing, "
-        "8.0 ps optimistic (limit 3.7)",
+        "8.0 ps optimistic (limit 3.0)",
     ]
 
 
