@@ -163,7 +163,8 @@ The SRAM clock pins hang on buffers of their own, fed from the nearest tap.
 ``hclk`` enters on the north edge and has a small tree in the north band.
 
 The insertion delays below were read from the final DEF of run r09 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
-The edge at the clock pin is ideal, and each figure lies midway between the early and the late arrival, which takes the 5% derate out.
+The edge at the clock pin is ideal, and each figure lies midway between the early and the late arrival with the derates in force.
+The midpoint cancels the 5% derate to within 0.5 ps, and it also averages the early and the late pin loads, which differ (see below).
 Port registers are the flops that take an input or drive an output of the byte stream, report, feedthrough and AHB-Lite ports.
 
 .. list-table:: Insertion delay from the clock pin, run r09
@@ -237,7 +238,60 @@ Port registers are the flops that take an input or drive an output of the byte s
      - 42.4
 
 The timing views carry this spread as the minimum and maximum clock tree path of each clock pin.
-In the r09 views, for a rising edge at zero input slew, without derates and with the SRAM clock pins included, these are 231.3 to 348.0 ps for ``clk`` and 62.4 to 71.1 ps for ``hclk`` at the slow corner, and 147.5 to 218.8 ps and 37.6 to 43.7 ps at the fast corner.
+For a rising edge at zero input slew, these are the earliest early arrival and the latest late arrival at any clock pin, SRAMs included, without derates.
+They are not midpoints, so the maximum of a view lies above the maximum in the table above.
+For an early arrival the timers load each net with the smallest pin capacitance of the Liberty's capacitance ranges, and for a late arrival with the largest (1.72 fF and 2.26 fF at the input of a BUFx12f_ASAP7_75t_L).
+Without any derate, the early and the late arrival at one ``clk`` pin therefore differ by 6.5 to 19.4 ps at the slow corner and by 3.7 to 10.4 ps at the fast corner.
+
+The latest ``clk`` flop at the slow corner is ``groups[1].state_group.config_kind_bits[1].config_words[0].bits[6]``.
+Without derates its early arrival is 328.6 ps and its late arrival 348.0 ps, which is the maximum of the view.
+Their midpoint is 338.3 ps, or 338.8 ps with the derates, and this is the 338.7 ps of the table.
+The view exceeds the table by 9.3 ps because the table halves the 19.4 ps between the early and the late load, less the 0.5 ps by which the derates raise the midpoint.
+With the capacitance ranges taken out of the Liberty files, OpenSTA gives that flop 347.9 ps both early and late.
+The views are therefore correct, and the table above is the figure to read for the mean insertion.
+Figures marked "new views" come from timing views that the flow described under Views wrote from the final layout of run r09.
+
+.. list-table:: Clock tree paths of the views against the arrivals without derates, r09 layout, new views
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - view min (ps)
+     - earliest early arrival (ps)
+     - view max (ps)
+     - latest late arrival (ps)
+     - midpoint at that pin (ps)
+   * - ``clk``
+     - slow
+     - 231.3
+     - 231.3 (context SRAM of bank 0)
+     - 348.0
+     - 348.0
+     - 338.3
+   * - ``hclk``
+     - slow
+     - 62.4
+     - 62.4
+     - 71.1
+     - 71.1
+     - 68.6
+   * - ``clk``
+     - fast
+     - 147.5
+     - 147.5 (a symbol SRAM)
+     - 218.8
+     - 218.8
+     - 214.5
+   * - ``hclk``
+     - fast
+     - 37.6
+     - 37.6
+     - 43.7
+     - 43.7
+     - 42.4
+
+The arrivals were read with the layout tool's timer at every flop and SRAM clock pin, in the set-up of the session that writes the views, with the derates removed.
+The views of run r09 have the same clock tree paths.
 
 Sign-off reports a larger mean, because it keeps the BUFx4 that the constraints put on all inputs, clock pins included, and extracts the parasitics again.
 In run r09 the driving cell adds 9.7 ps on ``clk`` and 19.5 ps on ``hclk`` at the slow corner, and sign-off's extraction reads the ``clk`` tree 11.7 ps slower than the hand-off SPEF does.
@@ -482,7 +536,7 @@ None of them is committed.
      - the final netlist with scan chains, without and with supply pins
    * - timing
      - ``rxe_slow.lib``, ``rxe_fast.lib``
-     - each written in a session that loads its corner alone, from the functional constraints without the driving cells and with ``scan_en`` held low
+     - each written in a session that loads its corner alone, from the functional constraints without the driving cells and with ``scan_en`` held low, with the constraints' derates on all arcs but the clock tree paths
    * - parasitics
      - ``rxe.spef``
      - one SPEF for both corners, from the kit's single set of extraction rules, which its header names with their hash
@@ -492,6 +546,170 @@ None of them is committed.
    * - pin table
      - ``rxe_pins.csv``
      - one row for each pin shape, with port, direction, side, layer and position
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views carry the 5% derate of the functional constraints as sign-off applies it.
+A setup check and a late clock-to-output arc take the late factor on the data path and the launching clock path and the early factor on the capturing clock path, and a hold check and an early clock-to-output arc the reverse.
+The timing model command applies ``set_timing_derate`` to the setup and hold arcs, the minimum period and the minimum pulse width, but not to the clock-to-output arcs or the clock tree paths.
+Written from the r09 layout without derates, with the constraints' derates and with 10% on all cells and nets, its clock-to-output tables and clock tree paths were equal in every value, while its setup and hold arcs moved with the derate.
+
+``make view-files`` therefore scales the clock-to-output delay tables after the model is written, by 1.05 in the late groups and by 0.95 in the early groups, which the model marks with an ``sdf_cond``.
+It takes both factors from the design-wide ``set_timing_derate`` lines of the constraints, and stops if the cell and net factors differ or if the view carries the derate already.
+Transition tables keep their values, because a derate scales delays and not slews.
+The second line of each view states the factors that it carries.
+The scaling is exact only where every cell and net of a clock-to-output path takes the design-wide derate.
+An SRAM takes 10%, so no SRAM may start a path to an output, and the views check confirms this at every run (none does in the r09 layout).
+The clock tree paths are left without derate (see Clocks).
+
+A top must not derate the arcs of an instance again.
+Its constraints should set the cell derate of each instance to 1.0, early and late, which sign-off lists as an instance derate under 5% and wants a reason for.
+Without it the clock-to-output arcs take the derate twice, while the setup and hold arcs, which are timing checks, take it only where the top derates checks too (``-cell_check``).
+
+The table below gives the clock-to-output arcs of three of the checked outputs at zero clock slew and 5 fF, as the model writes them and as the flow derates them, against the block's own timing with the derates.
+The views of run r09 have the values of the first column.
+
+.. list-table:: Clock-to-output arcs before and after the derate, r09 layout, new views
+   :header-rows: 1
+
+   * - output
+     - corner
+     - arc
+     - as written (ps)
+     - derated (ps)
+     - block (ps)
+   * - ``rep_valid``
+     - slow
+     - late, rise
+     - 585.6
+     - 614.9
+     - 614.7
+   * - ``rep_valid``
+     - slow
+     - early, rise
+     - 530.1
+     - 503.6
+     - 504.0
+   * - ``rep_data[37]``
+     - slow
+     - late, rise
+     - 503.5
+     - 528.7
+     - 529.0
+   * - ``rep_data[37]``
+     - slow
+     - early, rise
+     - 481.0
+     - 456.9
+     - 457.8
+   * - ``ft_out_data[300]``
+     - slow
+     - late, rise
+     - 548.5
+     - 575.9
+     - 576.9
+   * - ``ft_out_data[300]``
+     - slow
+     - early, rise
+     - 529.0
+     - 502.5
+     - 503.9
+   * - ``rep_valid``
+     - fast
+     - late, rise
+     - 339.6
+     - 356.6
+     - 356.3
+   * - ``rep_valid``
+     - fast
+     - early, rise
+     - 293.8
+     - 279.1
+     - 279.4
+   * - ``rep_data[37]``
+     - fast
+     - late, rise
+     - 278.7
+     - 292.6
+     - 292.8
+   * - ``rep_data[37]``
+     - fast
+     - early, rise
+     - 267.8
+     - 254.4
+     - 254.8
+   * - ``ft_out_data[300]``
+     - fast
+     - late, rise
+     - 313.4
+     - 329.0
+     - 329.2
+   * - ``ft_out_data[300]``
+     - fast
+     - early, rise
+     - 303.2
+     - 288.1
+     - 288.7
+
+As written, the 24 clock-to-output arcs of these outputs promised 22.7 to 29.3 ps more than the block at the slow corner and 12.9 to 16.7 ps more at the fast corner, and the views check fails them.
+Derated, they lie within 1.0 ps on the optimistic side and 1.4 ps on the pessimistic side of the block.
+The setup and hold arcs of the five checked inputs are the same before and after.
+
+Views check
+~~~~~~~~~~~
+
+The check compares each arc of eight ports (``VIEW_PORTS`` in the Makefile) with OpenSTA's timing of the block on the hand-off netlist and SPEF, with the derates in force and no clock uncertainty.
+A view is optimistic where it promises more than the block, that is a shorter late delay or setup time, or a longer early delay or a smaller hold time.
+The limits were set from one run of the same comparison on all 1,255 ports that have arcs in the new views (626 inputs and 629 outputs, 10,040 arcs).
+
+.. list-table:: Views against the block on all ports, r09 layout, new views
+   :header-rows: 1
+
+   * - corner
+     - arcs
+     - most optimistic (ps)
+     - most pessimistic (ps)
+   * - slow
+     - setup
+     - +0.4
+     - 9.2
+   * - slow
+     - hold
+     - +0.1
+     - 17.9
+   * - slow
+     - clock to output, late
+     - +2.7
+     - 11.9
+   * - slow
+     - clock to output, early
+     - none
+     - 16.7
+   * - fast
+     - setup
+     - +0.2
+     - 5.1
+   * - fast
+     - hold
+     - +0.2
+     - 9.1
+   * - fast
+     - clock to output, late
+     - +1.0
+     - 6.4
+   * - fast
+     - clock to output, early
+     - none
+     - 8.8
+
+The check allows a view 3 ps of optimism and 18 ps of pessimism, in place of the earlier 2 ps plus 1% and 20 ps.
+The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.7 ps at ``ft_out_data[94]``).
+There the model itself is short of the layout tool's timing of the same path, by 2.6 ps without derates (569.4 against 572.0 ps), so the gap does not lie between the two timers, and its cause was not found.
+The pessimism comes from gates on which one net drives two inputs, such as an AO32x1 with A2 and A3 tied, of which the final netlist has 5,244.
+The layout tool times such inputs as switching together and OpenSTA, like sign-off, one at a time, so the view takes a shorter delay through the gate (28.1 against 43.7 ps with the derates at ``ahb._1269_`` for ``haddr[2]`` falling, slow corner).
+The views err on the safe side there, by up to 17.9 ps in hold and early arcs.
+The check's tests feed it bad views, one without the derate among them, and each fails.
 
 Sources of the figures
 ----------------------
@@ -516,6 +734,10 @@ What was not checked
 
 * Timing paths through an SRAM, the SRAM power and the IR drop are estimates, because they rest on typical-only SRAM views, derated by 10% at the slow and fast corners, and on assumed macro power.
 * No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
+* No top's timer has read the derated views, and the instance derate of 1.0 that a top needs for them was not tried.
+* ``make views`` compares the arcs of eight ports. All ports were compared once, on the new views of the r09 layout, outside make.
+* The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fall short of the layout tool's own timing was not found.
+* The clock tree paths of the views carry no derate.
 * The connection of a top grid to the M9 pins of the abstract was not tried, and the IR drop assumes an ideal supply along each strap.
 * The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 63,452 markers in 16 rules that stock blocks also break were not judged.
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
