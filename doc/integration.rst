@@ -245,10 +245,10 @@ Without any derate, the early and the late arrival at one ``clk`` pin therefore 
 
 The latest ``clk`` flop at the slow corner is ``groups[1].state_group.config_kind_bits[1].config_words[0].bits[6]``.
 Without derates its early arrival is 328.6 ps and its late arrival 348.0 ps, which is the maximum of the view.
-Their midpoint is 338.3 ps, or 338.8 ps with the derates, and this is the 338.7 ps of the table.
+Their midpoint is 338.3 ps, or 338.8 ps with the derates, which is the 338.7 ps of the table to within 0.1 ps.
 The view exceeds the table by 9.3 ps because the table halves the 19.4 ps between the early and the late load, less the 0.5 ps by which the derates raise the midpoint.
 With the capacitance ranges taken out of the Liberty files, OpenSTA gives that flop 347.9 ps both early and late.
-The views are therefore correct, and the table above is the figure to read for the mean insertion.
+The views are therefore correct.
 Figures marked "new views" come from timing views that the flow described under Views wrote from the final layout of run r09.
 
 .. list-table:: Clock tree paths of the views against the arrivals without derates, r09 layout, new views
