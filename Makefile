@@ -305,15 +305,23 @@ $(VIEW_LAYOUT) &: $(BUILD)/views.stamp
 	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
 		$(PNR) scripts/write_views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
 
+$(BUILD)/timing_views.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/derate_view.py
+
 # each corner's view comes from a session that loads that corner alone, since with both loaded the fast view
 # takes the slow clock-to-output; the sessions share one copy of the constraints, so they run in turn
-$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/rxe.spef
+# the model derates setup and hold arcs but not clock-to-output arcs, so those are scaled afterwards
+# by the constraints' factors; RXE_THREADS, not THREADS, keeps the sessions to 4 threads, since THREADS
+# goes into the layout stamps
+VIEW_THREADS := 4
+$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/timing_views.stamp $(BUILD)/rxe.spef
 	@for corner in $(VIEW_CORNERS); do \
 		rm -f $(BUILD)/rxe_$$corner.lib; \
 		echo "timing view $$corner"; \
-		RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
+		RXE_BUILD=$(BUILD) RXE_THREADS=$(VIEW_THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
 			$(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
 		test -s $(BUILD)/rxe_$$corner.lib || { echo "no timing view of corner $$corner" >&2; exit 1; }; \
+		$(PYTHON) scripts/derate_view.py $(BUILD)/rxe_$$corner.lib --sdc $(SDC_FUNC) || exit 1; \
 	done
 
 # the functional mode holds scan_en low, as sign-off does
@@ -326,10 +334,12 @@ view-files: $(VIEWS)
 
 # the own check of the views: names, sides and sizes, and a few ports' arcs against the block's timing
 VIEW_DIE_UM := 332.64x168.48
-# a view may promise at most 2 ps and 1% more than the block's timing, and may be up to 20 ps more pessimistic,
-# because the two timers pick different conditional arcs of some multi-input cells, such as AO32x1
-VIEW_OPTIMISM := 2 1
-VIEW_PESSIMISM := 20 0
+# limits from the derated views of the r09 layout, all 1,255 ports with arcs: at most 2.7 ps optimistic, on
+# feedthrough outputs whose model arcs fall that much short of the layout tool's own timing, and at most
+# 17.9 ps pessimistic, through gates with one net on two inputs (AO32x1 A2 and A3), which the layout tool
+# times as switching together and sign-off's timer one input at a time
+VIEW_OPTIMISM := 3 0
+VIEW_PESSIMISM := 18 0
 VIEW_PORTS := in_data[13]:clk in_valid:clk rep_data[37]:clk rep_valid:clk ft_in_data[300]:clk ft_out_data[300]:clk \
 	haddr[2]:hclk hwdata[9]:hclk
 VIEW_TIMER := sta -no_init -exit
