@@ -59,7 +59,7 @@ EARLY_STAGE ?= detail_place
 all: test
 
 tools:
-	@for tool in $(TOOL_COMMANDS) signoff verilator; do \
+	@for tool in $(TOOL_COMMANDS) signoff verilator yosys yosys-abc openroad sta; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 
