@@ -6,8 +6,10 @@ Each instance is the hardened block ``rxe`` (top module ``rxe_top``), laid out f
 It runs its datapath on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 500 MHz, and it carries two register stages of the 512-bit packet datapath between the parser and the DMA block.
 What is seen at the ports and registers is specified in "Marbachi-RXE interface", and the floorplan and clock structure are derived in "Marbachi-RXE design plan".
 
-Figures marked run r09 come from the layout of commit 41952ee and the sign-off run on it, as the run record "r09 whole sign-off" describes.
-Clock and port figures were measured again on the final layout of that run, and each section says how.
+Figures marked run r12 come from the final layout of run r12, which the layout flow of commit a8f05e6 built, as the run record "r11 and r12 hold buffers taken out at their causes" describes.
+Sign-off figures come from run r13, the whole sign-off of the r12 layout, and are marked so.
+Clock and port figures were measured again on the final layout of run r12, and each section says how.
+A figure that could not be measured again keeps the run that made it, and the text says so.
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
 The block is not signed off.
 The whole sign-off of run r09 ends SIGNOFF OPEN with one open item, the mutant check, whose fault lies in the simulator that the sign-off command uses for it (see the README).
@@ -17,7 +19,7 @@ Outline and pins
 ----------------
 
 ==========================  ==============================================
-figure                      value, run r09
+figure                      value, run r12
 ==========================  ==============================================
 die                         332.64 x 168.48 um (56,043.2 um2)
 core                        328.32 x 164.16 um, 2.16 um inside the die
@@ -42,7 +44,7 @@ Within the other ranges the pin placer has set the bits in no bus order, and the
      - ports
      - direction
      - layer
-     - position (um), run r09
+     - position (um), run r12
    * - west
      - ``clk``
      - in
@@ -162,12 +164,13 @@ The tree builder has added the leaf levels below the taps (design plan, section 
 The SRAM clock pins hang on buffers of their own, fed from the nearest tap.
 ``hclk`` enters on the north edge and has a small tree in the north band.
 
-The insertion delays below were read from the final DEF of run r09 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
+The insertion delays below were read from the final DEF of run r12 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
 The edge at the clock pin is ideal, and each figure lies midway between the early and the late arrival with the derates in force.
 The midpoint cancels the 5% derate to within 0.5 ps, and it also averages the early and the late pin loads, which differ (see below).
 Port registers are the flops that take an input or drive an output of the byte stream, report, feedthrough and AHB-Lite ports.
+Their ``clk`` mean lies below that of all flops, because 1,024 of them are the feedthrough's data flops, whose clock gates take their clock one buffer up the tree (see Port timing).
 
-.. list-table:: Insertion delay from the clock pin, run r09
+.. list-table:: Insertion delay from the clock pin, run r12
    :header-rows: 1
 
    * - clock
@@ -179,79 +182,79 @@ Port registers are the flops that take an input or drive an output of the byte s
    * - ``clk``
      - slow
      - 9,457 flops
-     - 307.0
-     - 323.9
-     - 338.7
+     - 301.0
+     - 325.4
+     - 347.8
    * - ``clk``
      - slow
      - 1,193 port flops
-     - 307.0
-     - 321.3
-     - 331.7
+     - 301.0
+     - 308.3
+     - 332.7
    * - ``clk``
      - slow
      - 15 SRAMs
-     - 234.6
-     - 263.7
-     - 299.0
+     - 237.3
+     - 269.5
+     - 306.5
    * - ``clk``
      - fast
      - 9,457 flops
-     - 185.8
-     - 202.7
-     - 214.7
+     - 187.8
+     - 204.6
+     - 216.9
    * - ``clk``
      - fast
      - 1,193 port flops
-     - 192.4
-     - 200.2
-     - 203.6
+     - 188.4
+     - 192.8
+     - 207.4
    * - ``clk``
      - fast
      - 15 SRAMs
-     - 149.4
-     - 163.5
-     - 187.4
+     - 151.3
+     - 167.7
+     - 192.4
    * - ``hclk``
      - slow
      - 242 flops
-     - 64.7
-     - 66.5
-     - 68.7
+     - 65.3
+     - 67.3
+     - 69.1
    * - ``hclk``
      - slow
      - 211 port flops
-     - 64.7
-     - 66.5
-     - 68.7
+     - 65.4
+     - 67.4
+     - 69.1
    * - ``hclk``
      - fast
      - 242 flops
-     - 38.6
-     - 40.4
-     - 42.5
+     - 39.0
+     - 40.9
+     - 42.6
    * - ``hclk``
      - fast
      - 211 port flops
-     - 38.6
-     - 40.3
-     - 42.4
+     - 39.1
+     - 40.9
+     - 42.6
 
 The timing views carry this spread as the minimum and maximum clock tree path of each clock pin.
 For a rising edge at zero input slew, these are the earliest early arrival and the latest late arrival at any clock pin, SRAMs included, without derates.
 They are not midpoints, so the maximum of a view lies above the maximum in the table above.
 For an early arrival the timers load each net with the smallest pin capacitance of the Liberty's capacitance ranges, and for a late arrival with the largest (1.72 fF and 2.26 fF at the input of a BUFx12f_ASAP7_75t_L).
-Without any derate, the early and the late arrival at one ``clk`` pin therefore differ by 6.5 to 19.4 ps at the slow corner and by 3.7 to 10.4 ps at the fast corner.
+Without any derate, the early and the late arrival at one ``clk`` pin therefore differ by 6.6 to 19.4 ps at the slow corner and by 3.7 to 10.7 ps at the fast corner (run r12).
 
-The latest ``clk`` flop at the slow corner is ``groups[1].state_group.config_kind_bits[1].config_words[0].bits[6]``.
-Without derates its early arrival is 328.6 ps and its late arrival 348.0 ps, which is the maximum of the view.
-Their midpoint is 338.3 ps, or 338.8 ps with the derates, which is the 338.7 ps of the table to within 0.1 ps.
-The view exceeds the table by 9.3 ps because the table halves the 19.4 ps between the early and the late load, less the 0.5 ps by which the derates raise the midpoint.
-With the capacitance ranges taken out of the Liberty files, OpenSTA gives that flop 347.9 ps both early and late.
+The latest ``clk`` flop at the slow corner is ``groups[2].state_group.config_kind_bits[1].config_words[1].bits[20]``.
+Without derates its early arrival is 338.1 ps and its late arrival 356.7 ps, which is the maximum of the view.
+Their midpoint is 347.4 ps, or 347.9 ps with the derates, which is the 347.8 ps of the table to within 0.1 ps.
+The view exceeds the table by 8.8 ps because the table halves the 18.5 ps between the early and the late load, less the 0.5 ps by which the derates raise the midpoint.
+With the capacitance ranges taken out of the Liberty files, OpenSTA gives that flop 356.7 ps both early and late.
 The views are therefore correct.
-Figures marked "new views" come from timing views that the flow described under Views wrote from the final layout of run r09.
+The views below are those that the flow described under Views wrote from the final layout of run r12.
 
-.. list-table:: Clock tree paths of the views against the arrivals without derates, r09 layout, new views
+.. list-table:: Clock tree paths of the views against the arrivals without derates, run r12
    :header-rows: 1
 
    * - clock
@@ -263,38 +266,37 @@ Figures marked "new views" come from timing views that the flow described under 
      - midpoint at that pin (ps)
    * - ``clk``
      - slow
-     - 231.3
-     - 231.3 (context SRAM of bank 0)
-     - 348.0
-     - 348.0
-     - 338.3
+     - 234.0
+     - 234.0 (context SRAM of bank 0)
+     - 356.7
+     - 356.7
+     - 347.4
    * - ``hclk``
      - slow
-     - 62.4
-     - 62.4
-     - 71.1
-     - 71.1
-     - 68.6
+     - 62.8
+     - 62.8
+     - 71.6
+     - 71.6
+     - 68.9
    * - ``clk``
      - fast
-     - 147.5
-     - 147.5 (a symbol SRAM)
-     - 218.8
-     - 218.8
-     - 214.5
+     - 149.4
+     - 149.4 (a symbol SRAM)
+     - 221.7
+     - 221.7
+     - 216.7
    * - ``hclk``
      - fast
-     - 37.6
-     - 37.6
-     - 43.7
-     - 43.7
-     - 42.4
+     - 37.9
+     - 37.9
+     - 43.8
+     - 43.8
+     - 42.5
 
 The arrivals were read with the layout tool's timer at every flop and SRAM clock pin, in the set-up of the session that writes the views, with the derates removed.
-The views of run r09 have the same clock tree paths.
 
 Sign-off reports a larger mean, because it keeps the BUFx4 that the constraints put on all inputs, clock pins included, and extracts the parasitics again.
-In run r09 the driving cell adds 9.7 ps on ``clk`` and 19.5 ps on ``hclk`` at the slow corner, and sign-off's extraction reads the ``clk`` tree 11.7 ps slower than the hand-off SPEF does.
+On the r12 layout the driving cell adds 9.7 ps on ``clk`` and 19.6 ps on ``hclk`` at the slow corner, and sign-off's extraction (run r13) reads the ``clk`` tree 10.7 ps slower than the hand-off SPEF does.
 
 =============================================  ===========  ===========  ===========
 sign-off figure, run r09                       slow         typical      fast
@@ -307,7 +309,7 @@ clock slew at the clock pins, max (ps)                      31.6
 =============================================  ===========  ===========  ===========
 
 The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
-The top's tree must therefore reach each instance's ``clk`` pin about 324 ps (slow corner) or 203 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 67 ps or 40 ps ahead.
+The top's tree must therefore reach each instance's ``clk`` pin about 325 ps (slow corner) or 205 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 67 ps or 41 ps ahead (run r12).
 The ``clk`` insertion changes by 121 ps between the corners, and a top tree whose delay scales otherwise leaves the difference as skew at one of them.
 The skew that each interface tolerates is given under Port timing.
 
@@ -319,12 +321,13 @@ The constraints add 30 ps setup and 8 ps hold uncertainty and 5% derates on cell
 A driving neighbour must therefore bring an input to the pin no later than the budget after its clock edge and must not change it before that edge.
 A receiving neighbour may spend at most the budget from the pin to its register, setup included, and its path from the pin must cover its register's hold time.
 
-The slacks were read from the final DEF of run r09 with sign-off's extraction and the functional constraints as written, with ``scan_en`` held low as sign-off holds it, one corner a session.
-The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+17.2 ps and +21.0 ps).
-With the hand-off SPEF the port slacks differ from these by at most 19.3 ps in setup and 3.9 ps in hold.
+The slacks were read from the final DEF of run r12 with sign-off's extraction (run r13) and the functional constraints as written, with ``scan_en`` held low as sign-off holds it, one corner a session.
+The parasitics are read before the constraints, so that the reference register of the port budgets is picked on the extracted wires, as in sign-off.
+The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+39.6 ps at the slow corner and +11.3 ps at the fast corner).
+With the hand-off SPEF the port slacks differ from these by at most 20.5 ps in setup (the feedthrough outputs) and 3.0 ps in hold.
 No port path passes through an SRAM, and none of these figures rests on the SRAM models.
 
-.. list-table:: Port timing in the functional mode, run r09
+.. list-table:: Port timing in the functional mode, run r12
    :header-rows: 1
 
    * - interface
@@ -339,43 +342,43 @@ No port path passes through an SRAM, and none of these figures rests on the SRAM
      - ``in_ready``
      - ``clk``
      - 400
-     - 17.2 / 214.8
-     - 59.3 / 66.1
+     - 139.1 / 176.8
+     - 19.0 / 67.4
    * - reports
      - ``rep_ready``
      - ``rep_valid``, ``rep_data``
      - ``clk``
      - 550
-     - 73.7 / 148.6
-     - 51.7 / 47.1
+     - 113.5 / 135.3
+     - 27.9 / 49.9
    * - feedthrough
      - ``ft_in_valid``, ``ft_in_data``
      - ``ft_out_valid``, ``ft_out_data``
      - ``clk``
      - 500
-     - 81.1 / 171.2
-     - 39.2 / 66.6
+     - 141.8 / 165.9
+     - 12.0 / 58.9
    * - AHB-Lite
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hmastlock``, ``hwdata``, ``hready``
      - ``hreadyout``, ``hresp``, ``hrdata``
      - ``hclk``
      - 900
-     - 604.8 / 347.1
-     - 23.1 / 79.0
+     - 612.7 / 300.4
+     - 15.3 / 72.8
    * - scan chains 0 to 13
      - ``scan_in[13:0]``
      - ``scan_out[13:0]``
      - ``clk``
      - 400
-     - 165.1 / 191.0
-     - 51.4 / 77.4
+     - 219.5 / 164.6
+     - 16.9 / 74.1
    * - scan chains 14 and 15
      - ``scan_in[15:14]``
      - ``scan_out[15:14]``
      - ``hclk``
      - 800
-     - 1,007.7 / 880.7
-     - 28.4 / 105.4
+     - 1,048.7 / 921.1
+     - 12.2 / 73.0
 
 A block clocked later than its neighbour gains setup and loses hold on the inputs that the neighbour drives, and the reverse on the outputs that the neighbour receives.
 The table below turns the slacks above into the skew that the top may leave between an instance's registers and those of each neighbour, with the neighbour at its budget.
@@ -383,25 +386,39 @@ It takes setup from the slow corner and hold from the fast one and leaves nothin
 It bounds the skew rather than budgets it.
 
 =============================  ===========================  ============================
-neighbour, run r09             instance later by (ps)       instance earlier by (ps)
+neighbour, run r12             instance later by (ps)       instance earlier by (ps)
 =============================  ===========================  ============================
-byte stream                    59.3                         17.2
-reports                        51.7                         47.1
-parser, feedthrough input      39.2                         81.1
-DMA block, feedthrough output  171.2                        66.6
-AHB-Lite fabric                23.1                         79.0
+byte stream                    19.0                         67.4
+reports                        27.9                         49.9
+parser, feedthrough input      12.0                         141.8
+DMA block, feedthrough output  165.9                        58.9
+AHB-Lite fabric                15.3                         72.8
 =============================  ===========================  ============================
 
-The least hold margin of the block is +21.0 ps at the fast corner in both modes, on a scan link inside the feedthrough's first stage, from ``feedthrough.first_data[268]`` to the scan input of ``feedthrough.first_data[269]`` (sign-off, run r09).
+The least hold margin of the block is +11.3 ps at the fast corner in both modes, on a scan link inside the AHB-Lite table data register, from ``ahb.table_data[30]`` to the scan input of ``ahb.table_data[35]`` (sign-off, run r13).
 No port takes part in that path.
-At the ports the least hold margin is +23.1 ps at the fast corner, from ``hwdata[2]`` to ``ahb.table_data[66]`` (run r09), so the AHB-Lite fabric bounds how much later an instance may be clocked.
-A fabric whose clock-to-pin delay is above zero at the fast corner gives that much more room.
-The byte stream bounds the other direction, because the setup of ``in_valid`` to ``ingress.slot`` at the slow corner leaves 17.2 ps for an instance clocked earlier than the stream source.
+At the ports the least hold margin is +12.0 ps at the fast corner, from ``ft_in_data[6]`` to ``feedthrough.first_data[6]`` (run r12, as sign-off reads it in run r13), so the parser bounds how much later an instance may be clocked.
+The AHB-Lite fabric follows with +15.3 ps (``hwdata[20]`` to ``ahb.table_data[20]``) and the byte stream with +19.0 ps (``in_data[3]`` to ``ingress.slot[1][15]``).
+A neighbour whose clock-to-pin delay is above zero at the fast corner gives that much more room.
+The reports bound the other direction, because the hold of ``rep_data[23]`` at the fast corner leaves 49.9 ps for an instance clocked earlier than the report receiver.
+The setup of ``in_valid`` to the ingress slots, which bounded that direction in run r09 with 17.2 ps, now leaves 139.1 ps, since the hold buffers on that path are gone (run record "r11 and r12 hold buffers taken out at their causes").
 
-The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 12 testbench runs of run r09 measured.
+The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 12 testbench runs of run r13 measured.
 The first stage stands at x = 96 to 125 um and the second at x = 206 to 235 um, both in the north band at y = 137 to 166 um.
 Each neighbour has 500 ps of the 1.0 ns cycle, and the block has the rest for about 100 um of wire from the west pins to the first stage, and as much from the second stage to the east pins.
-In run r09 the path from the pins to the first stage has 81.1 ps of setup slack at the slow corner, the path between the stages 551.0 ps of setup slack at the slow corner and 41.8 ps of hold slack at the fast corner, and the path from the second stage to the pins 171.2 ps of setup slack.
+The clock gates of both data stages take their clock from the net ahead of the north tap buffer, so both stages are clocked ahead of the port reference, while the paths between them keep their skew.
+``make port-clocks`` reads their arrivals on the database and extraction of the eco stage, midway between early and late, against the port reference.
+
+==========================  ===========================  ===========================
+data flops, run r12         slow corner (ps)             fast corner (ps)
+==========================  ===========================  ===========================
+first stage (512)           -22.5 to -20.0, mean -21.4   -15.2 to -12.6, mean -14.0
+second stage (513)          -17.9 to -8.5, mean -15.1    -14.1 to -9.3, mean -11.5
+==========================  ===========================  ===========================
+
+The early capture clock at the first stage gives the feedthrough inputs their hold margin with 25 hold buffers, where run r09 needed 1,195 (run record "r11 and r12 hold buffers taken out at their causes"), and takes as much time from their setup.
+The early launch clock at the second stage adds to the setup of the feedthrough outputs and takes from their hold.
+In run r12 the path from the pins to the first stage has 141.8 ps of setup slack at the slow corner and 12.0 ps of hold slack at the fast corner, the path between the stages 560.6 ps of setup slack at the slow corner and 38.8 ps of hold slack at the fast corner, and the path from the second stage to the pins 165.9 ps of setup slack and 58.9 ps of hold slack.
 The data stages are clock-gated by valid, the valid stages are clocked every cycle, and nothing in the feedthrough is reset.
 It therefore passes every beat while ``clk`` runs, through a core reset too, and stopping an instance's ``clk`` stops the datapath between the parser and the DMA block.
 
@@ -444,20 +461,20 @@ No chain ends on a synchronizer's first stage.
 ``scan_in`` and ``scan_out`` have no function in the RTL and are connected only in the layout netlist.
 
 =============  =======  ================  ======================
-chains         clock    flops, run r09    shift time at 100 MHz
+chains         clock    flops, run r12    shift time at 100 MHz
 =============  =======  ================  ======================
 0 to 6         clk      676               6.76 us
 7 to 13        clk      675               6.75 us
 14 and 15      hclk     121               1.21 us
 =============  =======  ================  ======================
 
-The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r09 gives them.
+The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r12 gives them.
 ``scan_en`` high selects the shift mode and opens every clock gate through its test enable.
-It reaches the 9,699 flops and 79 clock gates through a tree of 562 buffers and inverters (run r09), and it must be held low in functional operation.
+It reaches the 9,699 flops and 79 clock gates through a tree of 813 buffers and inverters (run r12, against 562 in run r09), and it must be held low in functional operation.
 In shift both clocks run at 100 MHz from the tester, still with no phase relation, and all ports have a budget of 4,000 ps (40% of the period).
-The shift mode has +321.7 ps of setup slack at the slow corner and +21.0 ps of hold slack at the fast corner (sign-off, run r09).
+The shift mode has +324.5 ps of setup slack at the slow corner and +11.3 ps of hold slack at the fast corner (sign-off, run r13).
 No capture mode is constrained and no test patterns exist.
-A shift simulation through all 16 chains of the r09 netlist passed (the project's scan shift check).
+A shift simulation through all 16 chains of the r12 netlist passed (the project's scan shift check, ``make scan-shift``).
 
 Power
 -----
@@ -468,14 +485,14 @@ Over each macro, M5 straps (0.216 um at a 4.8 um pitch) and M8 straps (0.8 um at
 The M9 straps are the supply pins of the abstract, and the top connects to them from above, with V9 vias from straps on Pad (see Connecting a top).
 
 =====  ======  =======  ====================================================  =================
-net    straps  width    centres, x (um), run r09                               span, y (um)
+net    straps  width    centres, x (um), run r12                               span, y (um)
 =====  ======  =======  ====================================================  =================
 VDD    25      1.2 um   5.966, and 25.152 to 328.292 at a pitch of 13.18 um    2.15 to 166.33
 VSS    24      1.2 um   9.166, and 28.352 to 318.312 at a pitch of 13.18 um    2.12 to 166.36
 =====  ======  =======  ====================================================  =================
 
 Each VSS strap lies 3.2 um east of a VDD strap, with 2.0 um between their edges, and the easternmost VDD strap has no VSS partner.
-On the workload run at the typical corner an instance takes 101.4 mW, 81.3 mW of it in the SRAMs, which is about 145 mA at 0.7 V (sign-off, run r09).
+On the workload run at the typical corner an instance takes 100.8 mW, 81.3 mW of it in the SRAMs, which is about 144 mA at 0.7 V (sign-off, run r13).
 The SRAM share is an estimate, because it rests on assumed macro power and typical-only views.
 
 Sign-off's static drop analysis holds each M9 strap at the supply over its whole length, with the workload run's activity.
@@ -547,6 +564,10 @@ None of them is committed.
      - ``rxe_pins.csv``
      - one row for each pin shape, with port, direction, side, layer and position
 
+The hand-off constraints name ``groups[0].state_group.state[0]`` as the reference register of the ``clk`` port budgets, which the session that writes them picked before it had read any parasitics.
+With the hand-off SPEF that register is clocked 8.6 ps after the mean of the flops at the slow corner and 1.4 ps after it at the fast corner (run r12), so a top that reads these constraints moves every ``clk`` budget by that much against the port timing given here.
+The ``hclk`` reference, ``ahb.core_read_data[10]``, lies within 0.8 ps of its mean.
+
 Timing views
 ~~~~~~~~~~~~
 
@@ -554,23 +575,24 @@ The timing views carry the 5% derate of the functional constraints as sign-off a
 A setup check and a late clock-to-output arc take the late factor on the data path and the launching clock path and the early factor on the capturing clock path, and a hold check and an early clock-to-output arc the reverse.
 The timing model command applies ``set_timing_derate`` to the setup and hold arcs, the minimum period and the minimum pulse width, but not to the clock-to-output arcs or the clock tree paths.
 Written from the r09 layout without derates, with the constraints' derates and with 10% on all cells and nets, its clock-to-output tables and clock tree paths were equal in every value, while its setup and hold arcs moved with the derate.
+That trial was not repeated on the r12 layout.
 
 ``make view-files`` therefore scales the clock-to-output delay tables after the model is written, by 1.05 in the late groups and by 0.95 in the early groups, which the model marks with an ``sdf_cond``.
 It takes both factors from the design-wide ``set_timing_derate`` lines of the constraints, and stops if the cell and net factors differ or if the view carries the derate already.
 Transition tables keep their values, because a derate scales delays and not slews.
 The second line of each view states the factors that it carries.
 The scaling is exact only where every cell and net of a clock-to-output path takes the design-wide derate.
-An SRAM takes 10%, so no SRAM may start a path to an output, and the views check confirms this at every run (none does in the r09 layout).
+An SRAM takes 10%, so no SRAM may start a path to an output, and the views check confirms this at every run (none does in the r12 layout).
 The clock tree paths are left without derate (see Clocks).
 
 A top must not derate the arcs of an instance again.
 Its constraints should set the cell derate of each instance to 1.0, early and late, which sign-off lists as an instance derate under 5% and wants a reason for.
 Without it the clock-to-output arcs take the derate twice, while the setup and hold arcs, which are timing checks, take it only where the top derates checks too (``-cell_check``).
 
-The table below gives the clock-to-output arcs of three of the checked outputs at zero clock slew and 5 fF, as the model writes them and as the flow derates them, against the block's own timing with the derates.
-The views of run r09 have the values of the first column.
+The table below gives the clock-to-output arcs of three of the checked outputs at zero clock slew and 5 fF, as the model writes them and as the flow derates them, against the block's own timing with the derates, as ``make views`` read them on the r12 views.
+The first column is the derated arc divided by the factor that the flow applied, which is the arc as the model wrote it, since the flow scales every value of the table by that factor.
 
-.. list-table:: Clock-to-output arcs before and after the derate, r09 layout, new views
+.. list-table:: Clock-to-output arcs before and after the derate, run r12
    :header-rows: 1
 
    * - output
@@ -582,79 +604,79 @@ The views of run r09 have the values of the first column.
    * - ``rep_valid``
      - slow
      - late, rise
-     - 585.6
-     - 614.9
-     - 614.7
+     - 603.9
+     - 634.1
+     - 634.5
    * - ``rep_valid``
      - slow
      - early, rise
-     - 530.1
-     - 503.6
-     - 504.0
+     - 539.4
+     - 512.4
+     - 513.1
    * - ``rep_data[37]``
      - slow
      - late, rise
-     - 503.5
-     - 528.7
-     - 529.0
+     - 512.9
+     - 538.5
+     - 538.9
    * - ``rep_data[37]``
      - slow
      - early, rise
-     - 481.0
-     - 456.9
-     - 457.8
+     - 492.6
+     - 468.0
+     - 468.8
    * - ``ft_out_data[300]``
      - slow
      - late, rise
-     - 548.5
-     - 575.9
-     - 576.9
+     - 566.9
+     - 595.2
+     - 596.6
    * - ``ft_out_data[300]``
      - slow
      - early, rise
-     - 529.0
-     - 502.5
-     - 503.9
+     - 547.5
+     - 520.1
+     - 521.7
    * - ``rep_valid``
      - fast
      - late, rise
-     - 339.6
-     - 356.6
-     - 356.3
+     - 349.1
+     - 366.6
+     - 366.3
    * - ``rep_valid``
      - fast
      - early, rise
+     - 298.7
+     - 283.8
+     - 284.1
+   * - ``rep_data[37]``
+     - fast
+     - late, rise
+     - 283.3
+     - 297.4
+     - 297.6
+   * - ``rep_data[37]``
+     - fast
+     - early, rise
+     - 273.2
+     - 259.5
+     - 259.9
+   * - ``ft_out_data[300]``
+     - fast
+     - late, rise
+     - 319.6
+     - 335.5
+     - 335.8
+   * - ``ft_out_data[300]``
+     - fast
+     - early, rise
+     - 309.3
      - 293.8
-     - 279.1
-     - 279.4
-   * - ``rep_data[37]``
-     - fast
-     - late, rise
-     - 278.7
-     - 292.6
-     - 292.8
-   * - ``rep_data[37]``
-     - fast
-     - early, rise
-     - 267.8
-     - 254.4
-     - 254.8
-   * - ``ft_out_data[300]``
-     - fast
-     - late, rise
-     - 313.4
-     - 329.0
-     - 329.2
-   * - ``ft_out_data[300]``
-     - fast
-     - early, rise
-     - 303.2
-     - 288.1
-     - 288.7
+     - 294.7
 
-As written, the 24 clock-to-output arcs of these outputs promised 22.7 to 29.3 ps more than the block at the slow corner and 12.9 to 16.7 ps more at the fast corner, and the views check fails them.
-Derated, they lie within 1.0 ps on the optimistic side and 1.4 ps on the pessimistic side of the block.
-The setup and hold arcs of the five checked inputs are the same before and after.
+As written, the 24 clock-to-output arcs of these outputs promise 22.9 to 30.7 ps more than the block at the slow corner and 13.1 to 17.2 ps more at the fast corner, and the views check would fail them.
+Derated, they lie within 1.3 ps on the optimistic side and 1.5 ps on the pessimistic side of the block (run r12, against 1.0 ps and 1.4 ps in run r09).
+The flow leaves the setup and hold arcs as the model writes them, and on the r09 views those of the five checked inputs were compared before and after and found the same.
 
 Views check
 ~~~~~~~~~~~
@@ -758,7 +780,7 @@ The power grid check alone does not show the connection, because it found both g
 The vias on each pin shape are counted for that reason.
 
 =========================  ====================================================================
-figure                     trial on the views of run r09
+figure                     trial on the views of run r12
 =========================  ====================================================================
 die                        367.20 x 203.04 um
 signal nets routed         1,289 of 1,289, with no block pin off the tracks
@@ -771,6 +793,7 @@ run time                   6 s on 4 threads, 2.5 s of it for the layout
 =========================  ====================================================================
 
 Three broken copies of the r09 abstract were run through the target, and each failed.
+They were not made again from the r12 abstract, whose pins and supply straps lie where those of run r09 lie.
 
 .. list-table::
    :header-rows: 1
@@ -799,12 +822,14 @@ Sources of the figures
 =========================================================  ==================================================================
 figures                                                    source
 =========================================================  ==================================================================
-outline, pins, straps                                      read from the final DEF and LEF abstract of run r09
-insertion delays, port registers                           measured on the final DEF of run r09 with the hand-off SPEF
-port slacks, feedthrough stages                            measured on the final DEF of run r09 with sign-off's extraction
-sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r09
-clock tree paths of the views                              timing views of run r09
-scan chains                                                chain list of the r09 layout
+outline, pins, straps                                      read from the final DEF and LEF abstract of run r12
+insertion delays, port registers                           measured on the final DEF of run r12 with the hand-off SPEF
+port slacks, feedthrough stages                            measured on the final DEF of run r12 with sign-off's extraction of run r13
+port register clocks                                       ``make port-clocks`` on the r12 layout
+sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r13
+clock tree paths of the views, views check                 timing views of run r12, ``make views``
+scan chains, ``scan_en`` tree                              chain list and final netlist of run r12
+abstract trial                                             ``make abstract-trial`` on the views of run r12
 resets, programming                                        "Marbachi-RXE interface"
 =========================================================  ==================================================================
 
