@@ -10,9 +10,12 @@ Figures marked run r12 come from the final layout of run r12, which the layout f
 Sign-off figures come from run r13, the whole sign-off of the r12 layout, and are marked so.
 Clock and port figures were measured again on the final layout of run r12, and each section says how.
 A figure that could not be measured again keeps the run that made it, and the text says so.
+Since run r09 the layout flow has changed in three ways that bear on these notes (design plan, section Timing closure).
+Hold repair aims at 8 ps of margin in place of 20 ps, the eco stage times the routed block on wires that OpenROAD extracts as sign-off does, and the clock gates of the feedthrough's data stages take their clock one buffer up the tree, so that both stages are clocked ahead of the port reference.
+The r12 layout carries 462 hold buffers, where the r09 layout carried 4,988 (run record "r11 and r12 hold buffers taken out at their causes").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
 The block is not signed off.
-The whole sign-off of run r09 ends SIGNOFF OPEN with one open item, the mutant check, whose fault lies in the simulator that the sign-off command uses for it (see the README).
+The whole sign-off of run r13 ends SIGNOFF OPEN with one open item, the mutant check, whose fault lies in the simulator that the sign-off command uses for it (see the README).
 The project's own mutant check passes.
 
 Outline and pins
@@ -299,14 +302,17 @@ Sign-off reports a larger mean, because it keeps the BUFx4 that the constraints 
 On the r12 layout the driving cell adds 9.7 ps on ``clk`` and 19.6 ps on ``hclk`` at the slow corner, and sign-off's extraction (run r13) reads the ``clk`` tree 10.7 ps slower than the hand-off SPEF does.
 
 =============================================  ===========  ===========  ===========
-sign-off figure, run r09                       slow         typical      fast
+sign-off figure, run r13                       slow         typical      fast
 =============================================  ===========  ===========  ===========
-``clk`` mean at the registers (ps)             345.3        262.8        216.6
-``hclk`` mean at the registers (ps)            85.5         61.3         48.2
-``clk`` skew (ps)                              27.3         30.0         32.8
-port register skew, ``clk`` / ``hclk`` (ps)    14.6 / 1.9   9.9 / 1.8    9.6 / 1.8
-clock slew at the clock pins, max (ps)                      31.6
+``clk`` mean at the registers (ps)             345.8        263.5        217.4
+``hclk`` mean at the registers (ps)            86.8         62.2         49.0
+``clk`` skew (ps)                              43.6         32.5         33.2
+port register skew, ``clk`` / ``hclk`` (ps)    22.6 / 1.8   18.0 / 1.7   15.3 / 1.8
+clock slew at the clock pins, max (ps)                      31.5
 =============================================  ===========  ===========  ===========
+
+The earliest ``clk`` registers at every corner but the fast one, and the port registers furthest from the mean at all three, are those of the feedthrough's first stage, whose clock gate takes its clock one buffer up the tree.
+Without them the ``clk`` skew at the slow corner is 33.8 ps, against 27.3 ps in run r09, and sign-off's limit on ``clk`` port register skew is 50 ps.
 
 The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
 The top's tree must therefore reach each instance's ``clk`` pin about 325 ps (slow corner) or 205 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 67 ps or 41 ps ahead (run r12).
@@ -499,13 +505,13 @@ Sign-off's static drop analysis holds each M9 strap at the supply over its whole
 The specification's limit of 3% applies to the sum of the drops of all levels, and what the block's drop leaves of it belongs to the levels above.
 
 =====  ============================  ==============  ==========================
-rail   drop of the block, run r09    limit           left to the levels above
+rail   drop of the block, run r13    limit           left to the levels above
 =====  ============================  ==============  ==========================
-VDD    11.09 mV (1.58%)              21 mV (3%)      9.9 mV (1.42%)
-VSS    8.40 mV (1.20%)               21 mV (3%)      12.6 mV (1.80%)
+VDD    11.26 mV (1.61%)              21 mV (3%)      9.7 mV (1.39%)
+VSS    8.45 mV (1.21%)               21 mV (3%)      12.6 mV (1.79%)
 =====  ============================  ==============  ==========================
 
-The worst points lie in the south band, at a clock buffer under group 0 for VDD (47.47, 24.03 um) and under group 2 for VSS (296.03, 49.14 um).
+The worst points lie in the south band, at a report flop under group 0 for VDD (48.44, 24.03 um) and at a clock buffer under group 2 for VSS (296.03, 49.14 um).
 The drop along the straps between the points where the top feeds them, and the top's grid, bumps and package, must fit into the share left to the levels above.
 
 Programming
@@ -683,9 +689,10 @@ Views check
 
 The check compares each arc of eight ports (``VIEW_PORTS`` in the Makefile) with OpenSTA's timing of the block on the hand-off netlist and SPEF, with the derates in force and no clock uncertainty.
 A view is optimistic where it promises more than the block, that is a shorter late delay or setup time, or a longer early delay or a smaller hold time.
-The limits were set from one run of the same comparison on all 1,255 ports that have arcs in the new views (626 inputs and 629 outputs, 10,040 arcs).
+The limits were set from one run of the same comparison on all 1,255 ports that have arcs in the derated views of the r09 layout (626 inputs and 629 outputs, 10,040 arcs).
+The comparison was run again outside make on the views of run r12, on the same ports and arcs, in 21 minutes with one timer session for each corner.
 
-.. list-table:: Views against the block on all ports, r09 layout, new views
+.. list-table:: Views against the block on all ports, run r12
    :header-rows: 1
 
    * - corner
@@ -695,42 +702,46 @@ The limits were set from one run of the same comparison on all 1,255 ports that 
    * - slow
      - setup
      - +0.4
-     - 9.2
+     - 11.6
    * - slow
      - hold
      - +0.1
-     - 17.9
+     - 16.8
    * - slow
      - clock to output, late
-     - +2.7
-     - 11.9
+     - +2.6
+     - 10.4
    * - slow
      - clock to output, early
      - none
-     - 16.7
+     - 23.7
    * - fast
      - setup
-     - +0.2
-     - 5.1
+     - +0.1
+     - 6.0
    * - fast
      - hold
      - +0.2
-     - 9.1
+     - 8.7
    * - fast
      - clock to output, late
-     - +1.0
-     - 6.4
+     - +1.2
+     - 6.1
    * - fast
      - clock to output, early
      - none
-     - 8.8
+     - 12.0
 
 The check allows a view 3 ps of optimism and 18 ps of pessimism, in place of the earlier 2 ps plus 1% and 20 ps.
-The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.7 ps at ``ft_out_data[94]``).
-There the model itself is short of the layout tool's timing of the same path, by 2.6 ps without derates (569.4 against 572.0 ps), so the gap does not lie between the two timers, and its cause was not found.
-The pessimism comes from gates on which one net drives two inputs, such as an AO32x1 with A2 and A3 tied, of which the final netlist has 5,244.
-The layout tool times such inputs as switching together and OpenSTA, like sign-off, one at a time, so the view takes a shorter delay through the gate (28.1 against 43.7 ps with the derates at ``ahb._1269_`` for ``haddr[2]`` falling, slow corner).
-The views err on the safe side there, by up to 17.9 ps in hold and early arcs.
+The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.6 ps at ``ft_out_data[248]`` in run r12, 2.7 ps at ``ft_out_data[94]`` in run r09).
+On the r09 layout the model itself was short of the layout tool's timing of the same path, by 2.6 ps without derates (569.4 against 572.0 ps at ``ft_out_data[94]``), so the gap does not lie between the two timers, and its cause was not found.
+That reading was not repeated on the r12 layout.
+The pessimism comes from gates on which one net drives two inputs, such as an AO32x1 with A2 and A3 tied, of which the final netlist has 5,237 (run r12).
+The layout tool times such inputs as switching together and OpenSTA, like sign-off, one at a time, so the view takes a shorter delay through the gate.
+The views err on the safe side, by up to 16.8 ps in hold arcs and 23.7 ps in early arcs (run r12), and only the largest of these was traced to such a gate.
+The largest is the early falling arc of ``hrdata[8]`` at the slow corner, 280.7 ps in the view against 304.5 ps in the block, whose shortest path runs through ``ahb._0734_``, an AO332x1 with B2 and B3 on one net.
+It lies 5.7 ps beyond the 18 ps that the check allows, so ``make views`` would fail if ``hrdata[8]`` were among its eight ports.
+No other arc of the r12 views lies beyond either limit.
 The check's tests feed it bad views, one without the derate among them, and each fails.
 
 Connecting a top
@@ -843,9 +854,9 @@ What was not checked
 * No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
 * A top grid was connected to the M9 pins of the abstract only in the trial top, which holds no cells (see Connecting a top). No IR drop of a top grid was analysed, and the block's IR drop assumes an ideal supply along each strap.
 * No top's timer has read the derated views, and the instance derate of 1.0 that a top needs for them was not tried.
-* ``make views`` compares the arcs of eight ports. All ports were compared once, on the new views of the r09 layout, outside make.
-* The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fall short of the layout tool's own timing was not found.
+* ``make views`` compares the arcs of eight ports. All ports were compared outside make, on the views of the r09 and of the r12 layout, and on the r12 views one arc (``hrdata[8]``, early, slow corner) is 23.7 ps pessimistic, beyond the check's 18 ps.
+* The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fell short of the layout tool's own timing on the r09 layout was not found.
 * The clock tree paths of the views carry no derate.
-* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 63,452 markers in 16 rules that stock blocks also break were not judged.
+* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 64,745 markers in 16 rules that stock blocks also break were not judged (run r13).
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
 * No capture mode, test patterns or fault coverage exist for the scan chains.
