@@ -75,6 +75,7 @@ flow's worst hold gap over sign-off        +9.7 ps (layout tool's wires)    +2.3
 =========================================  ===============================  ===============================
 
 The r12 hold buffers include the eight split buffers.
+The hold gaps were read with the constraints ahead of the parasitics; ``make hold-margin`` now reads the parasitics first, as sign-off does, and gives +0.8 ps on r12.
 All five targets of the job are met: at most 2,500 hold buffers, setup and hold at or above zero, and cell area and power below r09's.
 
 Clock arrival at the port registers, midway between early and late, against the port reference, from ``make port-clocks`` (minimum, mean and maximum in ps)::

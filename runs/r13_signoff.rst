@@ -70,4 +70,5 @@ The port register skew of ``clk`` at the slow corner rose from 14.6 to 22.6 ps, 
 The IR drop rose from 1.58% to 1.61% on VDD and from 1.20% to 1.21% on VSS.
 Every other figure of ``runs/signoff.csv`` equals r09's.
 
-``make hold-margin`` on this report: the flow reads hold at most 2.3 ps above sign-off and 6.6 ps above the flat reading, under its margin of 8 ps.
+``make hold-margin`` on this report: the flow reads hold at most 0.8 ps above sign-off and 6.6 ps above the flat reading, under its margin of 8 ps.
+With the constraints read before the parasitics, as the script first read them, the first figure was 2.3 ps.

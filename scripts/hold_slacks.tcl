@@ -14,10 +14,13 @@ if {[info exists ::env(RXE_NO_DRIVERS)] && $::env(RXE_NO_DRIVERS)} {
   close $copy
   set ::env(RXE_SDC) $constraints
 }
-load_timing
+
+# parasitics ahead of the constraints, so that the port reference is
+# picked on the extracted wires, as sign-off picks it
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $::env(RXE_SPEF)
 }
+load_timing
 if {[info exists constraints]} {
   file delete $constraints
 }
