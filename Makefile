@@ -326,7 +326,7 @@ $(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/timing_views.stamp $(BUILD)/rxe.
 
 # the functional mode holds scan_en low, as sign-off does
 MODE_VARIABLES_func := RXE_SCAN_EN=0
-$(VIEW_SDC): $(BUILD)/rxe_%.sdc: $(BUILD)/views.stamp constraints/rxe_%.sdc
+$(VIEW_SDC): $(BUILD)/rxe_%.sdc: $(BUILD)/views.stamp $(BUILD)/rxe.spef constraints/rxe_%.sdc
 	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=constraints/rxe_$*.sdc RXE_VIEW=$@ $(MODE_VARIABLES_$*) \
 		$(PNR) scripts/write_mode_sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -30 $(LOGS)/sdc_$*.log; exit 1; }
 

@@ -570,9 +570,9 @@ None of them is committed.
      - ``rxe_pins.csv``
      - one row for each pin shape, with port, direction, side, layer and position
 
-The hand-off constraints name ``groups[0].state_group.state[0]`` as the reference register of the ``clk`` port budgets, which the session that writes them picked before it had read any parasitics.
-With the hand-off SPEF that register is clocked 8.6 ps after the mean of the flops at the slow corner and 1.4 ps after it at the fast corner (run r12), so a top that reads these constraints moves every ``clk`` budget by that much against the port timing given here.
-The ``hclk`` reference, ``ahb.core_read_data[10]``, lies within 0.8 ps of its mean.
+The session that writes the hand-off constraints reads the hand-off SPEF first, so that the reference registers of the port budgets are picked on the extracted wires.
+For the r12 layout it names ``report.chunks[11].encoder.slot0_index[4]`` for ``clk`` and ``ahb.core_read_data[25]`` for ``hclk``, each within 0.1 ps of the mean of its clock's flops at both corners with the hand-off SPEF.
+Written before any parasitics were read, as up to commit a6be712 and in run r14, the ``clk`` reference was ``groups[0].state_group.state[0]``, clocked 8.5 ps after the mean at the slow corner and 1.5 ps after it at the fast corner, which would have moved every ``clk`` budget of a top by that much.
 
 Timing views
 ~~~~~~~~~~~~
