@@ -511,7 +511,8 @@ Timing closure
 
 The layout flow repairs setup at the slow and fast corners together, with no margin, after placement, after the clock tree and on the global routes.
 It repairs hold at both corners after the clock tree, on placement estimates, and again in the eco stage on the routed block, whose wires OpenROAD extracts as sign-off does.
-The global-route stage repairs no hold, because its estimate reads the clock trunk half again as slow as the extracted wires do (the west trunk buffer 43.8 against 29.2 ps at the fast corner in run r09), and its hold repair padded port paths that the routed block did not need.
+The global-route stage runs no hold repair with a margin, because its estimate reads the clock trunk half again as slow as the extracted wires do (the west trunk buffer 43.8 against 29.2 ps at the fast corner in run r09), and its hold repair padded port paths that the routed block did not need.
+Its setup repair still mends the few endpoints that this estimate reads below zero hold, with no margin (49 buffers in run r12).
 The layout tool's own extractor is not used for the repair either: on the layout of run r11 it read the repeaters on the feedthrough's inputs about a quarter slower and the clock trunk a tenth faster than sign-off's, and so read hold on those ports up to 22 ps above sign-off.
 
 Hold repair aims at 8 ps of slack beyond the 8 ps hold uncertainty of the constraints.

@@ -34,7 +34,7 @@ Changes
 
 Run r11 made three changes, all in the layout flow:
 the hold margin went to 10 ps, from the r09 gap;
-the global-route stage repairs setup only;
+the global-route stage runs no hold repair with a margin, though its setup repair still mends endpoints that its estimate reads below zero hold (49 buffers in r12);
 and the feedthrough's two clock gates take their clock from the net ahead of the north tap buffer that the tree builder hung them on, so that both stages move earlier together and the paths between them keep their skew.
 Before hold repair after the clock tree, nets that drive a pin with less than 100 ps of setup slack and pins that need hold delay now have the latter split off behind a buffer, which the hold repair then pads (nine nets in r11, eight in r12).
 
