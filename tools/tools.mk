@@ -32,3 +32,6 @@ eqcheck: equivalence
 SIM_RUN = $(SIM_TOOL) sim
 LAYOUT_READER = openroad -exit -no_init -no_splash -threads $(OWN_THREADS)
 LIBERTY_READER = yosys
+
+# equivalence of the rtl with the frozen rtl, register by register
+RTL_EQUIV = tools/eqcheck_rtl.sh
