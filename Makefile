@@ -149,6 +149,20 @@ equivalence: $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth.v
 		> $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
 	@tail -1 $(LOGS)/equivalence.log
 
+# equivalence of the rtl with the rtl frozen with the outline, every output and register
+RTL_FROZEN := cd5e1dc
+RTL_FROZEN_DIR := build/rtl_frozen
+RTL_EQ_LIBERTY := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBERTY)
+.PHONY: rtl-equivalence
+rtl-equivalence:
+	rm -rf $(RTL_FROZEN_DIR)
+	mkdir -p $(RTL_FROZEN_DIR)
+	git archive $(RTL_FROZEN) rtl | tar -x -C $(RTL_FROZEN_DIR) --strip-components=1
+	mkdir -p build/rtl_equivalence
+	RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) $(RTL_EQUIV) build/rtl_equivalence $(RTL_FROZEN_DIR) "$(RTL_EQ_LIBERTY)" "$(RTL)" \
+		> build/rtl_equivalence.log 2>&1 || { tail -20 build/rtl_equivalence.log; exit 1; }
+	@tail -1 build/rtl_equivalence.log
+
 # sign-off
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
