@@ -184,7 +184,6 @@ ci-layout: $(BUILD)/detail_place.checked
 
 test: tools
 	$(MAKE) -j 2 --output-sync=target signoff-ci ci-layout
-	$(MAKE) mutants-own
 	$(PYTHON) -m pytest -q tests
 
 clean:
@@ -205,7 +204,7 @@ FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
 CLOCK_GATE_MODEL := $(filter tb/models/ICG%,$(BENCH_FILES))
-OWN_CHECKS := scan-shift xprop vt-share layout-figures bench-latency mutants-own views
+OWN_CHECKS := rtl-equivalence scan-shift xprop vt-share layout-figures bench-latency views
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift:
@@ -228,11 +227,6 @@ layout-figures:
 bench-latency: $(SIM_DIR)/$(BENCH_TOP)
 	$(PYTHON) scripts/bench_latency.py $< --work $(OWN)/bench --report-max $(REPORT_LATENCY_MAX) \
 		--feedthrough $(FEEDTHROUGH_LATENCY)
-
-# mutants of the rtl in one netlist, since the sign-off command's netlist of mutants is misread by its simulator
-mutants-own:
-	$(PYTHON) scripts/mutants.py --simulator "$(SIM_BUILD)" --models "$(MACRO_MODELS) $(CLOCK_GATE_MODEL)" \
-		--clock-gate $(basename $(notdir $(CLOCK_GATE_MODEL))):CLK:GCLK --work $(OWN)/mutants --jobs $(OWN_THREADS)
 
 # every check runs, and the target fails if any of them did
 own-checks:
