@@ -570,6 +570,11 @@ None of them is committed.
      - ``rxe_pins.csv``
      - one row for each pin shape, with port, direction, side, layer and position
 
+A netlist that Yosys writes can hold an indexed part-select with a negative signed base (``data[$signed(base) +: 128]``), which is the form Yosys gives an indexed word write.
+Verilator 5.046 places such a select at bit 0, where the standard places it at the base, while Icarus Verilog follows the standard (``tests/cases/part_select_negative_base.v``).
+The block's RTL has not held that form since commit c7b04c3, and the flattened RTL of sign-off's mutant check holds no indexed part-select at all.
+A top that flattens its RTL with Yosys and simulates the result in Verilator can still meet it in its own logic.
+
 The session that writes the hand-off constraints reads the hand-off SPEF first, so that the reference registers of the port budgets are picked on the extracted wires.
 For the r12 layout it names ``report.chunks[11].encoder.slot0_index[4]`` for ``clk`` and ``ahb.core_read_data[25]`` for ``hclk``, each within 0.1 ps of the mean of its clock's flops at both corners with the hand-off SPEF.
 Written before any parasitics were read, as up to commit a6be712 and in run r14, the ``clk`` reference was ``groups[0].state_group.state[0]``, clocked 8.5 ps after the mean at the slow corner and 1.5 ps after it at the fast corner, which would have moved every ``clk`` budget of a top by that much.

@@ -655,3 +655,10 @@ A core margin of 2.16 um on every side gives the die.
 At the floorplan the cells and macros fill 49.4% of the core.
 
 After the freeze every RTL change needs a reason from a report, a review or a failing test, and its commit message states that reason.
+
+The RTL was frozen again at commit c7b04c3, with the same outline, for one change in ``rxe_ahb``.
+The word write of ``TABLE_DATA`` is written as a loop over the four words, each with a constant slice and its own write condition, where it was one indexed part-select on the word index.
+The reason is the failing mutant check of sign-off in runs r13 and r14.
+Yosys flattens the indexed form into a part-select with a negative signed base, which Verilator 5.046 places at bit 0, so words 1 to 3 were never written and every bench run failed with no mutant on.
+The change adds no function.
+``make rtl-equivalence`` proves the RTL equal to that of commit cd5e1dc, every output and every register's next state, register by register and from any state.

@@ -1,6 +1,6 @@
 // smallest case of the mutation flow's fault: an indexed part-select with a
-// negative signed base, the form that Yosys writes for the table_data write
-// in rxe_ahb. The standard puts data at bit 32*index with x elsewhere:
+// negative signed base, the form that Yosys wrote for the table_data write
+// of rxe_ahb up to commit cd5e1dc. The standard puts data at bit 32*index with x elsewhere:
 //   index 1 base -32 shifted xxxxxxxxxxxxxxxx89abcdefxxxxxxxx
 // the mutation flow's simulator, version 5.046, prints
 //   00000000000000000000000089abcdef for every index.
