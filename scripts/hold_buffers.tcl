@@ -26,7 +26,7 @@ proc cell_of {pin} {
 # each buffer that hold repair or the hold split inserted, by the paths it delays
 set classes [dict create]
 set table [open $::env(RXE_TABLE) w]
-puts $table "buffer\tmaster\tclass\tstartpoints\tendpoints"
+puts $table "buffer\tmaster\tclass\tstartpoints\tendpoints\tports"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^hold(_split_)?[0-9]+$} $name]} {
@@ -62,7 +62,8 @@ foreach inst [$block getInsts] {
     set class functional
   }
   dict incr classes $class
-  puts $table [join [list $name [[$inst getMaster] getName] $class [llength $starts] [llength $ends]] \t]
+  set buses [lsort -unique [lmap port $ports {regsub {\[[0-9]+\]$} $port {}}]]
+  puts $table [join [list $name [[$inst getMaster] getName] $class [llength $starts] [llength $ends] [join $buses ,]] \t]
 }
 close $table
 
