@@ -313,21 +313,24 @@ $(VIEW_LAYOUT) &: $(BUILD)/views.stamp
 	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
 		$(PNR) scripts/write_views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
 
+VIEW_SESSION := tools/timing_view.tcl
 $(BUILD)/timing_views.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ scripts/derate_view.py
+	@$(PYTHON) scripts/stamp.py $@ scripts/derate_view.py $(VIEW_SESSION)
 
 # each corner's view comes from a session that loads that corner alone, since with both loaded the fast view
 # takes the slow clock-to-output; the sessions share one copy of the constraints, so they run in turn
 # the model derates setup and hold arcs but not clock-to-output arcs, so those are scaled afterwards
 # by the constraints' factors; RXE_THREADS, not THREADS, keeps the sessions to 4 threads, since THREADS
 # goes into the layout stamps
+# the session starts from the tool layer's script, which sets how the router times a gate whose inputs
+# share one net, and then runs flow/views.tcl
 VIEW_THREADS := 4
 $(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/timing_views.stamp $(BUILD)/rxe.spef
 	@for corner in $(VIEW_CORNERS); do \
 		rm -f $(BUILD)/rxe_$$corner.lib; \
 		echo "timing view $$corner"; \
 		RXE_BUILD=$(BUILD) RXE_THREADS=$(VIEW_THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
-			$(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+			$(PNR) $(VIEW_SESSION) > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
 		test -s $(BUILD)/rxe_$$corner.lib || { echo "no timing view of corner $$corner" >&2; exit 1; }; \
 		$(PYTHON) scripts/derate_view.py $(BUILD)/rxe_$$corner.lib --sdc $(SDC_FUNC) || exit 1; \
 	done
@@ -340,17 +343,17 @@ $(VIEW_SDC): $(BUILD)/rxe_%.sdc: $(BUILD)/views.stamp $(BUILD)/rxe.spef constrai
 
 view-files: $(VIEWS)
 
-# the own check of the views: names, sides and sizes, and a few ports' arcs against the block's timing
+# the own check of the views: names, sides and sizes, and every arc of every port but the clocks against the
+# block's timing at both corners
 VIEW_DIE_UM := 332.64x168.48
 # limits from the derated views of the r09 layout, all 1,255 ports with arcs: at most 2.7 ps optimistic, on
 # feedthrough outputs whose model arcs fall that much short of the layout tool's own timing, and at most
-# 17.9 ps pessimistic, through gates with one net on two inputs (AO32x1 A2 and A3), which the layout tool
-# times as switching together and sign-off's timer one input at a time
+# 17.9 ps pessimistic, through gates with one net on two inputs, which the view session then timed as
+# switching together and sign-off's timer times one input at a time, as the session now does too
 VIEW_OPTIMISM := 3 0
 VIEW_PESSIMISM := 18 0
-VIEW_PORTS := in_data[13]:clk in_valid:clk rep_data[37]:clk rep_valid:clk ft_in_data[300]:clk ft_out_data[300]:clk \
-	haddr[2]:hclk hwdata[9]:hclk
-VIEW_TIMER := sta -no_init -exit
+# THREADS timer sessions at once, of one thread each, shared out between the corners
+VIEW_TIMER := sta -no_init -exit -threads 1
 fast_cells = $(subst _SS_,_FF_,$(call slow_cells,$(1)))
 
 views: view-files
@@ -359,8 +362,7 @@ views: view-files
 		--corner fast "$(call fast_cells,LVT RVT SLVT) $(MACRO_LIBERTY)" \
 		$(foreach mode,$(VIEW_MODES),--mode $(mode) constraints/rxe_$(mode).sdc) \
 		--rules $(PLATFORM_DIR)/rcx_patterns.rules --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) \
-		$(foreach port,$(VIEW_PORTS),--port $(subst :, ,$(port))) \
-		--timer "$(VIEW_TIMER)" --work $(OWN)/views --jobs 2
+		--timer "$(VIEW_TIMER)" --work $(OWN)/views --jobs $(THREADS)
 
 # abstract trial: a top that places and routes the block from its lef abstract, outside ci
 TRIAL := build/abstract_trial

@@ -539,7 +539,7 @@ To restart every flow from zeros under a new rule set, apply a core reset, which
 Views
 -----
 
-``make views`` builds the hand-off views of the final layout into ``build/rxe`` and checks them for die size, the side and layer of each port in each view, and the arcs of eight ports against the block's timing at both corners.
+``make views`` builds the hand-off views of the final layout into ``build/rxe`` and checks them for die size, the side and layer of each port in each view, and the arcs of every port against the block's timing at both corners.
 None of them is committed.
 
 .. list-table::
@@ -559,7 +559,7 @@ None of them is committed.
      - the final netlist with scan chains, without and with supply pins
    * - timing
      - ``rxe_slow.lib``, ``rxe_fast.lib``
-     - each written in a session that loads its corner alone, from the functional constraints without the driving cells and with ``scan_en`` held low, with the constraints' derates on all arcs but the clock tree paths
+     - each written in a session that loads its corner alone, from the functional constraints without the driving cells and with ``scan_en`` held low, with the inputs of a gate that share one net timed one at a time, and with the constraints' derates on all arcs but the clock tree paths
    * - parasitics
      - ``rxe.spef``
      - one SPEF for both corners, from the kit's single set of extraction rules, which its header names with their hash
@@ -692,62 +692,86 @@ The flow leaves the setup and hold arcs as the model writes them, and on the r09
 Views check
 ~~~~~~~~~~~
 
-The check compares each arc of eight ports (``VIEW_PORTS`` in the Makefile) with OpenSTA's timing of the block on the hand-off netlist and SPEF, with the derates in force and no clock uncertainty.
+The check compares every arc of every port but the two clock inputs with OpenSTA's timing of the block on the hand-off netlist and SPEF, at both corners, with the derates in force and no clock uncertainty.
 A view is optimistic where it promises more than the block, that is a shorter late delay or setup time, or a longer early delay or a smaller hold time.
-The limits were set from one run of the same comparison on all 1,255 ports that have arcs in the derated views of the r09 layout (626 inputs and 629 outputs, 10,040 arcs).
-The comparison was run again outside make on the views of run r12, on the same ports and arcs, in 21 minutes with one timer session for each corner.
+Each input must have setup and hold arcs and each output late and early clock-to-output arcs, rising and falling, in the view and in the block's timing.
+The ports are shared out among ``THREADS`` timer sessions of one thread each, half of them for each corner.
 
-.. list-table:: Views against the block on all ports, run r12
+Three groups of ports are not compared, and the check names them at every run.
+The clock tree paths of ``clk`` and ``hclk`` are compared with the block's arrivals under Clocks, outside make.
+Thirty inputs reach no timing endpoint and have no arc, because the AHB-Lite slave does not read them (``haddr[31:12]``, ``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``) or the functional mode holds them (``scan_en``).
+The check passes such an input only where the timer finds nothing in its fan-out.
+``rst_n`` and ``hresetn`` are timed under ``set_max_delay -ignore_clock_latency`` alone, which a setup arc of a view cannot carry, so their setup arcs are not compared.
+The check fails on a missing arc, an arc of a kind that it does not compare, a port that the timer did not report, a timer session that stopped early, and a line of the timer that it cannot read.
+
+.. list-table:: Views against the block on all ports, r12 layout
    :header-rows: 1
 
    * - corner
      - arcs
      - most optimistic (ps)
+     - most pessimistic, first views (ps)
      - most pessimistic (ps)
    * - slow
      - setup
      - +0.4
      - 11.6
+     - 0.2
    * - slow
      - hold
      - +0.1
      - 16.8
+     - 0.3
    * - slow
      - clock to output, late
      - +2.6
      - 10.4
+     - 0.2
    * - slow
      - clock to output, early
      - none
      - 23.7
+     - 2.9
    * - fast
      - setup
      - +0.1
      - 6.0
+     - 0.2
    * - fast
      - hold
      - +0.2
      - 8.7
+     - 0.1
    * - fast
      - clock to output, late
      - +1.2
      - 6.1
+     - 0.3
    * - fast
      - clock to output, early
      - none
      - 12.0
+     - 1.3
+
+The first views of the r12 layout are those that the flow wrote before the change below, and the check fails them on one arc alone, the early falling arc of ``hrdata[8]`` at the slow corner.
+The last column is from the views of the same layout written again with that change, on which ``make views`` compared 1,255 ports (626 inputs and 629 outputs) and 10,040 arcs and passed.
+The most optimistic arcs are the same in both.
+It took 453 s on 8 threads while other jobs shared the machine, 426 s of it in the timer sessions.
+
+The pessimism of the first views came from gates on which one net drives two inputs, of which the final netlist has 5,237 (run r12), and after the change below no arc is more than 2.9 ps pessimistic.
+The layout tool times such inputs as switching together, and OpenSTA, like sign-off, one input at a time, so the first views took a shorter delay through the gate.
+The largest case was the early falling arc of ``hrdata[8]`` at the slow corner, whose shortest path runs from ``ahb.table_data[104]`` through the inverter ``rebuffer383`` and ``ahb._0734_``, an AO332x1 with B2 and B3 on one net, to the output buffer.
+The layout tool took 56.1 ps from B2 to the output of that gate and OpenSTA 78.2 ps, with the same input slew (46.7 ps) and load (7.8 fF), so the arc was 280.7 ps in the view and 304.5 ps in the block, 5.7 ps beyond the limit.
+The session that writes each view now has the layout tool time such inputs one at a time (see the tool notes), and the arc is 303.2 ps.
+The views changed by more than 0.05 ps on 680 arcs of 129 ports, while the block's figures stayed the same.
+The clock tree paths, and the clock-to-output arcs of ``rep_valid``, ``rep_data[37]`` and ``ft_out_data[300]`` given under Timing views, are not among them.
 
 The check allows a view 3 ps of optimism and 18 ps of pessimism, in place of the earlier 2 ps plus 1% and 20 ps.
-The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.6 ps at ``ft_out_data[248]`` in run r12, 2.7 ps at ``ft_out_data[94]`` in run r09).
+These limits were set from the comparison of all ports on the derated views of the r09 layout, which was run outside make.
+The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.6 ps at ``ft_out_data[248]`` on the r12 layout, 2.7 ps at ``ft_out_data[94]`` in run r09).
 On the r09 layout the model itself was short of the layout tool's timing of the same path, by 2.6 ps without derates (569.4 against 572.0 ps at ``ft_out_data[94]``), so the gap does not lie between the two timers, and its cause was not found.
 That reading was not repeated on the r12 layout.
-The pessimism comes from gates on which one net drives two inputs, such as an AO32x1 with A2 and A3 tied, of which the final netlist has 5,237 (run r12).
-The layout tool times such inputs as switching together and OpenSTA, like sign-off, one at a time, so the view takes a shorter delay through the gate.
-The views err on the safe side, by up to 16.8 ps in hold arcs and 23.7 ps in early arcs (run r12), and only the largest of these was traced to such a gate.
-The largest is the early falling arc of ``hrdata[8]`` at the slow corner, 280.7 ps in the view against 304.5 ps in the block, whose shortest path runs through ``ahb._0734_``, an AO332x1 with B2 and B3 on one net.
-It lies 5.7 ps beyond the 18 ps that the check allows, so ``make views`` would fail if ``hrdata[8]`` were among its eight ports.
-No other arc of the r12 views lies beyond either limit.
-The check's tests feed it bad views, one without the derate among them, and each fails.
+The check's tests feed it bad views, one without the derate and one with an arc made 25 ps longer among them, and each fails.
 
 Connecting a top
 ----------------
@@ -859,7 +883,7 @@ What was not checked
 * No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
 * A top grid was connected to the M9 pins of the abstract only in the trial top, which holds no cells (see Connecting a top). No IR drop of a top grid was analysed, and the block's IR drop assumes an ideal supply along each strap.
 * No top's timer has read the derated views, and the instance derate of 1.0 that a top needs for them was not tried.
-* ``make views`` compares the arcs of eight ports. All ports were compared outside make, on the views of the r09 and of the r12 layout, and on the r12 views one arc (``hrdata[8]``, early, slow corner) is 23.7 ps pessimistic, beyond the check's 18 ps.
+* ``make views`` does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under ``set_max_delay`` alone, nor the clock tree paths of the views.
 * The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fell short of the layout tool's own timing on the r09 layout was not found.
 * The clock tree paths of the views carry no derate.
 * The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 64,745 markers in 16 rules that stock blocks also break were not judged (run r13).

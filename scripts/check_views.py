@@ -9,6 +9,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 
 TOP = "rxe_top"
 SUPPLIES = ("VDD", "VSS")
@@ -17,6 +18,7 @@ MACRO_PREFIX = "fakeram"
 POSITION_TOLERANCE_UM = 0.001
 SCAN_ENABLE_BY_MODE = {"func": "0", "shift": "1"}
 SHOWN_FAULTS = 20
+CORNERS = ("slow", "fast")
 
 
 class CheckError(Exception):
@@ -554,7 +556,8 @@ def check_files(views, expected_die, corners, faults):
                        for row in table[name]):
                 faults.add("pins", f"{name} on {layer} at {centre(rect)[0]:.3f}, {centre(rect)[1]:.3f} um "
                            f"in fill.def has no matching row in the pin table")
-    return {"ports": len(ports), "lef_size": lef["size"], "die": layout["die"], "liberty": liberty}
+    return {"ports": len(ports), "netlist_ports": ports, "lef_size": lef["size"], "die": layout["die"],
+            "liberty": liberty}
 
 
 def check_spef(path, rules, faults):
@@ -611,37 +614,93 @@ def check_gds(path, die, faults):
 
 # timing
 
+TIMER_FIELDS = ("period", "slack", "start_arrival", "arrival")
+ARCS_BY_DIRECTION = {"input": ("setup", "hold"), "output": ("late", "early")}
+TRANSITIONS = ("rise", "fall")
+DATA_ARC_TYPES = ("setup_rising", "hold_rising", "rising_edge")
+CLOCK_ARC_TYPES = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+COMPARED_ROLES = {"check": ("setup", "hold"), "output": ("output_setup", "output_hold")}
+
+
+class TimerRun:
+    """What one or more timer sessions printed for their ports."""
+
+    def __init__(self):
+        self.paths = []
+        self.missing = []
+        self.macro_starts = set()
+        self.no_path = {}
+        self.checked = 0
+
+    def add(self, other):
+        self.paths += other.paths
+        self.missing += other.missing
+        self.macro_starts |= other.macro_starts
+        self.no_path.update(other.no_path)
+        self.checked += other.checked
+
+
+def timer_fields(words):
+    fields = {}
+    for word in words:
+        key, sign, value = word.partition("=")
+        if not sign or not key:
+            raise ValueError(word)
+        fields[key] = value
+    return fields
+
+
 def parse_timer_output(text, source):
+    """The lines that the timer script prints, each read in full; other lines are the timer's own messages."""
     unit = None
-    paths = []
-    missing = []
-    macro_starts = []
     fanin = None
+    checked = None
+    run = TimerRun()
     for line in text.splitlines():
-        if line.startswith("unit "):
-            unit = float(line.split()[1])
-        elif line.startswith("missing "):
-            missing.append(line.split("=", 1)[1])
-        elif line.startswith("macro_start "):
-            macro_starts.append(line.split("=", 1)[1])
-        elif line.startswith("output_fanin "):
-            fanin = line
-        elif line.startswith("path "):
-            fields = dict(field.split("=", 1) for field in line.split()[1:])
-            try:
-                for key in ("period", "slack", "start_arrival", "arrival"):
+        words = line.split()
+        if not words or words[0] not in ("unit", "missing", "macro_start", "output_fanin", "path", "no_path",
+                                         "checked"):
+            continue
+        try:
+            if words[0] == "unit":
+                if len(words) != 2:
+                    raise ValueError(line)
+                unit = float(words[1])
+                continue
+            fields = timer_fields(words[1:])
+            if words[0] == "missing":
+                run.missing.append(fields["port"])
+            elif words[0] == "macro_start":
+                run.macro_starts.add(fields["pin"])
+            elif words[0] == "output_fanin":
+                fanin = (int(fields["starts"]), int(fields["macros"]))
+            elif words[0] == "no_path":
+                run.no_path[fields["port"]] = int(fields["reach"])
+            elif words[0] == "checked":
+                checked = int(fields["ports"])
+            else:
+                for key in TIMER_FIELDS:
                     fields[key] = float(fields[key])
-            except (KeyError, ValueError):
-                raise CheckError(f"{source}: unparsed path line {line[:120]}")
-            paths.append(fields)
+                for key in ("port", "direction", "transition", "delay", "kind", "role", "clock", "start_cell",
+                            "end_cell"):
+                    if not fields.get(key):
+                        raise KeyError(key)
+                run.paths.append(fields)
+        except (KeyError, ValueError):
+            raise CheckError(f"{source}: unparsed timer line {line[:120]}")
     if unit is None:
         raise CheckError(f"{source}: the timer printed no time unit")
     if fanin is None:
         raise CheckError(f"{source}: the timer printed no fan-in of the outputs")
-    for path in paths:
-        for key in ("period", "slack", "start_arrival", "arrival"):
+    if checked is None:
+        raise CheckError(f"{source}: the timer stopped before the end of its ports")
+    if fanin[1] != len(run.macro_starts):
+        raise CheckError(f"{source}: the timer counted {fanin[1]} SRAM pins and listed {len(run.macro_starts)}")
+    run.checked = checked
+    for path in run.paths:
+        for key in TIMER_FIELDS:
             path[key] /= unit
-    return paths, missing, macro_starts
+    return run
 
 
 def port_timing(paths, port, clock):
@@ -687,7 +746,7 @@ def liberty_timing(cell, port, clock, load):
                 raise CheckError(f"{cell.source}: {len(groups)} {timing_type} groups on {port}")
             for group in groups:
                 point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-                for transition in ("rise", "fall"):
+                for transition in TRANSITIONS:
                     figures[(arc, transition)] = cell.table(group, f"{transition}_constraint", point)
     elif direction == "output":
         for group in cell.arcs(port, "rising_edge", clock):
@@ -695,9 +754,37 @@ def liberty_timing(cell, port, clock, load):
             if any(key[0] == arc for key in figures):
                 raise CheckError(f"{cell.source}: two {arc} rising_edge groups on {port}")
             point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
-            for transition in ("rise", "fall"):
+            for transition in TRANSITIONS:
                 figures[(arc, transition)] = cell.table(group, f"cell_{transition}", point)
     return figures
+
+
+def view_clocks(cell, port, faults, corner):
+    """The clocks of a port's data arcs in the view; an arc of any other kind is a fault, since none is compared."""
+    clocks = set()
+    if port not in cell.pins:
+        return clocks
+    for timing in cell.pins[port][1].children("timing"):
+        kind = timing.attributes.get("timing_type", "combinational")
+        if kind in DATA_ARC_TYPES:
+            clocks.add(timing.attributes.get("related_pin"))
+        else:
+            faults.add("timing", f"{corner}: {port} has a {kind} arc in rxe_{corner}.lib, which the check does not "
+                       f"compare")
+    return clocks
+
+
+def check_clock_arcs(cell, clocks, corner, faults):
+    """A clock port carries only clock arcs, which the check reads no further."""
+    for port in sorted(clocks):
+        if port not in cell.pins:
+            faults.add("timing", f"{corner}: rxe_{corner}.lib has no clock port {port}")
+            continue
+        for timing in cell.pins[port][1].children("timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            if kind not in CLOCK_ARC_TYPES:
+                faults.add("timing", f"{corner}: clock port {port} has a {kind} arc in rxe_{corner}.lib, which the "
+                           f"check does not compare")
 
 
 def derates(commands, source):
@@ -739,65 +826,161 @@ def check_view_derates(views, corners, factors, faults):
                        f"and the constraints give {factors}")
 
 
-def compare_timing(corner, cell, paths, missing, macro_starts, ports, load, limits, faults):
-    """Each arc of the view against the block's timing, both with the constraints' derates.
-    Optimism is what the view promises beyond the block's timing."""
+def compare_timing(corner, cell, run, ports, load, limits, faults):
+    """Every arc of every port in the view against the block's timing, both with the constraints' derates.
+    Optimism is what the view promises beyond the block's timing. Returns the compared arcs, and the ports that
+    neither reaches a timing endpoint nor has an arc, and those that the timer times under a path exception alone."""
     rows = []
-    for port in missing:
+    unreached = []
+    excepted = []
+    for port in run.missing:
         faults.add("timing", f"{corner}: the timer has no port {port}")
     # the clock-to-output arcs carry the cells' derate alone, which a path from an SRAM would exceed
-    for pin in macro_starts:
+    for pin in sorted(run.macro_starts):
         faults.add("timing", f"{corner}: {pin} starts a path to an output, so the view's derate of that output "
                    f"is short of the SRAM's")
-    for port, clock in ports:
-        view = liberty_timing(cell, port, clock, load)
-        block = port_timing(paths, port, clock)
-        if not view:
-            faults.add("timing", f"{corner}: rxe_{corner}.lib has no arcs from {clock} on {port}")
-        if not block:
-            faults.add("timing", f"{corner}: the timer found no path of {port} on {clock}")
-        for key in sorted(set(view) | set(block)):
-            arc, transition = key
-            if key not in view or key not in block:
-                where = f"rxe_{corner}.lib" if key not in view else "the timer"
-                faults.add("timing", f"{corner}: {port} {arc} {transition} is missing from {where}")
-                continue
-            value, macro = block[key]
-            optimism = view[key] - value if arc == "early" else value - view[key]
-            limit = limits["optimism"] if optimism >= 0 else limits["pessimism"]
-            bound = limit[0] + limit[1] / 100 * abs(value)
-            rows.append((port, corner, arc, transition, view[key], value, optimism, bound, macro))
-            if abs(optimism) > bound:
-                sense = "optimistic" if optimism >= 0 else "pessimistic"
-                faults.add("timing", f"{corner}: {port} {arc} {transition} is {view[key]:.1f} ps in rxe_{corner}.lib and "
-                           f"{value:.1f} ps in the block's timing, {abs(optimism):.1f} ps {sense} (limit {bound:.1f})")
-    return rows
+    paths_of = {}
+    for path in run.paths:
+        paths_of.setdefault(path["port"], []).append(path)
+    for port in sorted(set(paths_of) - set(ports)):
+        faults.add("timing", f"{corner}: the timer gave paths of {port}, which is no port under check")
+
+    for port, direction in sorted(ports.items()):
+        if port in run.missing:
+            continue
+        clocks = view_clocks(cell, port, faults, corner)
+        paths = paths_of.get(port, [])
+        if direction not in ARCS_BY_DIRECTION:
+            faults.add("timing", f"{corner}: {port} is an {direction} port, whose arcs the check does not compare")
+            continue
+        if not paths:
+            if port not in run.no_path:
+                faults.add("timing", f"{corner}: the timer printed nothing for {port}")
+            elif clocks:
+                faults.add("timing", f"{corner}: rxe_{corner}.lib has arcs from {', '.join(sorted(clocks))} on "
+                           f"{port}, and the timer found no path")
+            elif run.no_path[port]:
+                faults.add("timing", f"{corner}: {port} reaches {run.no_path[port]} timing points, but the timer "
+                           f"found no path and rxe_{corner}.lib has no arc")
+            else:
+                unreached.append(port)
+            continue
+        for path in paths:
+            if path["direction"] != direction:
+                faults.add("timing", f"{corner}: {port} is an {direction} port, and the timer read it as "
+                           f"{path['direction']}")
+                break
+            if path["kind"] in COMPARED_ROLES and path["role"] not in COMPARED_ROLES[path["kind"]]:
+                faults.add("timing", f"{corner}: {port} has a {path['kind']} path of role {path['role']}, which "
+                           f"the check does not compare")
+            elif path["kind"] not in COMPARED_ROLES and path["kind"] != "path_delay":
+                faults.add("timing", f"{corner}: {port} has a path of kind {path['kind']}, which the check does "
+                           f"not compare")
+        timed = [path for path in paths if path["kind"] in COMPARED_ROLES]
+        if not timed:
+            if all(path["kind"] == "path_delay" for path in paths):
+                excepted.append(port)
+            continue
+        for clock in sorted(clocks | {path["clock"] for path in timed}):
+            view = liberty_timing(cell, port, clock, load)
+            block = port_timing(timed, port, clock)
+            for arc in ARCS_BY_DIRECTION[direction]:
+                for transition in TRANSITIONS:
+                    key = (arc, transition)
+                    if key not in view or key not in block:
+                        where = f"rxe_{corner}.lib" if key not in view else "the timer"
+                        faults.add("timing", f"{corner}: {port} {arc} {transition} from {clock} is missing from "
+                                   f"{where}")
+                        continue
+                    value, macro = block[key]
+                    optimism = view[key] - value if arc == "early" else value - view[key]
+                    limit = limits["optimism"] if optimism >= 0 else limits["pessimism"]
+                    bound = limit[0] + limit[1] / 100 * abs(value)
+                    rows.append((port, corner, arc, transition, view[key], value, optimism, bound, macro))
+                    if abs(optimism) > bound:
+                        sense = "optimistic" if optimism >= 0 else "pessimistic"
+                        faults.add("timing", f"{corner}: {port} {arc} {transition} is {view[key]:.1f} ps in "
+                                   f"rxe_{corner}.lib and {value:.1f} ps in the block's timing, {abs(optimism):.1f} ps "
+                                   f"{sense} (limit {bound:.1f})")
+    return rows, unreached, excepted
 
 
-def run_timer(command, script, corner, liberty, views, sdc, ports, work, timeout):
-    log = work / f"timing_{corner}.log"
+def split_ports(ports, count):
+    """The ports in up to count groups, with the inputs dealt out first, since each takes the timer far longer
+    than an output."""
+    inputs = sorted(name for name, direction in ports.items() if direction == "input")
+    others = sorted(name for name, direction in ports.items() if direction != "input")
+    groups = [[] for _ in range(max(1, count))]
+    for index, name in enumerate(inputs + others):
+        groups[index % len(groups)].append(name)
+    return [group for group in groups if group]
+
+
+def run_timer(command, script, corner, part, liberty, views, sdc, ports, work, timeout):
+    log = work / f"timing_{corner}_{part}.log"
     environment = dict(os.environ)
     environment.update({
         "RXE_CHECK_LIBERTY": " ".join(liberty),
         "RXE_CHECK_NETLIST": str(views / "rxe.v"),
         "RXE_CHECK_SPEF": str(views / "rxe.spef"),
         "RXE_CHECK_SDC": str(sdc),
-        "RXE_CHECK_PORTS": " ".join(port for port, _ in ports),
+        "RXE_CHECK_PORTS": " ".join(ports),
         "RXE_SCAN_EN": "0",
     })
     try:
         result = subprocess.run(command.split() + [str(script)], env=environment, capture_output=True,
                                 text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
-        raise CheckError(f"the timer at the {corner} corner ran past {timeout} s")
+        raise CheckError(f"the timer at the {corner} corner, part {part}, ran past {timeout} s")
     except OSError as error:
         raise CheckError(f"the timer did not start: {error}")
     log.write_text(result.stdout + result.stderr)
     errors = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("Error")]
     if result.returncode != 0 or errors:
-        raise CheckError(f"the timer at the {corner} corner failed (exit {result.returncode}), see {log}: "
-                         f"{errors[0] if errors else ''}")
-    return parse_timer_output(result.stdout, str(log))
+        raise CheckError(f"the timer at the {corner} corner, part {part}, failed (exit {result.returncode}), see "
+                         f"{log}: {errors[0] if errors else ''}")
+    run = parse_timer_output(result.stdout, str(log))
+    if run.checked != len(ports):
+        raise CheckError(f"{log}: the timer went through {run.checked} of its {len(ports)} ports")
+    return run
+
+
+def clock_ports(commands, source):
+    ports = {}
+    for command in commands:
+        if not command.startswith("create_clock"):
+            continue
+        match = re.match(r"^create_clock -name (\S+) -period \S+ \[get_ports \{?([^\s{}\[\]]+)\}?\]$", command)
+        if not match:
+            raise CheckError(f"{source}: unparsed clock '{command}'")
+        ports[match.group(2)] = match.group(1)
+    if not ports:
+        raise CheckError(f"{source}: no create_clock")
+    return ports
+
+
+def summary(rows, corners):
+    """The number of arcs of each corner and kind, with the most optimistic and the most pessimistic."""
+    lines = []
+    for corner in corners:
+        for arc in ("setup", "hold", "late", "early"):
+            chosen = [row for row in rows if row[1] == corner and row[2] == arc]
+            if not chosen:
+                lines.append(f"{corner:6} {arc:6} {0:6}")
+                continue
+            high = max(chosen, key=lambda row: row[6])
+            low = min(chosen, key=lambda row: row[6])
+            lines.append(f"{corner:6} {arc:6} {len(chosen):6} {high[6]:+8.1f} {high[0] + ' ' + high[3]:22} "
+                         f"{low[6]:+8.1f} {low[0] + ' ' + low[3]:22}")
+    return lines
+
+
+def write_rows(path, rows):
+    with open(path, "w") as handle:
+        handle.write("port\tcorner\tarc\tedge\tview_ps\tblock_ps\toptimism_ps\tlimit_ps\tsram\n")
+        for port, corner, arc, transition, view, block, optimism, bound, macro in rows:
+            handle.write(f"{port}\t{corner}\t{arc}\t{transition}\t{view:.2f}\t{block:.2f}\t{optimism:+.2f}\t"
+                         f"{bound:.1f}\t{'yes' if macro else 'no'}\n")
 
 
 def main():
@@ -808,22 +991,23 @@ def main():
                         help="corner name and the cell and macro Liberty files of that corner")
     parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("NAME", "SDC"))
     parser.add_argument("--rules", required=True)
-    parser.add_argument("--port", nargs=2, action="append", required=True, metavar=("PORT", "CLOCK"))
     parser.add_argument("--optimism", nargs=2, type=float, required=True, metavar=("PS", "PERCENT"),
                         help="largest difference by which the view may promise more than the block's timing")
     parser.add_argument("--pessimism", nargs=2, type=float, required=True, metavar=("PS", "PERCENT"))
     parser.add_argument("--timer", required=True)
     parser.add_argument("--work", required=True, type=pathlib.Path)
-    parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=1, help="timer sessions at once, shared out among the corners")
+    parser.add_argument("--timeout", type=int, default=1800, help="longest run of one timer session, in s")
     arguments = parser.parse_args()
 
+    began = time.monotonic()
     faults = Faults()
     try:
         width, height = (float(value) for value in arguments.die.split("x"))
         corners = {name: files.split() for name, files in arguments.corner}
+        if sorted(corners) != sorted(CORNERS):
+            raise CheckError(f"the corners {', '.join(corners)} are not the views' corners {', '.join(CORNERS)}")
         modes = dict(arguments.mode)
-        ports = [tuple(pair) for pair in arguments.port]
         arguments.work.mkdir(parents=True, exist_ok=True)
 
         figures = check_files(arguments.views, (width, height), list(corners), faults)
@@ -851,36 +1035,67 @@ def main():
         sdc = arguments.work / "func_undriven.sdc"
         sdc.write_text(text)
 
+        # every port but the clocks, whose clock tree paths are not compared
+        clocks = clock_ports(commands, source)
+        for port in clocks:
+            if figures["netlist_ports"].get(port) != "input":
+                raise CheckError(f"{source}: clock port {port} is no input of rxe.v")
+        ports = {name: direction for name, direction in figures["netlist_ports"].items() if name not in clocks}
+        groups = split_ports(ports, arguments.jobs // len(corners))
+
         script = pathlib.Path(__file__).with_suffix(".tcl")
+        timer_began = time.monotonic()
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-            runs = {corner: pool.submit(run_timer, arguments.timer, script, corner, liberty, arguments.views, sdc,
-                                        ports, arguments.work, arguments.timeout)
-                    for corner, liberty in corners.items()}
-            results = {corner: run.result() for corner, run in runs.items()}
+            sessions = {(corner, part): pool.submit(run_timer, arguments.timer, script, corner, part, liberty,
+                                                    arguments.views, sdc, group, arguments.work, arguments.timeout)
+                        for corner, liberty in corners.items() for part, group in enumerate(groups)}
+            results = {corner: TimerRun() for corner in corners}
+            for (corner, part), session in sessions.items():
+                results[corner].add(session.result())
+        timer_seconds = time.monotonic() - timer_began
         rows = []
-        for corner, (paths, missing, macro_starts) in results.items():
-            rows += compare_timing(corner, figures["liberty"][corner], paths, missing, macro_starts, ports, load,
-                                   {"optimism": arguments.optimism, "pessimism": arguments.pessimism}, faults)
+        unreached = {}
+        excepted = {}
+        for corner, run in results.items():
+            check_clock_arcs(figures["liberty"][corner], clocks, corner, faults)
+            found, unreached[corner], excepted[corner] = compare_timing(
+                corner, figures["liberty"][corner], run, ports, load,
+                {"optimism": arguments.optimism, "pessimism": arguments.pessimism}, faults)
+            rows += found
+        table = arguments.work / "view_arcs.tsv"
+        write_rows(table, rows)
     except CheckError as error:
         print(f"FAULT check could not run: {error}")
         return 1
 
     print(f"timing: view against the block's timing at zero input slew and {load:g} fF, both with the derates "
           f"{factors['late']:g} (late) and {factors['early']:g} (early)")
-    counts = ", ".join(f"{len(run[2])} ({corner})" for corner, run in results.items())
-    print(f"SRAM pins in the fan-in of the outputs: {counts}")
+    print(f"timer: {len(sessions)} sessions, {len(groups)} a corner, in {timer_seconds:.0f} s")
+    print(f"clock ports, whose clock tree paths are not compared: {', '.join(sorted(clocks))}")
+    for corner in corners:
+        compared = len({row[0] for row in rows if row[1] == corner})
+        print(f"{corner}: {compared} of {len(ports)} ports compared, "
+              f"{sum(1 for row in rows if row[1] == corner)} arcs")
+        if unreached[corner]:
+            print(f"{corner}: {len(unreached[corner])} ports reach no timing point and have no arc: "
+                  f"{' '.join(unreached[corner])}")
+        if excepted[corner]:
+            print(f"{corner}: {len(excepted[corner])} ports are timed under set_max_delay alone, which a view's "
+                  f"setup arc does not carry, and are not compared: {' '.join(excepted[corner])}")
+    counts = ", ".join(f"{len(run.macro_starts)} ({corner})" for corner, run in results.items())
+    print(f"SRAM pins among the start points of the outputs: {counts}")
     print(f"limits: optimism {arguments.optimism[0]:g} ps + {arguments.optimism[1]:g}%, "
           f"pessimism {arguments.pessimism[0]:g} ps + {arguments.pessimism[1]:g}% of the block's figure")
-    print(f"{'port':18} {'corner':6} {'arc':6} {'edge':5} {'view':>7} {'block':>7} {'optimism':>9} {'limit':>6}")
-    estimates = False
-    for port, corner, arc, transition, view, block, optimism, bound, macro in rows:
-        note = " estimate" if macro else ""
-        estimates = estimates or macro
-        print(f"{port:18} {corner:6} {arc:6} {transition:5} {view:7.1f} {block:7.1f} {optimism:+9.1f} {bound:6.1f}{note}")
+    print(f"{'corner':6} {'arc':6} {'arcs':>6} {'most optimistic (ps)':>31} {'most pessimistic (ps)':>31}")
+    for line in summary(rows, corners):
+        print(line)
+    estimates = sum(1 for row in rows if row[-1])
     if estimates:
-        print("an estimate rests on a path that starts or ends at an SRAM, whose timing view is typical-only")
+        print(f"{estimates} arcs are estimates, whose block path starts or ends at an SRAM with a typical-only view")
+    print(f"every arc: {table}")
     for line in faults.lines():
         print(line)
+    print(f"views check took {time.monotonic() - began:.0f} s")
     if faults.count():
         print(f"views: {faults.count()} faults")
         return 1

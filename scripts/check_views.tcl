@@ -20,7 +20,17 @@ proc cell_at {pin} {
 }
 
 # the view derates clock-to-output arcs by the cells' factor, which holds only if no sram starts such a path
-set starts [get_fanin -to [all_outputs] -startpoints_only -flat]
+set outputs {}
+foreach port $::env(RXE_CHECK_PORTS) {
+  set object [get_ports -quiet $port]
+  if {$object ne "" && [get_property $object direction] eq "output"} {
+    lappend outputs $object
+  }
+}
+set starts {}
+if {[llength $outputs]} {
+  set starts [get_fanin -to $outputs -startpoints_only -flat]
+}
 set macro_starts 0
 foreach start $starts {
   if {![$start is_top_level_port] && [string match fakeram* [get_name [[$start instance] cell]]]} {
@@ -30,13 +40,16 @@ foreach start $starts {
 }
 puts "output_fanin starts=[llength $starts] macros=$macro_starts"
 
+set checked 0
 foreach port $::env(RXE_CHECK_PORTS) {
+  incr checked
   set object [get_ports -quiet $port]
   if {$object eq ""} {
     puts "missing port=$port"
     continue
   }
   set direction [get_property $object direction]
+  set found 0
   foreach transition {rise fall} {
     foreach delay {max min} {
       if {$direction eq "input"} {
@@ -64,7 +77,19 @@ foreach port $::env(RXE_CHECK_PORTS) {
                       arrival=[sta::time_sta_ui [$end data_arrival_time]] \
                       start_cell=[cell_at [$start pin]] end_cell=[cell_at [$end pin]]]
         puts "path [join $fields]"
+        incr found
       }
     }
   }
+
+  # a port without paths is told apart by what it reaches, so that the check can judge it
+  if {$found == 0} {
+    if {$direction eq "input"} {
+      set reach [llength [get_fanout -from $object -flat -endpoints_only]]
+    } else {
+      set reach [llength [get_fanin -to $object -flat -startpoints_only]]
+    }
+    puts "no_path port=$port direction=$direction reach=$reach"
+  }
 }
+puts "checked ports=$checked"

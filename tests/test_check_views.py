@@ -13,7 +13,7 @@ import derate_view  # noqa: E402
 
 DIE = (20.0, 10.0)
 CORNERS = ["slow", "fast"]
-PORTS = [("in_valid", "clk"), ("rep_valid", "clk")]
+PORTS = {"in_valid": "input", "rep_valid": "output", "in_data[0]": "input", "in_data[1]": "input"}
 FACTORS = {"early": 0.95, "late": 1.05}
 LIMITS = {"optimism": (3.0, 0.0), "pessimism": (18.0, 0.0)}
 LOAD = 5.0
@@ -36,8 +36,8 @@ def fault_texts(folder, die=DIE):
 def timing_faults(text, view="rxe_slow.lib"):
     faults = check_views.Faults()
     cell = check_views.read_liberty(CASES / view)
-    paths, missing, macro_starts = check_views.parse_timer_output(text, "timer")
-    rows = check_views.compare_timing("slow", cell, paths, missing, macro_starts, PORTS, LOAD, LIMITS, faults)
+    run = check_views.parse_timer_output(text, "timer")
+    rows, unreached, excepted = check_views.compare_timing("slow", cell, run, PORTS, LOAD, LIMITS, faults)
     return rows, list(faults.lines())
 
 
@@ -92,6 +92,101 @@ def test_block_timing_agrees():
     assert len(rows) == 8
     estimates = [row for row in rows if row[-1]]
     assert [(row[0], row[2], row[3]) for row in estimates] == [("in_valid", "setup", "fall")]
+
+
+def test_unread_inputs_are_listed():
+    faults = check_views.Faults()
+    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
+    run = check_views.parse_timer_output((CASES / "timer_slow.txt").read_text(), "timer")
+    rows, unreached, excepted = check_views.compare_timing("slow", cell, run, PORTS, LOAD, LIMITS, faults)
+    assert unreached == ["in_data[0]", "in_data[1]"]
+    assert excepted == []
+
+
+def test_damaged_view_fails_at_its_port():
+    rows, faults = timing_faults((CASES / "timer_slow.txt").read_text(), view="rxe_slow_damaged.lib")
+    assert faults == ["FAULT timing: slow: rep_valid late rise is 193.0 ps in rxe_slow.lib and 168.0 ps in the "
+                      "block's timing, 25.0 ps pessimistic (limit 18.0)"]
+
+
+def test_input_that_reaches_a_register_without_path_fails():
+    text = (CASES / "timer_slow.txt").read_text().replace("port=in_data[1] direction=input reach=0",
+                                                          "port=in_data[1] direction=input reach=3")
+    rows, faults = timing_faults(text)
+    assert faults == ["FAULT timing: slow: in_data[1] reaches 3 timing points, but the timer found no path and "
+                      "rxe_slow.lib has no arc"]
+
+
+def test_port_the_timer_skipped_fails():
+    text = (CASES / "timer_slow.txt").read_text().replace("no_path port=in_data[1] direction=input reach=0\n", "")
+    rows, faults = timing_faults(text)
+    assert faults == ["FAULT timing: slow: the timer printed nothing for in_data[1]"]
+
+
+def test_arc_missing_from_both_fails():
+    lines = [line for line in (CASES / "timer_slow.txt").read_text().splitlines()
+             if "role=hold" not in line]
+    view = (CASES / "rxe_slow.lib").read_text()
+    start = view.index("      timing() {\n        related_pin : \"clk\";\n        timing_type : hold_rising;")
+    end = view.index("    bus(")
+    faults = check_views.Faults()
+    cell = check_views.LibertyCell(check_views.parse_liberty(view[:start] + "    }\n" + view[end:]), "cut")
+    run = check_views.parse_timer_output("\n".join(lines), "timer")
+    check_views.compare_timing("slow", cell, run, PORTS, LOAD, LIMITS, faults)
+    assert list(faults.lines()) == [
+        "FAULT timing: slow: in_valid hold rise from clk is missing from rxe_slow.lib",
+        "FAULT timing: slow: in_valid hold fall from clk is missing from rxe_slow.lib",
+    ]
+
+
+def test_unread_arc_kind_fails():
+    text = (CASES / "rxe_slow.lib").read_text().replace("timing_type : hold_rising;", "timing_type : hold_falling;")
+    faults = check_views.Faults()
+    cell = check_views.LibertyCell(check_views.parse_liberty(text), "view")
+    run = check_views.parse_timer_output((CASES / "timer_slow.txt").read_text(), "timer")
+    check_views.compare_timing("slow", cell, run, PORTS, LOAD, LIMITS, faults)
+    assert "FAULT timing: slow: in_valid has a hold_falling arc in rxe_slow.lib, which the check does not compare" \
+        in list(faults.lines())
+
+
+def test_port_under_path_exception_alone_is_listed():
+    lines = [line for line in (CASES / "timer_slow.txt").read_text().splitlines()
+             if "port=in_valid" not in line or "kind=path_delay" in line]
+    view = (CASES / "rxe_slow.lib").read_text()
+    start = view.index('    pin("in_valid") {')
+    end = view.index("    bus(")
+    faults = check_views.Faults()
+    cell = check_views.LibertyCell(check_views.parse_liberty(view[:start] + view[end:]), "cut")
+    run = check_views.parse_timer_output("\n".join(lines), "timer")
+    rows, unreached, excepted = check_views.compare_timing("slow", cell, run, PORTS, LOAD, LIMITS, faults)
+    assert excepted == ["in_valid"]
+    assert list(faults.lines()) == []
+
+
+def test_timer_cut_short_cannot_pass():
+    text = (CASES / "timer_slow.txt").read_text().replace("checked ports=4\n", "")
+    with pytest.raises(check_views.CheckError, match="stopped before the end"):
+        check_views.parse_timer_output(text, "timer")
+
+
+def test_unparsed_timer_line_cannot_pass():
+    text = (CASES / "timer_slow.txt").read_text().replace("slack=550.3", "slack 550.3")
+    with pytest.raises(check_views.CheckError, match="unparsed timer line"):
+        check_views.parse_timer_output(text, "timer")
+
+
+def test_ports_are_shared_out_by_inputs_first():
+    ports = {"a": "input", "b": "input", "c": "input", "x": "output", "y": "output"}
+    assert check_views.split_ports(ports, 2) == [["a", "c", "y"], ["b", "x"]]
+    assert check_views.split_ports(ports, 0) == [["a", "b", "c", "x", "y"]]
+    assert len(check_views.split_ports(ports, 9)) == 5
+
+
+def test_clock_ports_come_from_the_constraints():
+    commands = check_views.sdc_commands((CASES / "derates.sdc").read_text())
+    assert check_views.clock_ports(commands, "sdc") == {"clk": "clk"}
+    with pytest.raises(check_views.CheckError, match="unparsed clock"):
+        check_views.clock_ports(["create_clock -period 1000 clk"], "sdc")
 
 
 def test_optimistic_view_fails():
@@ -150,7 +245,7 @@ def test_timer_without_fanin_cannot_pass():
 def test_missing_arc_fails():
     lines = [line for line in (CASES / "timer_slow.txt").read_text().splitlines() if "delay=min kind=output" not in line]
     rows, faults = timing_faults("\n".join(lines))
-    assert "FAULT timing: slow: rep_valid early rise is missing from the timer" in faults
+    assert "FAULT timing: slow: rep_valid early rise from clk is missing from the timer" in faults
 
 
 def test_timer_without_unit_cannot_pass():
@@ -204,3 +299,34 @@ def test_derate_refuses_delay_tables_of_unknown_kind():
                                                               "timing_type : three_state_enable;\n        sdf_cond")
     with pytest.raises(derate_view.ViewError, match="three_state_enable"):
         derate_view.derate(text, FACTORS)
+
+
+def test_missing_corner_cannot_pass(tmp_path, monkeypatch, capsys):
+    monkeypatch.setattr(sys, "argv", [
+        "check_views.py", "--views", str(CASES), "--die", "20x10", "--corner", "slow", "cells.lib",
+        "--mode", "func", str(CASES / "derates.sdc"), "--rules", "rules", "--optimism", "3", "0",
+        "--pessimism", "18", "0", "--timer", "timer", "--work", str(tmp_path)])
+    assert check_views.main() == 1
+    output = capsys.readouterr().out
+    assert "FAULT check could not run: the corners slow are not the views' corners slow, fast" in output
+
+
+def test_clock_port_with_a_data_arc_fails():
+    text = (CASES / "rxe_slow.lib").read_text().replace('''      clock : true;
+    }''', '''      clock : true;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(constraint) {
+          values("30,28", "32,30");
+        }
+      }
+    }''')
+    faults = check_views.Faults()
+    check_views.check_clock_arcs(check_views.LibertyCell(check_views.parse_liberty(text), "view"), {"clk": "clk"},
+                                 "slow", faults)
+    assert list(faults.lines()) == ["FAULT timing: slow: clock port clk has a hold_rising arc in rxe_slow.lib, which "
+                                    "the check does not compare"]
+    faults = check_views.Faults()
+    check_views.check_clock_arcs(check_views.read_liberty(CASES / "rxe_slow.lib"), {"clk": "clk"}, "slow", faults)
+    assert faults.count() == 0
