@@ -6,23 +6,27 @@ Each instance is the hardened block ``rxe`` (top module ``rxe_top``), laid out f
 It runs its datapath on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 500 MHz, and it carries two register stages of the 512-bit packet datapath between the parser and the DMA block.
 What is seen at the ports and registers is specified in "Marbachi-RXE interface", and the floorplan and clock structure are derived in "Marbachi-RXE design plan".
 
-Figures marked run r12 come from the final layout of run r12, which the layout flow of commit a8f05e6 built, as the run record "r11 and r12 hold buffers taken out at their causes" describes.
-Sign-off figures come from run r13, the whole sign-off of the r12 layout, and are marked so.
-Clock and port figures were measured again on the final layout of run r12, and each section says how.
+Figures marked run r15 come from the final layout of run r15, which the layout flow of commit 2091958 built from the RTL of commit c7b04c3, as the run record "r15 layout of the RTL frozen at c7b04c3" describes.
+Sign-off figures come from run r16, the whole sign-off of the r15 layout, and are marked so.
+Clock and port figures were measured again on the final layout of run r15, and each section says how.
 A figure that could not be measured again keeps the run that made it, and the text says so.
 Since run r09 the layout flow has changed in three ways that bear on these notes (design plan, section Timing closure).
 Hold repair aims at 8 ps of margin in place of 20 ps, the eco stage times the routed block on wires that OpenROAD extracts as sign-off does, and the clock gates of the feedthrough's data stages take their clock one buffer up the tree, so that both stages are clocked ahead of the port reference.
-The r12 layout carries 462 hold buffers, where the r09 layout carried 4,988 (run record "r11 and r12 hold buffers taken out at their causes").
+Since commit 2091958 the eco stage also reads the extracted wires before its constraints, so that it picks the port reference on them.
+The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and the r09 layout 4,988 (run records "r11 and r12 hold buffers taken out at their causes" and "r15 layout of the RTL frozen at c7b04c3").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
 The block is not signed off.
-The whole sign-off of run r13 ends SIGNOFF OPEN with one open item, the mutant check, whose fault lies in the simulator that the sign-off command uses for it (see the README).
-The project's own mutant check passes.
+The whole sign-off of run r16 ends SIGNOFF FAIL on one check, the netlist simulation.
+On the synthesized netlist all 12 testbench runs fail from the first of their four start states (seed 1), on a report word at the first clock edge, and pass from the other three.
+On the final netlist every run passes from all four.
+Run r16 simulated the testbench as it stood before commit 92ee855, which has since made it take no report word before the start-up reset has taken effect, so that change is not covered by run r16.
+Sign-off's mutant check, the open item of run r13, passes in run r16 with 26 of 30 mutants and 17 of 20 control mutants caught.
 
 Outline and pins
 ----------------
 
 ==========================  ==============================================
-figure                      value, run r12
+figure                      value, run r15
 ==========================  ==============================================
 die                         332.64 x 168.48 um (56,043.2 um2)
 core                        328.32 x 164.16 um, 2.16 um inside the die
@@ -39,6 +43,7 @@ Mirroring about the vertical axis (MY) swaps west and east, and mirroring about 
 Positions are pin centres from the south-west corner of the die, given as y on the west and east edges and as x on the south and north edges.
 The feedthrough pins are in bit order from the top of the band down.
 Within the other ranges the pin placer has set the bits in no bus order, and the pin table among the views gives the place of each bit.
+Against the r12 layout, ``clk`` and the feedthrough pins keep their places and layers, while the pin placer has moved the other 257 signal pins along their edges, by up to 79 um (``in_data[10]``), and 129 of them to the other layer of their edge, so a top must take the pin positions from the views of the layout that it instantiates.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +52,7 @@ Within the other ranges the pin placer has set the bits in no bus order, and the
      - ports
      - direction
      - layer
-     - position (um), run r12
+     - position (um), run r15
    * - west
      - ``clk``
      - in
@@ -56,18 +61,18 @@ Within the other ranges the pin placer has set the bits in no bus order, and the
    * - west
      - ``rst_n``
      - in
-     - M4
-     - 54.540
+     - M6
+     - 54.160
    * - west
      - ``in_valid``, ``in_sop``, ``in_eop``, ``in_keep[3:0]``, ``in_flow[5:0]``, ``in_ready``
      - in, ``in_ready`` out
      - M4, M6
-     - 54.03 to 54.80
+     - 54.03 to 54.83
    * - west
      - ``in_data[31:0]``
      - in
-     - M4 (18 bits), M6 (14 bits)
-     - 54.83 to 133.93
+     - M4 (20 bits), M6 (12 bits)
+     - 54.73 to 133.93
    * - west
      - ``ft_in_valid``
      - in
@@ -91,68 +96,68 @@ Within the other ranges the pin placer has set the bits in no bus order, and the
    * - south
      - ``rep_valid``
      - out
-     - M7
-     - 141.968
+     - M5
+     - 142.668
    * - south
      - ``rep_ready``
      - in
      - M7
-     - 142.480
+     - 143.248
    * - south
      - ``rep_data[63:0]``
      - out
-     - M5 (33 bits), M7 (31 bits)
-     - 142.76 to 156.49
+     - M5 (31 bits), M7 (33 bits)
+     - 142.96 to 156.56
    * - north
      - ``hclk``
      - in
-     - M5
-     - 143.148
+     - M7
+     - 146.448
    * - north
      - ``hresetn``
      - in
-     - M5
-     - 144.588
+     - M7
+     - 145.168
    * - north
      - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hreadyout``, ``hresp``
      - in, ``hreadyout`` and ``hresp`` out
      - M5, M7
-     - 144.40 to 147.18
+     - 144.02 to 148.37
    * - north
      - ``hburst[2:0]``
      - in
      - M5, M7
-     - 146.51 to 189.71
+     - 144.30 to 144.53
    * - north
      - ``haddr[31:0]``
      - in
-     - M5 (15 bits), M7 (17 bits)
-     - 143.50 to 191.25
+     - M5 (16 bits), M7 (16 bits)
+     - 144.59 to 190.96
    * - north
      - ``hwdata[31:0]``
      - in
-     - M5 (19 bits), M7 (13 bits)
-     - 141.97 to 146.89
+     - M5 (21 bits), M7 (11 bits)
+     - 141.80 to 147.34
    * - north
      - ``hrdata[31:0]``
      - out
-     - M5 (17 bits), M7 (15 bits)
-     - 141.32 to 147.22
+     - M5 (19 bits), M7 (13 bits)
+     - 141.32 to 146.99
    * - north
      - ``scan_in[15:0]``
      - in
-     - M5 (11 bits), M7 (5 bits)
-     - 143.24 to 147.28
+     - M5 (8 bits), M7 (8 bits)
+     - 142.86 to 143.92
    * - north
      - ``scan_en``
      - in
      - M7
-     - 158.352
+     - 151.312
    * - north
      - ``scan_out[15:0]``
      - out
-     - M5 (10 bits), M7 (6 bits)
-     - 188.75 to 190.96
+     - M5 (11 bits), M7 (5 bits)
+     - 189.52 to 191.25
 
 Inside the block, signals are routed on M2 to M7.
 M8 carries supply straps over the macros, and M9 carries supply straps across the whole block.
@@ -167,13 +172,13 @@ The tree builder has added the leaf levels below the taps (design plan, section 
 The SRAM clock pins hang on buffers of their own, fed from the nearest tap.
 ``hclk`` enters on the north edge and has a small tree in the north band.
 
-The insertion delays below were read from the final DEF of run r12 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
+The insertion delays below were read from the final DEF of run r15 with OpenROAD's timer, one corner a session, with the hand-off SPEF and the functional constraints without their driving cells, which is how the timing views are written.
 The edge at the clock pin is ideal, and each figure lies midway between the early and the late arrival with the derates in force.
-The midpoint cancels the 5% derate to within 0.5 ps, and it also averages the early and the late pin loads, which differ (see below).
+The midpoint cancels the 5% derate to within 0.6 ps, and it also averages the early and the late pin loads, which differ (see below).
 Port registers are the flops that take an input or drive an output of the byte stream, report, feedthrough and AHB-Lite ports.
 Their ``clk`` mean lies below that of all flops, because 1,024 of them are the feedthrough's data flops, whose clock gates take their clock one buffer up the tree (see Port timing).
 
-.. list-table:: Insertion delay from the clock pin, run r12
+.. list-table:: Insertion delay from the clock pin, run r15
    :header-rows: 1
 
    * - clock
@@ -185,79 +190,79 @@ Their ``clk`` mean lies below that of all flops, because 1,024 of them are the f
    * - ``clk``
      - slow
      - 9,457 flops
-     - 301.0
-     - 325.4
-     - 347.8
+     - 289.5
+     - 325.9
+     - 351.6
    * - ``clk``
      - slow
      - 1,193 port flops
-     - 301.0
-     - 308.3
-     - 332.7
+     - 289.5
+     - 305.6
+     - 327.2
    * - ``clk``
      - slow
      - 15 SRAMs
-     - 237.3
-     - 269.5
-     - 306.5
+     - 234.7
+     - 269.2
+     - 305.1
    * - ``clk``
      - fast
      - 9,457 flops
-     - 187.8
-     - 204.6
-     - 216.9
+     - 180.6
+     - 204.3
+     - 221.0
    * - ``clk``
      - fast
      - 1,193 port flops
-     - 188.4
-     - 192.8
-     - 207.4
+     - 180.6
+     - 191.1
+     - 209.6
    * - ``clk``
      - fast
      - 15 SRAMs
-     - 151.3
-     - 167.7
-     - 192.4
+     - 150.7
+     - 167.0
+     - 192.9
    * - ``hclk``
      - slow
      - 242 flops
-     - 65.3
-     - 67.3
-     - 69.1
+     - 61.7
+     - 64.3
+     - 65.8
    * - ``hclk``
      - slow
      - 211 port flops
-     - 65.4
-     - 67.4
-     - 69.1
+     - 61.7
+     - 64.2
+     - 65.8
    * - ``hclk``
      - fast
      - 242 flops
-     - 39.0
-     - 40.9
-     - 42.6
+     - 37.1
+     - 39.8
+     - 41.0
    * - ``hclk``
      - fast
      - 211 port flops
-     - 39.1
-     - 40.9
-     - 42.6
+     - 37.1
+     - 39.8
+     - 41.0
 
 The timing views carry this spread as the minimum and maximum clock tree path of each clock pin.
 For a rising edge at zero input slew, these are the earliest early arrival and the latest late arrival at any clock pin, SRAMs included, without derates.
 They are not midpoints, so the maximum of a view lies above the maximum in the table above.
 For an early arrival the timers load each net with the smallest pin capacitance of the Liberty's capacitance ranges, and for a late arrival with the largest (1.72 fF and 2.26 fF at the input of a BUFx12f_ASAP7_75t_L).
-Without any derate, the early and the late arrival at one ``clk`` pin therefore differ by 6.6 to 19.4 ps at the slow corner and by 3.7 to 10.7 ps at the fast corner (run r12).
+Without any derate, the early and the late arrival at one ``clk`` pin therefore differ by 6.4 to 20.9 ps at the slow corner and by 3.7 to 10.6 ps at the fast corner (run r15).
 
-The latest ``clk`` flop at the slow corner is ``groups[2].state_group.config_kind_bits[1].config_words[1].bits[20]``.
-Without derates its early arrival is 338.1 ps and its late arrival 356.7 ps, which is the maximum of the view.
-Their midpoint is 347.4 ps, or 347.9 ps with the derates, which is the 347.8 ps of the table to within 0.1 ps.
-The view exceeds the table by 8.8 ps because the table halves the 18.5 ps between the early and the late load, less the 0.5 ps by which the derates raise the midpoint.
-With the capacitance ranges taken out of the Liberty files, OpenSTA gives that flop 356.7 ps both early and late.
+The latest ``clk`` flop at the slow corner is ``groups[2].state_group.config_kind_bits[2].config_words[3].bits[7]``.
+Without derates its early arrival is 341.7 ps and its late arrival 360.5 ps, which is the maximum of the view.
+Their midpoint is 351.1 ps, or 351.6 ps with the derates, which is the 351.6 ps of the table to within 0.1 ps.
+The view exceeds the table by 8.9 ps because the table halves the 18.7 ps between the early and the late load, less the 0.5 ps by which the derates raise the midpoint.
+With the capacitance ranges taken out of the Liberty files, OpenSTA gives that flop 360.3 ps both early and late, which is its own late arrival with the ranges and lies 0.1 ps under the layout tool's.
 The views are therefore correct.
-The views below are those that the flow described under Views wrote from the final layout of run r12.
+The views below are those that the flow described under Views wrote from the final layout of run r15.
 
-.. list-table:: Clock tree paths of the views against the arrivals without derates, run r12
+.. list-table:: Clock tree paths of the views against the arrivals without derates, run r15
    :header-rows: 1
 
    * - clock
@@ -269,54 +274,57 @@ The views below are those that the flow described under Views wrote from the fin
      - midpoint at that pin (ps)
    * - ``clk``
      - slow
-     - 234.0
-     - 234.0 (context SRAM of bank 0)
-     - 356.7
-     - 356.7
-     - 347.4
+     - 231.5
+     - 231.5 (context SRAM of bank 0)
+     - 360.5
+     - 360.5
+     - 351.1
    * - ``hclk``
      - slow
-     - 62.8
-     - 62.8
-     - 71.6
-     - 71.6
-     - 68.9
+     - 58.8
+     - 58.8
+     - 68.8
+     - 68.8
+     - 65.6
    * - ``clk``
      - fast
-     - 149.4
-     - 149.4 (a symbol SRAM)
-     - 221.7
-     - 221.7
-     - 216.7
+     - 148.9
+     - 148.9 (a symbol SRAM)
+     - 226.0
+     - 226.0
+     - 220.8
    * - ``hclk``
      - fast
-     - 37.9
-     - 37.9
-     - 43.8
-     - 43.8
-     - 42.5
+     - 35.8
+     - 35.8
+     - 42.4
+     - 42.4
+     - 40.9
 
 The arrivals were read with the layout tool's timer at every flop and SRAM clock pin, in the set-up of the session that writes the views, with the derates removed.
 
 Sign-off reports a larger mean, because it keeps the BUFx4 that the constraints put on all inputs, clock pins included, and extracts the parasitics again.
-On the r12 layout the driving cell adds 9.7 ps on ``clk`` and 19.6 ps on ``hclk`` at the slow corner, and sign-off's extraction (run r13) reads the ``clk`` tree 10.7 ps slower than the hand-off SPEF does.
+On the r15 layout the driving cell adds 9.7 ps on ``clk`` and 21.4 ps on ``hclk`` at the slow corner, and sign-off's extraction (run r16) reads the ``clk`` tree 13.3 ps slower than the hand-off SPEF does, and the ``hclk`` tree the same.
+These shares were read with OpenROAD's timer in the set-up of the insertion table, with sign-off's parasitics, with and without the driving cells, and with the driving cells the ``clk`` mean is sign-off's 349.0 ps.
 
 =============================================  ===========  ===========  ===========
-sign-off figure, run r13                       slow         typical      fast
+sign-off figure, run r16                       slow         typical      fast
 =============================================  ===========  ===========  ===========
-``clk`` mean at the registers (ps)             345.8        263.5        217.4
-``hclk`` mean at the registers (ps)            86.8         62.2         49.0
-``clk`` skew (ps)                              43.6         32.5         33.2
-port register skew, ``clk`` / ``hclk`` (ps)    22.6 / 1.8   18.0 / 1.7   15.3 / 1.8
-clock slew at the clock pins, max (ps)                      31.5
+``clk`` mean at the registers (ps)             349.0        266.1        219.6
+``hclk`` mean at the registers (ps)            85.6         61.4         48.7
+``clk`` skew (ps)                              61.4         48.0         40.1
+port register skew, ``clk`` / ``hclk`` (ps)    35.7 / 2.4   27.9 / 2.6   23.1 / 2.7
+clock slew at the clock pins, max (ps)                      31.8
 =============================================  ===========  ===========  ===========
 
-The earliest ``clk`` registers at every corner but the fast one, and the port registers furthest from the mean at all three, are those of the feedthrough's first stage, whose clock gate takes its clock one buffer up the tree.
-Without them the ``clk`` skew at the slow corner is 33.8 ps, against 27.3 ps in run r09, and sign-off's limit on ``clk`` port register skew is 50 ps.
+The earliest ``clk`` registers at all three corners, and the port registers furthest from the mean, are those of the feedthrough's first stage, whose clock gate takes its clock one buffer up the tree.
+Without the feedthrough's two data stages, whose clock gates both do so, the ``clk`` skew at the slow corner is 40.6 ps, against 33.8 ps on the r12 layout (run r13).
+The ``clk`` port register skew at the slow corner rose from 22.6 ps in run r13 to 35.7 ps, on ``feedthrough.first_data[40]``, which leaves 14.3 ps to sign-off's limit of 50 ps, and the latest registers are now those of state group 0, 25.7 ps after the mean.
 
 The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
-The top's tree must therefore reach each instance's ``clk`` pin about 325 ps (slow corner) or 205 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 67 ps or 41 ps ahead (run r12).
-The ``clk`` insertion changes by 121 ps between the corners, and a top tree whose delay scales otherwise leaves the difference as skew at one of them.
+The top's tree must therefore reach each instance's ``clk`` pin about 326 ps (slow corner) or 204 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 64 ps or 40 ps ahead (run r15).
+For ``clk`` this is what the r12 layout asked for to within 1 ps, and for ``hclk`` it is 3 ps less at the slow corner and 1 ps less at the fast corner (67 ps and 41 ps in run r12).
+The ``clk`` insertion changes by 122 ps between the corners, and a top tree whose delay scales otherwise leaves the difference as skew at one of them.
 The skew that each interface tolerates is given under Port timing.
 
 Port timing
@@ -327,13 +335,13 @@ The constraints add 30 ps setup and 8 ps hold uncertainty and 5% derates on cell
 A driving neighbour must therefore bring an input to the pin no later than the budget after its clock edge and must not change it before that edge.
 A receiving neighbour may spend at most the budget from the pin to its register, setup included, and its path from the pin must cover its register's hold time.
 
-The slacks were read from the final DEF of run r12 with sign-off's extraction (run r13) and the functional constraints as written, with ``scan_en`` held low as sign-off holds it, one corner a session.
+The slacks were read from the final DEF of run r15 with sign-off's extraction (run r16) and the functional constraints as written, with ``scan_en`` held low as sign-off holds it, one corner a session.
 The parasitics are read before the constraints, so that the reference register of the port budgets is picked on the extracted wires, as in sign-off.
-The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+39.6 ps at the slow corner and +11.3 ps at the fast corner).
-With the hand-off SPEF the port slacks differ from these by at most 20.5 ps in setup (the feedthrough outputs) and 3.0 ps in hold.
+The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+74.7 ps at the slow corner and +12.1 ps at the fast corner).
+With the hand-off SPEF the port slacks differ from these by at most 22.6 ps in setup (the AHB-Lite outputs) and 5.6 ps in hold (the report outputs).
 No port path passes through an SRAM, and none of these figures rests on the SRAM models.
 
-.. list-table:: Port timing in the functional mode, run r12
+.. list-table:: Port timing in the functional mode, run r15
    :header-rows: 1
 
    * - interface
@@ -348,43 +356,43 @@ No port path passes through an SRAM, and none of these figures rests on the SRAM
      - ``in_ready``
      - ``clk``
      - 400
-     - 139.1 / 176.8
-     - 19.0 / 67.4
+     - 132.4 / 177.0
+     - 22.2 / 69.8
    * - reports
      - ``rep_ready``
      - ``rep_valid``, ``rep_data``
      - ``clk``
      - 550
-     - 113.5 / 135.3
-     - 27.9 / 49.9
+     - 100.7 / 126.2
+     - 26.7 / 48.1
    * - feedthrough
      - ``ft_in_valid``, ``ft_in_data``
      - ``ft_out_valid``, ``ft_out_data``
      - ``clk``
      - 500
-     - 141.8 / 165.9
-     - 12.0 / 58.9
+     - 114.8 / 157.1
+     - 12.7 / 66.5
    * - AHB-Lite
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hmastlock``, ``hwdata``, ``hready``
      - ``hreadyout``, ``hresp``, ``hrdata``
      - ``hclk``
      - 900
-     - 612.7 / 300.4
-     - 15.3 / 72.8
+     - 575.1 / 411.4
+     - 20.3 / 91.6
    * - scan chains 0 to 13
      - ``scan_in[13:0]``
      - ``scan_out[13:0]``
      - ``clk``
      - 400
-     - 219.5 / 164.6
-     - 16.9 / 74.1
+     - 217.3 / 176.9
+     - 15.8 / 64.4
    * - scan chains 14 and 15
      - ``scan_in[15:14]``
      - ``scan_out[15:14]``
      - ``hclk``
      - 800
-     - 1,048.7 / 921.1
-     - 12.2 / 73.0
+     - 1,034.8 / 973.7
+     - 13.3 / 72.5
 
 A block clocked later than its neighbour gains setup and loses hold on the inputs that the neighbour drives, and the reverse on the outputs that the neighbour receives.
 The table below turns the slacks above into the skew that the top may leave between an instance's registers and those of each neighbour, with the neighbour at its budget.
@@ -392,39 +400,43 @@ It takes setup from the slow corner and hold from the fast one and leaves nothin
 It bounds the skew rather than budgets it.
 
 =============================  ===========================  ============================
-neighbour, run r12             instance later by (ps)       instance earlier by (ps)
+neighbour, run r15             instance later by (ps)       instance earlier by (ps)
 =============================  ===========================  ============================
-byte stream                    19.0                         67.4
-reports                        27.9                         49.9
-parser, feedthrough input      12.0                         141.8
-DMA block, feedthrough output  165.9                        58.9
-AHB-Lite fabric                15.3                         72.8
+byte stream                    22.2                         69.8
+reports                        26.7                         48.1
+parser, feedthrough input      12.7                         114.8
+DMA block, feedthrough output  157.1                        66.5
+AHB-Lite fabric                20.3                         91.6
 =============================  ===========================  ============================
 
-The least hold margin of the block is +11.3 ps at the fast corner in both modes, on a scan link inside the AHB-Lite table data register, from ``ahb.table_data[30]`` to the scan input of ``ahb.table_data[35]`` (sign-off, run r13).
+The least hold margin of the block is +12.1 ps at the fast corner in both modes, on a scan link inside report chunk 1, from ``report.chunks[1].encoder.hit_reg[14]`` to the scan input of ``report.chunks[1].encoder.hit_reg[122]`` (sign-off, run r16).
 No port takes part in that path.
-At the ports the least hold margin is +12.0 ps at the fast corner, from ``ft_in_data[6]`` to ``feedthrough.first_data[6]`` (run r12, as sign-off reads it in run r13), so the parser bounds how much later an instance may be clocked.
-The AHB-Lite fabric follows with +15.3 ps (``hwdata[20]`` to ``ahb.table_data[20]``) and the byte stream with +19.0 ps (``in_data[3]`` to ``ingress.slot[1][15]``).
+At the ports the least hold margin is +12.7 ps at the fast corner, from ``ft_in_valid`` to ``feedthrough.first_valid`` (run r15, as sign-off reads it in run r16), so the parser still bounds how much later an instance may be clocked.
+On the r12 layout that bound was +12.0 ps, from ``ft_in_data[6]`` to ``feedthrough.first_data[6]``.
+The valid flop of the first stage is clocked within 0.3 ps of the port reference, while the data flops are clocked ahead of it (see below), so the data inputs now hold +15.7 ps (``ft_in_data[284]``) and ``ft_in_valid`` binds.
+The AHB-Lite fabric follows with +20.3 ps (``hwdata[19]`` to ``ahb.request_data[19]``), against +15.3 ps in run r12, and the byte stream with +22.2 ps (``in_data[6]`` to ``ingress.slot[1][18]``), against +19.0 ps.
 A neighbour whose clock-to-pin delay is above zero at the fast corner gives that much more room.
-The reports bound the other direction, because the hold of ``rep_data[23]`` at the fast corner leaves 49.9 ps for an instance clocked earlier than the report receiver.
-The setup of ``in_valid`` to the ingress slots, which bounded that direction in run r09 with 17.2 ps, now leaves 139.1 ps, since the hold buffers on that path are gone (run record "r11 and r12 hold buffers taken out at their causes").
+The reports bound the other direction, because the hold of ``rep_data[26]`` at the fast corner leaves 48.1 ps for an instance clocked earlier than the report receiver, against 49.9 ps in run r12.
+The setup of ``in_valid`` to the ingress slots, which bounded that direction in run r09 with 17.2 ps, leaves 132.4 ps, and the setup of the parser's inputs, now bound by ``ft_in_valid`` at the enable of the first stage's clock gate, leaves 114.8 ps, against 141.8 ps in run r12.
 
-The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 12 testbench runs of run r13 measured.
-The first stage stands at x = 96 to 125 um and the second at x = 206 to 235 um, both in the north band at y = 137 to 166 um.
+The feedthrough passes ``ft_in_valid`` and ``ft_in_data`` through two register stages on ``clk``, so its outputs follow its inputs two edges later, as all 12 testbench runs of run r16 measured.
+The first stage stands at x = 96 to 125 um and the second at x = 206 to 235 um, both in the north band at y = 137 to 166 um (run r15).
 Each neighbour has 500 ps of the 1.0 ns cycle, and the block has the rest for about 100 um of wire from the west pins to the first stage, and as much from the second stage to the east pins.
 The clock gates of both data stages take their clock from the net ahead of the north tap buffer, so both stages are clocked ahead of the port reference, while the paths between them keep their skew.
 ``make port-clocks`` reads their arrivals on the database and extraction of the eco stage, midway between early and late, against the port reference.
 
 ==========================  ===========================  ===========================
-data flops, run r12         slow corner (ps)             fast corner (ps)
+data flops, run r15         slow corner (ps)             fast corner (ps)
 ==========================  ===========================  ===========================
-first stage (512)           -22.5 to -20.0, mean -21.4   -15.2 to -12.6, mean -14.0
-second stage (513)          -17.9 to -8.5, mean -15.1    -14.1 to -9.3, mean -11.5
+first stage (512)           -35.5 to -29.8, mean -31.9   -23.0 to -17.7, mean -19.8
+second stage (513)          -16.5 to +0.8, mean -15.2    -12.6 to -4.7, mean -11.2
 ==========================  ===========================  ===========================
 
-The early capture clock at the first stage gives the feedthrough inputs their hold margin with 25 hold buffers, where run r09 needed 1,195 (run record "r11 and r12 hold buffers taken out at their causes"), and takes as much time from their setup.
+On average the first stage leads the port reference by 10.5 ps more at the slow corner and by 5.8 ps more at the fast corner than on the r12 layout.
+The early capture clock at the first stage gives the feedthrough data inputs their hold margin with no hold buffer (run r15), where the r12 layout needed 25 and run r09 1,195, and takes as much time from their setup.
 The early launch clock at the second stage adds to the setup of the feedthrough outputs and takes from their hold.
-In run r12 the path from the pins to the first stage has 141.8 ps of setup slack at the slow corner and 12.0 ps of hold slack at the fast corner, the path between the stages 560.6 ps of setup slack at the slow corner and 38.8 ps of hold slack at the fast corner, and the path from the second stage to the pins 165.9 ps of setup slack and 58.9 ps of hold slack.
+In run r15 the paths from the data pins to the first stage have 142.5 ps of setup slack at the slow corner and 15.7 ps of hold slack at the fast corner, the path between the stages 551.2 ps of setup slack at the slow corner and 31.1 ps of hold slack at the fast corner, and the path from the second stage to the pins 157.1 ps of setup slack and 66.5 ps of hold slack.
+``ft_in_valid`` has 114.8 ps of setup slack at the first stage's clock gate and 12.7 ps of hold slack at the valid flop.
 The data stages are clock-gated by valid, the valid stages are clocked every cycle, and nothing in the feedthrough is reset.
 It therefore passes every beat while ``clk`` runs, through a core reset too, and stopping an instance's ``clk`` stops the datapath between the parser and the DMA block.
 
@@ -467,20 +479,21 @@ No chain ends on a synchronizer's first stage.
 ``scan_in`` and ``scan_out`` have no function in the RTL and are connected only in the layout netlist.
 
 =============  =======  ================  ======================
-chains         clock    flops, run r12    shift time at 100 MHz
+chains         clock    flops, run r15    shift time at 100 MHz
 =============  =======  ================  ======================
 0 to 6         clk      676               6.76 us
 7 to 13        clk      675               6.75 us
 14 and 15      hclk     121               1.21 us
 =============  =======  ================  ======================
 
-The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r12 gives them.
+The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r15 gives them.
 ``scan_en`` high selects the shift mode and opens every clock gate through its test enable.
-It reaches the 9,699 flops and 79 clock gates through a tree of 813 buffers and inverters (run r12, against 562 in run r09), and it must be held low in functional operation.
+It reaches the 9,699 flops and 79 clock gates through a tree of 615 buffers and inverters (run r15, against 813 in run r12 and 562 in run r09), and it must be held low in functional operation.
 In shift both clocks run at 100 MHz from the tester, still with no phase relation, and all ports have a budget of 4,000 ps (40% of the period).
-The shift mode has +324.5 ps of setup slack at the slow corner and +11.3 ps of hold slack at the fast corner (sign-off, run r13).
+The shift mode has +197.1 ps of setup slack at the slow corner and +12.1 ps of hold slack at the fast corner (sign-off, run r16).
+The setup figure, 127 ps below that of run r13, is on the crossing from ``ahb.request_address[3]`` to ``regs.cmd_data[12]``, which has a maximum delay of its own.
 No capture mode is constrained and no test patterns exist.
-A shift simulation through all 16 chains of the r12 netlist passed (the project's scan shift check, ``make scan-shift``).
+A shift simulation through all 16 chains of the r15 netlist passed (the project's scan shift check, ``make scan-shift``).
 
 Power
 -----
@@ -491,27 +504,28 @@ Over each macro, M5 straps (0.216 um at a 4.8 um pitch) and M8 straps (0.8 um at
 The M9 straps are the supply pins of the abstract, and the top connects to them from above, with V9 vias from straps on Pad (see Connecting a top).
 
 =====  ======  =======  ====================================================  =================
-net    straps  width    centres, x (um), run r12                               span, y (um)
+net    straps  width    centres, x (um), run r15                               span, y (um)
 =====  ======  =======  ====================================================  =================
 VDD    25      1.2 um   5.966, and 25.152 to 328.292 at a pitch of 13.18 um    2.15 to 166.33
 VSS    24      1.2 um   9.166, and 28.352 to 318.312 at a pitch of 13.18 um    2.12 to 166.36
 =====  ======  =======  ====================================================  =================
 
 Each VSS strap lies 3.2 um east of a VDD strap, with 2.0 um between their edges, and the easternmost VDD strap has no VSS partner.
-On the workload run at the typical corner an instance takes 100.8 mW, 81.3 mW of it in the SRAMs, which is about 144 mA at 0.7 V (sign-off, run r13).
+On the workload run at the typical corner an instance takes 100.9 mW, 81.3 mW of it in the SRAMs, which is about 144 mA at 0.7 V (sign-off, run r16).
 The SRAM share is an estimate, because it rests on assumed macro power and typical-only views.
 
 Sign-off's static drop analysis holds each M9 strap at the supply over its whole length, with the workload run's activity.
 The specification's limit of 3% applies to the sum of the drops of all levels, and what the block's drop leaves of it belongs to the levels above.
 
 =====  ============================  ==============  ==========================
-rail   drop of the block, run r13    limit           left to the levels above
+rail   drop of the block, run r16    limit           left to the levels above
 =====  ============================  ==============  ==========================
-VDD    11.26 mV (1.61%)              21 mV (3%)      9.7 mV (1.39%)
-VSS    8.45 mV (1.21%)               21 mV (3%)      12.6 mV (1.79%)
+VDD    7.92 mV (1.13%)               21 mV (3%)      13.1 mV (1.87%)
+VSS    7.73 mV (1.10%)               21 mV (3%)      13.3 mV (1.90%)
 =====  ============================  ==============  ==========================
 
-The worst points lie in the south band, at a report flop under group 0 for VDD (48.44, 24.03 um) and at a clock buffer under group 2 for VSS (296.03, 49.14 um).
+The worst points lie in the south band, at the first clock buffer behind a clock gate of report chunk 9, under group 0, for VDD (48.65, 28.89 um) and at a leaf clock buffer below the south tap of group 2 for VSS (296.03, 22.68 um).
+On the r12 layout the block dropped 1.61% on VDD and 1.21% on VSS (run r13), so the share left to the levels above has grown by 0.48 and 0.10 points.
 The drop along the straps between the points where the top feeds them, and the top's grid, bumps and package, must fit into the share left to the levels above.
 
 Programming
@@ -576,8 +590,10 @@ The block's RTL has not held that form since commit c7b04c3, and the flattened R
 A top that flattens its RTL with Yosys and simulates the result in Verilator can still meet it in its own logic.
 
 The session that writes the hand-off constraints reads the hand-off SPEF first, so that the reference registers of the port budgets are picked on the extracted wires.
-For the r12 layout it names ``report.chunks[11].encoder.slot0_index[4]`` for ``clk`` and ``ahb.core_read_data[25]`` for ``hclk``, each within 0.1 ps of the mean of its clock's flops at both corners with the hand-off SPEF.
-Written before any parasitics were read, as up to commit a6be712 and in run r14, the ``clk`` reference was ``groups[0].state_group.state[0]``, clocked 8.5 ps after the mean at the slow corner and 1.5 ps after it at the fast corner, which would have moved every ``clk`` budget of a top by that much.
+For the r15 layout it names ``context_store.flow_valid[63]`` for ``clk`` and ``ahb.table_data[57]`` for ``hclk`` in both modes.
+With the hand-off SPEF, as read for the insertion table, the ``clk`` reference is clocked 0.2 ps before the mean of its clock's flops at the slow corner and 0.1 ps after it at the fast corner, and the ``hclk`` reference within 0.1 ps of its mean at both (run r15).
+Sign-off picks its references in its own sessions, on its own extraction and one corner at a time, and in run r16 named other registers at each corner (``regs.read_data[14]`` and ``ahb.core_read_data[15]`` at the slow corner), each at the mean of its clock.
+Written before any parasitics were read, as up to commit a6be712 and in run r14, the ``clk`` reference of the r12 layout was ``groups[0].state_group.state[0]``, clocked 8.5 ps after the mean at the slow corner and 1.5 ps after it at the fast corner, which would have moved every ``clk`` budget of a top by that much.
 
 Timing views
 ~~~~~~~~~~~~
@@ -586,24 +602,24 @@ The timing views carry the 5% derate of the functional constraints as sign-off a
 A setup check and a late clock-to-output arc take the late factor on the data path and the launching clock path and the early factor on the capturing clock path, and a hold check and an early clock-to-output arc the reverse.
 The timing model command applies ``set_timing_derate`` to the setup and hold arcs, the minimum period and the minimum pulse width, but not to the clock-to-output arcs or the clock tree paths.
 Written from the r09 layout without derates, with the constraints' derates and with 10% on all cells and nets, its clock-to-output tables and clock tree paths were equal in every value, while its setup and hold arcs moved with the derate.
-That trial was not repeated on the r12 layout.
+That trial was not repeated on the r12 or the r15 layout.
 
 ``make view-files`` therefore scales the clock-to-output delay tables after the model is written, by 1.05 in the late groups and by 0.95 in the early groups, which the model marks with an ``sdf_cond``.
 It takes both factors from the design-wide ``set_timing_derate`` lines of the constraints, and stops if the cell and net factors differ or if the view carries the derate already.
 Transition tables keep their values, because a derate scales delays and not slews.
 The second line of each view states the factors that it carries.
 The scaling is exact only where every cell and net of a clock-to-output path takes the design-wide derate.
-An SRAM takes 10%, so no SRAM may start a path to an output, and the views check confirms this at every run (none does in the r12 layout).
+An SRAM takes 10%, so no SRAM may start a path to an output, and the views check confirms this at every run (none does in the r15 layout).
 The clock tree paths are left without derate (see Clocks).
 
 A top must not derate the arcs of an instance again.
 Its constraints should set the cell derate of each instance to 1.0, early and late, which sign-off lists as an instance derate under 5% and wants a reason for.
 Without it the clock-to-output arcs take the derate twice, while the setup and hold arcs, which are timing checks, take it only where the top derates checks too (``-cell_check``).
 
-The table below gives the clock-to-output arcs of three of the checked outputs at zero clock slew and 5 fF, as the model writes them and as the flow derates them, against the block's own timing with the derates, as ``make views`` read them on the r12 views.
+The table below gives the clock-to-output arcs of three of the checked outputs at zero clock slew and 5 fF, as the model writes them and as the flow derates them, against the block's own timing with the derates, as the views check read them on the r15 views.
 The first column is the derated arc divided by the factor that the flow applied, which is the arc as the model wrote it, since the flow scales every value of the table by that factor.
 
-.. list-table:: Clock-to-output arcs before and after the derate, run r12
+.. list-table:: Clock-to-output arcs before and after the derate, run r15
    :header-rows: 1
 
    * - output
@@ -615,78 +631,78 @@ The first column is the derated arc divided by the factor that the flow applied,
    * - ``rep_valid``
      - slow
      - late, rise
-     - 603.9
-     - 634.1
-     - 634.5
+     - 590.2
+     - 619.7
+     - 619.5
    * - ``rep_valid``
      - slow
      - early, rise
-     - 539.4
-     - 512.4
-     - 513.1
+     - 509.2
+     - 483.8
+     - 484.1
    * - ``rep_data[37]``
      - slow
      - late, rise
-     - 512.9
-     - 538.5
-     - 538.9
+     - 508.8
+     - 534.2
+     - 534.8
    * - ``rep_data[37]``
      - slow
      - early, rise
-     - 492.6
-     - 468.0
-     - 468.8
+     - 487.9
+     - 463.5
+     - 464.5
    * - ``ft_out_data[300]``
      - slow
      - late, rise
-     - 566.9
-     - 595.2
-     - 596.6
+     - 563.9
+     - 592.1
+     - 593.3
    * - ``ft_out_data[300]``
      - slow
      - early, rise
-     - 547.5
-     - 520.1
-     - 521.7
+     - 545.1
+     - 517.8
+     - 519.5
    * - ``rep_valid``
      - fast
      - late, rise
-     - 349.1
+     - 349.5
+     - 367.0
      - 366.6
-     - 366.3
    * - ``rep_valid``
      - fast
      - early, rise
-     - 298.7
-     - 283.8
-     - 284.1
+     - 288.8
+     - 274.3
+     - 274.5
    * - ``rep_data[37]``
      - fast
      - late, rise
-     - 283.3
-     - 297.4
-     - 297.6
+     - 281.1
+     - 295.2
+     - 295.4
    * - ``rep_data[37]``
      - fast
      - early, rise
-     - 273.2
-     - 259.5
-     - 259.9
+     - 270.7
+     - 257.2
+     - 257.6
    * - ``ft_out_data[300]``
      - fast
      - late, rise
-     - 319.6
-     - 335.5
-     - 335.8
+     - 323.8
+     - 340.0
+     - 340.1
    * - ``ft_out_data[300]``
      - fast
      - early, rise
-     - 309.3
-     - 293.8
-     - 294.7
+     - 313.9
+     - 298.2
+     - 298.8
 
-As written, the 24 clock-to-output arcs of these outputs promise 22.9 to 30.7 ps more than the block at the slow corner and 13.1 to 17.2 ps more at the fast corner, and the views check would fail them.
-Derated, they lie within 1.3 ps on the optimistic side and 1.5 ps on the pessimistic side of the block (run r12, against 1.0 ps and 1.4 ps in run r09).
+As written, the 24 clock-to-output arcs of these outputs promise 23.0 to 30.1 ps more than the block at the slow corner and 13.0 to 17.1 ps more at the fast corner, and the views check would fail them.
+Derated, they lie within 1.2 ps on the optimistic side and 1.6 ps on the pessimistic side of the block (run r15, against 1.3 ps and 1.5 ps in run r12).
 The flow leaves the setup and hold arcs as the model writes them, and on the r09 views those of the five checked inputs were compared before and after and found the same.
 
 Views check
@@ -704,73 +720,64 @@ The check passes such an input only where the timer finds nothing in its fan-out
 ``rst_n`` and ``hresetn`` are timed under ``set_max_delay -ignore_clock_latency`` alone, which a setup arc of a view cannot carry, so their setup arcs are not compared.
 The check fails on a missing arc, an arc of a kind that it does not compare, a port that the timer did not report, a timer session that stopped early, and a line of the timer that it cannot read.
 
-.. list-table:: Views against the block on all ports, r12 layout
+.. list-table:: Views against the block on all ports, r15 layout
    :header-rows: 1
 
    * - corner
      - arcs
      - most optimistic (ps)
-     - most pessimistic, first views (ps)
      - most pessimistic (ps)
    * - slow
      - setup
      - +0.4
-     - 11.6
-     - 0.2
+     - 0.6
    * - slow
      - hold
      - +0.1
-     - 16.8
-     - 0.3
+     - 0.4
    * - slow
      - clock to output, late
-     - +2.6
-     - 10.4
+     - +2.9
      - 0.2
    * - slow
      - clock to output, early
      - none
-     - 23.7
-     - 2.9
+     - 3.0
    * - fast
      - setup
-     - +0.1
-     - 6.0
+     - +0.2
      - 0.2
    * - fast
      - hold
      - +0.2
-     - 8.7
      - 0.1
    * - fast
      - clock to output, late
-     - +1.2
-     - 6.1
-     - 0.3
+     - +1.0
+     - 0.5
    * - fast
      - clock to output, early
      - none
-     - 12.0
-     - 1.3
+     - 1.4
 
-The first views of the r12 layout are those that the flow wrote before the change below, and the check fails them on one arc alone, the early falling arc of ``hrdata[8]`` at the slow corner.
-The last column is from the views of the same layout written again with that change, on which ``make views`` compared 1,255 ports (626 inputs and 629 outputs) and 10,040 arcs and passed.
-The most optimistic arcs are the same in both.
-It took 453 s on 8 threads while other jobs shared the machine, 426 s of it in the timer sessions.
+On the views of the r15 layout the check compared 1,255 ports (626 inputs and 629 outputs) and 10,040 arcs and passed.
+Its script was run alone, as ``make views`` runs it, on the views in the build folder, because in that build ``make views`` would first have written the hand-off constraints again.
+It took 509 s on 8 threads while other jobs shared the machine, 495 s of it in the timer sessions.
 
-The pessimism of the first views came from gates on which one net drives two inputs, of which the final netlist has 5,237 (run r12), and after the change below no arc is more than 2.9 ps pessimistic.
-The layout tool times such inputs as switching together, and OpenSTA, like sign-off, one input at a time, so the first views took a shorter delay through the gate.
-The largest case was the early falling arc of ``hrdata[8]`` at the slow corner, whose shortest path runs from ``ahb.table_data[104]`` through the inverter ``rebuffer383`` and ``ahb._0734_``, an AO332x1 with B2 and B3 on one net, to the output buffer.
+The first views of the r12 layout, written before the change below, failed the check on one arc alone, the early falling arc of ``hrdata[8]`` at the slow corner, which was 23.7 ps pessimistic.
+That pessimism came from gates on which one net drives two inputs, of which the final netlist has 5,262 (run r15, 5,237 in run r12).
+The layout tool times such inputs as switching together, and OpenSTA, like sign-off, one input at a time, so those views took a shorter delay through the gate.
+On the r12 layout the shortest path of that arc runs from ``ahb.table_data[104]`` through the inverter ``rebuffer383`` and ``ahb._0734_``, an AO332x1 with B2 and B3 on one net, to the output buffer.
 The layout tool took 56.1 ps from B2 to the output of that gate and OpenSTA 78.2 ps, with the same input slew (46.7 ps) and load (7.8 fF), so the arc was 280.7 ps in the view and 304.5 ps in the block, 5.7 ps beyond the limit.
-The session that writes each view now has the layout tool time such inputs one at a time (see the tool notes), and the arc is 303.2 ps.
-The views changed by more than 0.05 ps on 680 arcs of 129 ports, while the block's figures stayed the same.
-The clock tree paths, and the clock-to-output arcs of ``rep_valid``, ``rep_data[37]`` and ``ft_out_data[300]`` given under Timing views, are not among them.
+The session that writes each view now has the layout tool time such inputs one at a time (see the tool notes), which took that arc to 303.2 ps on the r12 layout and changed the r12 views by more than 0.05 ps on 680 arcs of 129 ports.
+The r15 views were written that way from the start, and on them no arc is more than 3.0 ps pessimistic, while the early falling arc of ``hrdata[8]`` at the slow corner is 1.4 ps pessimistic.
 
 The check allows a view 3 ps of optimism and 18 ps of pessimism, in place of the earlier 2 ps plus 1% and 20 ps.
 These limits were set from the comparison of all ports on the derated views of the r09 layout, which was run outside make.
-The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.6 ps at ``ft_out_data[248]`` on the r12 layout, 2.7 ps at ``ft_out_data[94]`` in run r09).
+The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.9 ps at ``ft_out_data[206]`` on the r15 layout, 2.6 ps at ``ft_out_data[248]`` on the r12 layout and 2.7 ps at ``ft_out_data[94]`` in run r09).
+On the r15 views it lies 0.1 ps inside the limit, so a layout whose feedthrough outputs differ slightly more may fail the check on it.
 On the r09 layout the model itself was short of the layout tool's timing of the same path, by 2.6 ps without derates (569.4 against 572.0 ps at ``ft_out_data[94]``), so the gap does not lie between the two timers, and its cause was not found.
-That reading was not repeated on the r12 layout.
+That reading was not repeated on the r12 or the r15 layout.
 The check's tests feed it bad views, one without the derate and one with an arc made 25 ps longer among them, and each fails.
 
 Connecting a top
@@ -792,7 +799,7 @@ Pad is the only layer of the kit above M9.
 The top therefore runs ``VDD`` and ``VSS`` straps on Pad across the block, and the grid generator places a V9 via array wherever a Pad strap crosses an M9 strap of its own net.
 Each array stands wholly on the M9 pin shape, inside the abstract's M9 obstruction.
 The grid generator accepts this, and a design-rule check of the trial layout that also pairs fixed shapes (straps, vias and the block's obstructions) found no violation, so the abstract was left unchanged.
-That check was run once and is not part of the target.
+That check was run once, on the trial of the r12 views, and is not part of the target.
 Around the block the top's grid has M8 and M9 straps, joined to the Pad straps.
 
 =====  ========================  ======  =======  ===============
@@ -820,20 +827,20 @@ The power grid check alone does not show the connection, because it found both g
 The vias on each pin shape are counted for that reason.
 
 =========================  ====================================================================
-figure                     trial on the views of run r12
+figure                     trial on the views of run r15
 =========================  ====================================================================
 die                        367.20 x 203.04 um
 signal nets routed         1,289 of 1,289, with no block pin off the tracks
 router violations          0, with no global routing overflow
-wire length                22,508 um (M2 1,909, M3 44, M4 8,900, M5 2,159, M6 7,753, M7 1,739)
-vias                       2,366
+wire length                22,507 um (M2 1,980, M3 34, M4 8,816, M5 2,150, M6 7,766, M7 1,759)
+vias                       2,360
 ``VDD`` straps reached     25 of 25, each by 8 via arrays
 ``VSS`` straps reached     24 of 24, each by 8 via arrays
-run time                   6 s on 4 threads, 2.5 s of it for the layout
+run time                   6 s on 4 threads, 3.1 s of it for the layout
 =========================  ====================================================================
 
-Three broken copies of the r09 abstract were run through the target, and each failed.
-They were not made again from the r12 abstract, whose pins and supply straps lie where those of run r09 lie.
+The trial was run with the target's commands, on 4 threads.
+Three broken copies of the r15 abstract were run through the same commands, and each failed, as the same copies of the r09 abstract had.
 
 .. list-table::
    :header-rows: 1
@@ -862,14 +869,15 @@ Sources of the figures
 =========================================================  ==================================================================
 figures                                                    source
 =========================================================  ==================================================================
-outline, pins, straps                                      read from the final DEF and LEF abstract of run r12
-insertion delays, port registers                           measured on the final DEF of run r12 with the hand-off SPEF
-port slacks, feedthrough stages                            measured on the final DEF of run r12 with sign-off's extraction of run r13
-port register clocks                                       ``make port-clocks`` on the r12 layout
-sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r13
-clock tree paths of the views, views check                 timing views of run r12, ``make views``
-scan chains, ``scan_en`` tree                              chain list and final netlist of run r12
-abstract trial                                             ``make abstract-trial`` on the views of run r12
+outline, pins, straps                                      read from the final DEF, LEF abstract and pin table of run r15
+insertion delays, port registers                           measured on the final DEF of run r15 with the hand-off SPEF
+clock tree paths of the views against the arrivals         timing views of run r15, and the layout tool's timer on its final database
+port slacks, feedthrough stages                            measured on the final DEF of run r15 with sign-off's extraction of run r16
+port register clocks, hold buffers                         ``make port-clocks`` and ``make hold-buffers`` on the r15 layout
+sign-off clock figures, IR drop, power, shift mode slack   sign-off report of run r16
+views check, clock-to-output arcs                          timing views of run r15, the check of ``make views``
+scan chains, ``scan_en`` tree, scan shift                  chain list and final netlist of run r15, ``make scan-shift``
+abstract trial                                             the commands of ``make abstract-trial`` on the views of run r15
 resets, programming                                        "Marbachi-RXE interface"
 =========================================================  ==================================================================
 
@@ -884,8 +892,10 @@ What was not checked
 * A top grid was connected to the M9 pins of the abstract only in the trial top, which holds no cells (see Connecting a top). No IR drop of a top grid was analysed, and the block's IR drop assumes an ideal supply along each strap.
 * No top's timer has read the derated views, and the instance derate of 1.0 that a top needs for them was not tried.
 * ``make views`` does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under ``set_max_delay`` alone, nor the clock tree paths of the views.
-* The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fell short of the layout tool's own timing on the r09 layout was not found.
+* The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fell short of the layout tool's own timing on the r09 layout was not found. On the r15 views these arcs are 2.9 ps optimistic, 0.1 ps inside the check's limit, and the model was not compared with the layout tool's timing again.
 * The clock tree paths of the views carry no derate.
-* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 64,745 markers in 16 rules that stock blocks also break were not judged (run r13).
+* The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 62,632 markers in 15 rules that stock blocks also break were not judged (run r16).
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
 * No capture mode, test patterns or fault coverage exist for the scan chains.
+* Run r16 fails the netlist simulation on the synthesized netlist, and the testbench change that followed it is not covered by a recorded sign-off run (see the start of these notes).
+* ``make views`` itself was not run on the r15 views, only its check script (see Views check). The trial of derates on the timing model (r09 layout) and the design-rule check of the trial top with its fixed shapes (r12 views) were not repeated on the r15 views.
