@@ -90,6 +90,9 @@ That path is a crossing with a maximum delay of its own, and its change was not 
 The worst VDD drop moved from a register of chunk 6 to a clock buffer of chunk 9 and fell from 1.61% to 1.13%.
 Power, area and wire length moved by less than 0.3%.
 
+The pin placer places every pin but ``clk`` and the feedthrough's within its region of its edge by the netlist's connections, so with the new netlist 257 signal pins moved along their edges, by up to 79 um (``in_data[10]``), and 129 of them to the other layer of their edge (integration notes, section Outline and pins).
+Their sides and regions are those of r12, and the floorplan check passes.
+
 The four nets that the hold split changed, each with one load moved behind a ``BUFx2`` (from the clock tree stage's log)::
 
     hold split: report.chunks\[0\].encoder._0035_, 1 of 3 pins moved
