@@ -15,12 +15,8 @@ Hold repair aims at 8 ps of margin in place of 20 ps, the eco stage times the ro
 Since commit 2091958 the eco stage also reads the extracted wires before its constraints, so that it picks the port reference on them.
 The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and the r09 layout 4,988 (run records "r11 and r12 hold buffers taken out at their causes" and "r15 layout of the RTL frozen at c7b04c3").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
-The block is not signed off.
-The whole sign-off of run r16 ends SIGNOFF FAIL on one check, the netlist simulation.
-On the synthesized netlist all 12 testbench runs fail from the first of their four start states (seed 1), on a report word at the first clock edge, and pass from the other three.
-On the final netlist every run passes from all four.
-Run r16 simulated the testbench as it stood before commit 92ee855, which has since made it take no report word before the start-up reset has taken effect, so that change is not covered by run r16.
-Sign-off's mutant check, the open item of run r13, passes in run r16 with 26 of 30 mutants and 17 of 20 control mutants caught.
+The block is signed off: the release run of sign-off on the r15 layout, run r17, ended SIGNOFF PASS with nothing open.
+The whole sign-off of run r16 before it failed one check, the netlist simulation, because from one random power-up state the bench took a report word before the start-up reset had taken effect; the bench takes none since commit 92ee855, and run r17 passed all 24 netlist runs.
 
 Outline and pins
 ----------------
