@@ -27,7 +27,9 @@ r13  384          a8f05e6  sign-off       +39.6     0           +11.3      0    
 r14  384          a6be712  clean sign-off +39.6     0           +11.3      0         0    7,741 cells
 r15  384          2091958  fill, GDS      +74.7     0           +12.1      0         0    7,723 cells
 r16  384          2091958  sign-off       +74.7     0           +12.1      0         0    7,723 cells
+r17  384          990418e  release run    +74.7     0           +12.1      0         0    7,723 cells
+r18  384          dba2c5f  clean sign-off +74.7     0           +12.1      0         0    7,723 cells
 ===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
 
-Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check.
+Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record).
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record``.
