@@ -1,0 +1,67 @@
+include = "signoff/rxe512.limits.toml"
+design = "designs/rxe512.json"
+
+[files]
+synth = "build/rxe512/synth.v"
+def = "build/rxe512/fill.def"
+gds = "build/rxe512/rxe512.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_func.sdc"]
+vars = { RXE_SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, so only the layout has them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and enter their domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rxe.ahb.request$*", "rxe.regs.acknowledge$*", "rxe.regs.busy$*", "rxe.core_reset_sync.reset$*"]
+reason = "request and acknowledge of the four-phase register handshake, the core's busy level and its reset status, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rxe.ahb.request_address*", "rxe.ahb.request_write*", "rxe.ahb.request_data*", "rxe.ahb.table_data*", "rxe.regs.read_data*"]
+reason = "address, direction and data of a register access, held stable from before the request until after the acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite sideband inputs that this slave does not use, and IDLE and BUSY differ from NONSEQ and SEQ in htrans[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "the register map decodes haddr[11:0], and the upper address bits select the slave in the fabric's decoder"
+
+# outline fixed with the first synthesis of the derivative: 2:1 core at 50% starting utilization, 367.20 x 183.60 um,
+# in a 371.52 x 187.92 um die
+[[goal]]
+figure = "die_area_um2"
+min = 69816.0
+max = 69816.1
