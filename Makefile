@@ -6,11 +6,16 @@ SHELL := bash
 THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
-TOP := rxe_top
-BUILD := build/rxe
+
+# the level to build: rxe, or its derivative rxe512 at 512 states
+LEVEL ?= rxe
+DESIGN_JSON := $(if $(filter rxe,$(LEVEL)),design.json,designs/$(LEVEL).json)
+design_field = $(shell $(PYTHON) scripts/design.py $(1) $(DESIGN_JSON))
+TOP := $(call design_field,top)
+BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
-SIM_DIR := build/sim
-CONFIG := signoff/rxe.toml
+SIM_DIR := $(BUILD)/sim
+CONFIG := signoff/$(LEVEL).toml
 .PRECIOUS: $(BUILD)/%.check.stamp
 
 include tools/tools.mk
@@ -41,9 +46,10 @@ SYNTH_LEF := \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # design sources
-RTL := $(shell $(PYTHON) scripts/design.py files)
-BENCH_FILES := $(shell $(PYTHON) scripts/design.py bench_files)
-BENCH_TOP := $(shell $(PYTHON) scripts/design.py bench_top)
+RTL := $(call design_field,files)
+BENCH_FILES := $(call design_field,bench_files)
+BENCH_TOP := $(call design_field,bench_top)
+BENCH_DEFINES := $(call design_field,bench_defines)
 SDC_FUNC := constraints/rxe_func.sdc
 SDC_SHIFT := constraints/rxe_shift.sdc
 
@@ -65,11 +71,11 @@ tools:
 
 # simulation
 $(SIM_DIR)/bench.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(BENCH_FILES) tools/tools.mk --value "$(SIM_VERSION)"
+	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(BENCH_FILES) tools/tools.mk --value "$(SIM_VERSION) $(BENCH_DEFINES)"
 
 $(SIM_DIR)/$(BENCH_TOP): $(SIM_DIR)/bench.stamp
 	@mkdir -p $(SIM_DIR)
-	$(SIM_BUILD) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/objects -o $(abspath $@) \
+	$(SIM_BUILD) $(BENCH_DEFINES) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/objects -o $(abspath $@) \
 		$(BENCH_FILES) $(RTL) > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/$(BENCH_TOP)
@@ -77,7 +83,7 @@ sim: $(SIM_DIR)/$(BENCH_TOP)
 
 # synthesis
 $(BUILD)/synth.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL) design.json tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SYNTH_LIBERTY) $(SYNTH_LEF) \
+	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SYNTH_LIBERTY) $(SYNTH_LEF) \
 		--value "$(SYNTH_VERSION)"
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -98,7 +104,7 @@ $(BUILD)/$(1).stamp: $(2) FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $$(LOGS)
-	RXE_BUILD=$$(BUILD) RXE_THREADS=$$(THREADS) RXE_SDC=$$(SDC_FUNC) RXE_NETLIST=$$(BUILD)/synth.v \
+	RXE_BUILD=$$(BUILD) RXE_LEVEL=$$(LEVEL) RXE_TOP=$$(TOP) RXE_THREADS=$$(THREADS) RXE_SDC=$$(SDC_FUNC) RXE_NETLIST=$$(BUILD)/synth.v \
 		$$(PNR) flow/$(1).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -30 $$(LOGS)/$(1).log; rm -f $$@; exit 1; }
 
 $(1): $(BUILD)/$(1).odb
@@ -119,10 +125,10 @@ $(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
 $(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/merge_gds.py $(BUILD)/fill.def
 
-$(BUILD)/rxe.gds: $(BUILD)/gds.stamp
-	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/fill.def $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+$(BUILD)/$(LEVEL).gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/fill.def $@ --top $(TOP) > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 
-gds: $(BUILD)/rxe.gds
+gds: $(BUILD)/$(LEVEL).gds
 
 # stage checks: constraints, macros, legal placement and supplies
 $(BUILD)/%.check.stamp: $(BUILD)/%.odb FORCE
@@ -130,7 +136,7 @@ $(BUILD)/%.check.stamp: $(BUILD)/%.odb FORCE
 		--value "$(PNR_VERSION) threads $(THREADS)"
 
 $(BUILD)/%.checked: $(BUILD)/%.check.stamp
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$* RXE_LIBERTY="$(LAYOUT_LIBERTY)" \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$* RXE_LIBERTY="$(LAYOUT_LIBERTY)" \
 		RXE_LEGAL=$(if $(filter floorplan pdn scan_swap global_place scan_stitch,$*),0,1) \
 		$(PNR_CHECK) scripts/check_stage.tcl > $(LOGS)/check_$*.log 2>&1 || { grep -h "FAULT\|ERROR" $(LOGS)/check_$*.log | head -30; exit 1; }
 	@tail -1 $(LOGS)/check_$*.log
@@ -141,7 +147,7 @@ $(BUILD)/netlist.stamp: $(BUILD)/$(EQ_STAGE).odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/write_netlist.tcl $(FLOW_SHARED) $< --value "$(EQ_STAGE) $(PNR_VERSION)"
 
 $(BUILD)/$(EQ_STAGE).v: $(BUILD)/netlist.stamp
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$(EQ_STAGE) \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$(EQ_STAGE) \
 		$(PNR) scripts/write_netlist.tcl > $(LOGS)/netlist_$(EQ_STAGE).log 2>&1 || { tail -20 $(LOGS)/netlist_$(EQ_STAGE).log; exit 1; }
 
 equivalence: $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth.v
@@ -159,7 +165,8 @@ rtl-equivalence:
 	mkdir -p $(RTL_FROZEN_DIR)
 	git archive $(RTL_FROZEN) rtl | tar -x -C $(RTL_FROZEN_DIR) --strip-components=1
 	mkdir -p build/rtl_equivalence
-	RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) $(RTL_EQUIV) build/rtl_equivalence $(RTL_FROZEN_DIR) "$(RTL_EQ_LIBERTY)" "$(RTL)" \
+	RXE_TOP=rxe_top RXE_THREADS=$(THREADS) $(RTL_EQUIV) build/rtl_equivalence $(RTL_FROZEN_DIR) "$(RTL_EQ_LIBERTY)" \
+		"$(shell $(PYTHON) scripts/design.py files design.json)" \
 		> build/rtl_equivalence.log 2>&1 || { tail -20 build/rtl_equivalence.log; exit 1; }
 	@tail -1 build/rtl_equivalence.log
 
@@ -192,28 +199,29 @@ clean:
 FORCE:
 
 # project checks beyond the sign-off command, run on the outputs already built
-OWN := build/own-checks
+OWN := $(BUILD)/own-checks
 OWN_THREADS := 4
-OWN_NETLIST ?= $(BUILD)/rxe.v
+OWN_NETLIST ?= $(BUILD)/$(LEVEL).v
 OWN_CHAINS ?= $(BUILD)/scan_chains.txt
 OWN_LAYOUT ?= $(BUILD)/fill.def
-OWN_SPEF ?= $(BUILD)/rxe.spef
+OWN_SPEF ?= $(BUILD)/$(LEVEL).spef
 SLVT_LIMIT_PCT := 32
 REPORT_LATENCY_MAX := 11
 FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
 CLOCK_GATE_MODEL := $(filter tb/models/ICG%,$(BENCH_FILES))
-OWN_CHECKS := rtl-equivalence scan-shift xprop vt-share layout-figures bench-latency views
+OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
 		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) tb/scan_clock_gates.sv" \
-		--simulator "$(SIM_BUILD)" --liberty-reader "$(LIBERTY_READER)" --work $(OWN)/scan_shift --jobs $(OWN_THREADS)
+		--simulator "$(SIM_BUILD)" --liberty-reader "$(LIBERTY_READER)" --work $(OWN)/scan_shift --jobs $(OWN_THREADS) \
+		--top $(TOP)
 
 xprop:
-	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop \
+	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop --define RXE_DUT=$(TOP) \
 		--files "$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(RTL) tb/xprop_tb.sv"
 
 vt-share:
@@ -242,14 +250,14 @@ own-checks:
 # scan-input hold paths of the final layout at the fast corner, by how each chain link shares its clock
 scan-hold-paths:
 	@test -f $(BUILD)/fill.odb || { echo "no final layout: run make gds first"; exit 1; }
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/eco.spef \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/eco.spef \
 		RXE_PATHS=$(BUILD)/scan_hold_paths.tsv $(PNR) scripts/scan_hold_paths.tcl > $(LOGS)/scan_hold_paths.log 2>&1
 	@grep -A 9 "^scan hold paths" $(LOGS)/scan_hold_paths.log
 
 # the final layout's hold buffers by the paths that they delay
 .PHONY: hold-buffers
 hold-buffers: $(BUILD)/eco.odb
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
 		$(PNR) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
 	@grep "^hold buffers" $(LOGS)/hold_buffers.log
 
@@ -257,7 +265,7 @@ hold-buffers: $(BUILD)/eco.odb
 .PHONY: port-clocks
 port-clocks: $(BUILD)/eco.odb
 	@for corner in $(VIEW_CORNERS); do \
-		RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/eco.spef \
+		RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/eco.spef \
 			RXE_CORNER=$$corner $(PNR) scripts/port_clocks.tcl > $(LOGS)/port_clocks_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/port_clocks_$$corner.log; exit 1; }; \
 		grep "^port clocks" $(LOGS)/port_clocks_$$corner.log; \
@@ -266,19 +274,19 @@ port-clocks: $(BUILD)/eco.odb
 # the flow's hold slack after the last repair against sign-off's, endpoint by endpoint at the fast corner in each
 # mode, and against a flat reading with the hand-off spef, as a top would read the block; needs a sign-off run of
 # this layout in HOLD_REPORT
-HOLD_REPORT ?= build/signoff/rxe
+HOLD_REPORT ?= build/signoff/$(LEVEL)
 HOLD_WORK := $(BUILD)/hold_margin
 HOLD_MARGIN_PS = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/common.tcl)
 .PHONY: hold-margin
-hold-margin: $(BUILD)/eco.odb $(BUILD)/rxe.spef
+hold-margin: $(BUILD)/eco.odb $(BUILD)/$(LEVEL).spef
 	@mkdir -p $(HOLD_WORK)
 	@for mode in $(VIEW_MODES); do \
 		held=$$(test $$mode = func && echo RXE_SCAN_EN=0 || true); \
-		env $$held RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
+		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
 			RXE_SPEF=$(BUILD)/eco.spef RXE_SLACKS=$(HOLD_WORK)/flow_$$mode.tsv \
 			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flow_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flow_$$mode.log; exit 1; }; \
-		env $$held RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
-			RXE_SPEF=$(BUILD)/rxe.spef RXE_CORNER=fast RXE_NO_DRIVERS=1 RXE_SLACKS=$(HOLD_WORK)/flat_$$mode.tsv \
+		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
+			RXE_SPEF=$(BUILD)/$(LEVEL).spef RXE_CORNER=fast RXE_NO_DRIVERS=1 RXE_SLACKS=$(HOLD_WORK)/flat_$$mode.tsv \
 			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flat_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flat_$$mode.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/hold_margin.py --margin-ps $(HOLD_MARGIN_PS) \
@@ -287,21 +295,22 @@ hold-margin: $(BUILD)/eco.odb $(BUILD)/rxe.spef
 
 # layout picture for the README, drawn by openroad from the final DEF with its legend added by ImageMagick
 # highlighting needs the GUI, so openroad starts it on an offscreen display
-doc/images/rxe_layout.png: $(BUILD)/fill.odb flow/picture.tcl
+PICTURE ?= doc/images/$(LEVEL)_layout.png
+$(PICTURE): $(BUILD)/fill.odb flow/picture.tcl
 	@mkdir -p $(LOGS) doc/images
-	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE_STAGE=fill RXE_PICTURE=$(abspath $@) RXE_PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_PICTURE_STAGE=fill RXE_PICTURE=$(abspath $@) RXE_PICTURE_WIDTH=800 \
 		openroad -gui -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 .PHONY: picture
-picture: doc/images/rxe_layout.png
+picture: $(PICTURE)
 
 # hand-off views of the final layout
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-VIEW_LAYOUT := $(BUILD)/rxe.v $(BUILD)/rxe_power.v $(BUILD)/rxe.lef $(BUILD)/rxe.spef $(BUILD)/rxe_pins.csv
-VIEW_TIMING := $(VIEW_CORNERS:%=$(BUILD)/rxe_%.lib)
-VIEW_SDC := $(VIEW_MODES:%=$(BUILD)/rxe_%.sdc)
-VIEWS := $(BUILD)/rxe.gds $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SDC)
+VIEW_LAYOUT := $(BUILD)/$(LEVEL).v $(BUILD)/$(LEVEL)_power.v $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).spef $(BUILD)/$(LEVEL)_pins.csv
+VIEW_TIMING := $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib)
+VIEW_SDC := $(VIEW_MODES:%=$(BUILD)/$(LEVEL)_%.sdc)
+VIEWS := $(BUILD)/$(LEVEL).gds $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SDC)
 VIEW_SCRIPTS := scripts/write_views.tcl scripts/write_mode_sdc.tcl flow/views.tcl flow/common.tcl
 .PHONY: views view-files
 
@@ -310,7 +319,7 @@ $(BUILD)/views.stamp: $(BUILD)/fill.odb FORCE
 
 $(VIEW_LAYOUT) &: $(BUILD)/views.stamp
 	@mkdir -p $(LOGS)
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
 		$(PNR) scripts/write_views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
 
 VIEW_SESSION := tools/timing_view.tcl
@@ -325,27 +334,29 @@ $(BUILD)/timing_views.stamp: FORCE
 # the session starts from the tool layer's script, which sets how the router times a gate whose inputs
 # share one net, and then runs flow/views.tcl
 VIEW_THREADS := 4
-$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/timing_views.stamp $(BUILD)/rxe.spef
+$(VIEW_TIMING) &: $(BUILD)/views.stamp $(BUILD)/timing_views.stamp $(BUILD)/$(LEVEL).spef
 	@for corner in $(VIEW_CORNERS); do \
-		rm -f $(BUILD)/rxe_$$corner.lib; \
+		rm -f $(BUILD)/$(LEVEL)_$$corner.lib; \
 		echo "timing view $$corner"; \
-		RXE_BUILD=$(BUILD) RXE_THREADS=$(VIEW_THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
+		RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(VIEW_THREADS) RXE_SDC=$(SDC_FUNC) RXE_CORNER=$$corner \
 			$(PNR) $(VIEW_SESSION) > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
-		test -s $(BUILD)/rxe_$$corner.lib || { echo "no timing view of corner $$corner" >&2; exit 1; }; \
-		$(PYTHON) scripts/derate_view.py $(BUILD)/rxe_$$corner.lib --sdc $(SDC_FUNC) || exit 1; \
+		test -s $(BUILD)/$(LEVEL)_$$corner.lib || { echo "no timing view of corner $$corner" >&2; exit 1; }; \
+		$(PYTHON) scripts/derate_view.py $(BUILD)/$(LEVEL)_$$corner.lib --sdc $(SDC_FUNC) || exit 1; \
 	done
 
 # the functional mode holds scan_en low, as sign-off does
 MODE_VARIABLES_func := RXE_SCAN_EN=0
-$(VIEW_SDC): $(BUILD)/rxe_%.sdc: $(BUILD)/views.stamp $(BUILD)/rxe.spef constraints/rxe_%.sdc
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=constraints/rxe_$*.sdc RXE_VIEW=$@ $(MODE_VARIABLES_$*) \
+$(VIEW_SDC): $(BUILD)/$(LEVEL)_%.sdc: $(BUILD)/views.stamp $(BUILD)/$(LEVEL).spef constraints/rxe_%.sdc
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=constraints/rxe_$*.sdc RXE_VIEW=$@ $(MODE_VARIABLES_$*) \
 		$(PNR) scripts/write_mode_sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -30 $(LOGS)/sdc_$*.log; exit 1; }
 
 view-files: $(VIEWS)
 
 # the own check of the views: names, sides and sizes, and every arc of every port but the clocks against the
 # block's timing at both corners
-VIEW_DIE_UM := 332.64x168.48
+# the die of each level, fixed with its outline
+VIEW_DIE_UM_rxe := 332.64x168.48
+VIEW_DIE_UM := $(VIEW_DIE_UM_$(LEVEL))
 # limits from the derated views of the r09 layout, all 1,255 ports with arcs: at most 2.7 ps optimistic, on
 # feedthrough outputs whose model arcs fall that much short of the layout tool's own timing, and at most
 # 17.9 ps pessimistic, through gates with one net on two inputs, which the view session then timed as
@@ -357,7 +368,7 @@ VIEW_TIMER := sta -no_init -exit -threads 1
 fast_cells = $(subst _SS_,_FF_,$(call slow_cells,$(1)))
 
 views: view-files
-	$(PYTHON) scripts/check_views.py --views $(BUILD) --die $(VIEW_DIE_UM) \
+	$(PYTHON) scripts/check_views.py --views $(BUILD) --level $(LEVEL) --top $(TOP) --die $(VIEW_DIE_UM) \
 		--corner slow "$(call slow_cells,LVT RVT SLVT) $(MACRO_LIBERTY)" \
 		--corner fast "$(call fast_cells,LVT RVT SLVT) $(MACRO_LIBERTY)" \
 		$(foreach mode,$(VIEW_MODES),--mode $(mode) constraints/rxe_$(mode).sdc) \
@@ -365,9 +376,9 @@ views: view-files
 		--timer "$(VIEW_TIMER)" --work $(OWN)/views --jobs $(THREADS)
 
 # abstract trial: a top that places and routes the block from its lef abstract, outside ci
-TRIAL := build/abstract_trial
-TRIAL_LEF ?= $(BUILD)/rxe.lef
-TRIAL_BLOCK_NETLIST ?= $(BUILD)/rxe.v
+TRIAL := $(BUILD)/abstract_trial
+TRIAL_LEF ?= $(BUILD)/$(LEVEL).lef
+TRIAL_BLOCK_NETLIST ?= $(BUILD)/$(LEVEL).v
 TRIAL_CHECK = RXE_TRIAL_LEF=$(TRIAL_LEF) RXE_TRIAL_LAYOUT=$(TRIAL)/rxe_trial.def RXE_TRIAL_DRC=$(TRIAL)/rxe_trial_drc.rpt \
 	FLOW_HOME=$(FLOW_HOME) $(PNR) scripts/abstract_trial_check.tcl > $(TRIAL)/check.log 2>&1 \
 	|| { grep -h "^trial\|FAULT\|ERROR\|Error" $(TRIAL)/check.log | head -30; exit 1; }; \
@@ -381,7 +392,7 @@ abstract-trial:
 		test -f $$view || { echo "no block view $$view: run make view-files first" >&2; exit 1; }; \
 	done
 	@mkdir -p $(TRIAL)
-	$(PYTHON) scripts/abstract_trial_top.py $(TRIAL_BLOCK_NETLIST) $(TRIAL)/rxe_trial.v
+	$(PYTHON) scripts/abstract_trial_top.py $(TRIAL_BLOCK_NETLIST) $(TRIAL)/rxe_trial.v --block $(TOP)
 	RXE_BUILD=$(TRIAL) RXE_THREADS=$(THREADS) RXE_TRIAL_LEF=$(TRIAL_LEF) RXE_TRIAL_NETLIST=$(TRIAL)/rxe_trial.v \
 		FLOW_HOME=$(FLOW_HOME) $(PNR) scripts/abstract_trial.tcl > $(TRIAL)/layout.log 2>&1 \
 		|| { tail -30 $(TRIAL)/layout.log; exit 1; }

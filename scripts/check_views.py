@@ -12,6 +12,7 @@ import sys
 import time
 
 TOP = "rxe_top"
+LEVEL = "rxe"
 SUPPLIES = ("VDD", "VSS")
 SIDES = ("west", "east", "south", "north")
 MACRO_PREFIX = "fakeram"
@@ -490,12 +491,12 @@ class Faults:
 
 
 def check_files(views, expected_die, corners, faults):
-    lef = read_lef(views / "rxe.lef")
+    lef = read_lef(views / f"{LEVEL}.lef")
     layout = read_def(views / "fill.def")
-    netlist = read_netlist_ports(views / "rxe.v")
-    power_netlist = read_netlist_ports(views / "rxe_power.v")
-    table = read_pin_table(views / "rxe_pins.csv")
-    liberty = {corner: read_liberty(views / f"rxe_{corner}.lib") for corner in corners}
+    netlist = read_netlist_ports(views / f"{LEVEL}.v")
+    power_netlist = read_netlist_ports(views / f"{LEVEL}_power.v")
+    table = read_pin_table(views / f"{LEVEL}_pins.csv")
+    liberty = {corner: read_liberty(views / f"{LEVEL}_{corner}.lib") for corner in corners}
 
     if lef["macro"] != TOP:
         faults.add("lef", f"macro {lef['macro']}, not {TOP}")
@@ -509,26 +510,26 @@ def check_files(views, expected_die, corners, faults):
         if supply not in lef["pins"] or not lef["pins"][supply]["shapes"]:
             faults.add("lef", f"no supply pin {supply}")
         if supply not in power_netlist:
-            faults.add("netlist", f"rxe_power.v has no supply port {supply}")
+            faults.add("netlist", f"{LEVEL}_power.v has no supply port {supply}")
     power_signals = {name: direction for name, direction in power_netlist.items() if name not in SUPPLIES}
 
     ports = netlist
     views_of_ports = {
-        "rxe.lef": {name: pin["direction"] for name, pin in lef_signals.items()},
-        "rxe_power.v": power_signals,
-        "rxe_pins.csv": {name: rows[0]["direction"] for name, rows in table.items()},
+        f"{LEVEL}.lef": {name: pin["direction"] for name, pin in lef_signals.items()},
+        f"{LEVEL}_power.v": power_signals,
+        f"{LEVEL}_pins.csv": {name: rows[0]["direction"] for name, rows in table.items()},
         "fill.def": {name: pin["direction"] for name, pin in layout["pins"].items()},
     }
     for corner, cell in liberty.items():
-        views_of_ports[f"rxe_{corner}.lib"] = {name: pin[0] for name, pin in cell.pins.items()}
+        views_of_ports[f"{LEVEL}_{corner}.lib"] = {name: pin[0] for name, pin in cell.pins.items()}
     for view, found in views_of_ports.items():
         for name in sorted(set(ports) - set(found)):
-            faults.add("ports", f"{name} of rxe.v is missing from {view}")
+            faults.add("ports", f"{name} of {LEVEL}.v is missing from {view}")
         for name in sorted(set(found) - set(ports)):
-            faults.add("ports", f"{name} of {view} is not a port of rxe.v")
+            faults.add("ports", f"{name} of {view} is not a port of {LEVEL}.v")
         for name in sorted(set(ports) & set(found)):
             if found[name] != ports[name]:
-                faults.add("ports", f"{name} is an {ports[name]} in rxe.v and an {found[name]} in {view}")
+                faults.add("ports", f"{name} is an {ports[name]} in {LEVEL}.v and an {found[name]} in {view}")
 
     for name in sorted(set(table) & set(lef_signals)):
         shapes = lef_signals[name]["shapes"]
@@ -591,16 +592,16 @@ def check_spef(path, rules, faults):
 
 def check_mode_sdc(views, sources, faults):
     for mode, source in sources.items():
-        written = sdc_commands(read_text(views / f"rxe_{mode}.sdc"))
+        written = sdc_commands(read_text(views / f"{LEVEL}_{mode}.sdc"))
         wanted = clock_periods(sdc_commands(read_text(source)))
         found = clock_periods(written)
         if not wanted:
             raise CheckError(f"{source}: no create_clock")
         if found != wanted:
-            faults.add("sdc", f"rxe_{mode}.sdc has the clocks {found}, and {source} {wanted}")
+            faults.add("sdc", f"{LEVEL}_{mode}.sdc has the clocks {found}, and {source} {wanted}")
         case = scan_enable_case(written)
         if case != SCAN_ENABLE_BY_MODE.get(mode):
-            faults.add("sdc", f"rxe_{mode}.sdc holds scan_en at {case}, not at {SCAN_ENABLE_BY_MODE.get(mode)}")
+            faults.add("sdc", f"{LEVEL}_{mode}.sdc holds scan_en at {case}, not at {SCAN_ENABLE_BY_MODE.get(mode)}")
 
 
 def check_gds(path, die, faults):
@@ -769,7 +770,7 @@ def view_clocks(cell, port, faults, corner):
         if kind in DATA_ARC_TYPES:
             clocks.add(timing.attributes.get("related_pin"))
         else:
-            faults.add("timing", f"{corner}: {port} has a {kind} arc in rxe_{corner}.lib, which the check does not "
+            faults.add("timing", f"{corner}: {port} has a {kind} arc in {LEVEL}_{corner}.lib, which the check does not "
                        f"compare")
     return clocks
 
@@ -778,12 +779,12 @@ def check_clock_arcs(cell, clocks, corner, faults):
     """A clock port carries only clock arcs, which the check reads no further."""
     for port in sorted(clocks):
         if port not in cell.pins:
-            faults.add("timing", f"{corner}: rxe_{corner}.lib has no clock port {port}")
+            faults.add("timing", f"{corner}: {LEVEL}_{corner}.lib has no clock port {port}")
             continue
         for timing in cell.pins[port][1].children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             if kind not in CLOCK_ARC_TYPES:
-                faults.add("timing", f"{corner}: clock port {port} has a {kind} arc in rxe_{corner}.lib, which the "
+                faults.add("timing", f"{corner}: clock port {port} has a {kind} arc in {LEVEL}_{corner}.lib, which the "
                            f"check does not compare")
 
 
@@ -820,9 +821,9 @@ def view_derates(path):
 
 def check_view_derates(views, corners, factors, faults):
     for corner in corners:
-        found = view_derates(views / f"rxe_{corner}.lib")
+        found = view_derates(views / f"{LEVEL}_{corner}.lib")
         if found != factors:
-            faults.add("derate", f"rxe_{corner}.lib says its clock-to-output arcs carry the derates {found}, "
+            faults.add("derate", f"{LEVEL}_{corner}.lib says its clock-to-output arcs carry the derates {found}, "
                        f"and the constraints give {factors}")
 
 
@@ -857,11 +858,11 @@ def compare_timing(corner, cell, run, ports, load, limits, faults):
             if port not in run.no_path:
                 faults.add("timing", f"{corner}: the timer printed nothing for {port}")
             elif clocks:
-                faults.add("timing", f"{corner}: rxe_{corner}.lib has arcs from {', '.join(sorted(clocks))} on "
+                faults.add("timing", f"{corner}: {LEVEL}_{corner}.lib has arcs from {', '.join(sorted(clocks))} on "
                            f"{port}, and the timer found no path")
             elif run.no_path[port]:
                 faults.add("timing", f"{corner}: {port} reaches {run.no_path[port]} timing points, but the timer "
-                           f"found no path and rxe_{corner}.lib has no arc")
+                           f"found no path and {LEVEL}_{corner}.lib has no arc")
             else:
                 unreached.append(port)
             continue
@@ -888,7 +889,7 @@ def compare_timing(corner, cell, run, ports, load, limits, faults):
                 for transition in TRANSITIONS:
                     key = (arc, transition)
                     if key not in view or key not in block:
-                        where = f"rxe_{corner}.lib" if key not in view else "the timer"
+                        where = f"{LEVEL}_{corner}.lib" if key not in view else "the timer"
                         faults.add("timing", f"{corner}: {port} {arc} {transition} from {clock} is missing from "
                                    f"{where}")
                         continue
@@ -900,7 +901,7 @@ def compare_timing(corner, cell, run, ports, load, limits, faults):
                     if abs(optimism) > bound:
                         sense = "optimistic" if optimism >= 0 else "pessimistic"
                         faults.add("timing", f"{corner}: {port} {arc} {transition} is {view[key]:.1f} ps in "
-                                   f"rxe_{corner}.lib and {value:.1f} ps in the block's timing, {abs(optimism):.1f} ps "
+                                   f"{LEVEL}_{corner}.lib and {value:.1f} ps in the block's timing, {abs(optimism):.1f} ps "
                                    f"{sense} (limit {bound:.1f})")
     return rows, unreached, excepted
 
@@ -921,8 +922,9 @@ def run_timer(command, script, corner, part, liberty, views, sdc, ports, work, t
     environment = dict(os.environ)
     environment.update({
         "RXE_CHECK_LIBERTY": " ".join(liberty),
-        "RXE_CHECK_NETLIST": str(views / "rxe.v"),
-        "RXE_CHECK_SPEF": str(views / "rxe.spef"),
+        "RXE_TOP": TOP,
+        "RXE_CHECK_NETLIST": str(views / f"{LEVEL}.v"),
+        "RXE_CHECK_SPEF": str(views / f"{LEVEL}.spef"),
         "RXE_CHECK_SDC": str(sdc),
         "RXE_CHECK_PORTS": " ".join(ports),
         "RXE_SCAN_EN": "0",
@@ -984,8 +986,11 @@ def write_rows(path, rows):
 
 
 def main():
+    global LEVEL, TOP
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, type=pathlib.Path)
+    parser.add_argument("--level", default=LEVEL, help="level whose views these are, which names their files")
+    parser.add_argument("--top", default=TOP, help="module, LEF macro, Liberty cell and GDS cell of the level")
     parser.add_argument("--die", required=True, help="WIDTHxHEIGHT in um")
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"),
                         help="corner name and the cell and macro Liberty files of that corner")
@@ -999,6 +1004,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="timer sessions at once, shared out among the corners")
     parser.add_argument("--timeout", type=int, default=1800, help="longest run of one timer session, in s")
     arguments = parser.parse_args()
+    LEVEL = arguments.level
+    TOP = arguments.top
 
     began = time.monotonic()
     faults = Faults()
@@ -1012,15 +1019,15 @@ def main():
 
         figures = check_files(arguments.views, (width, height), list(corners), faults)
         print(f"ports: {figures['ports']} in the netlist, checked in the LEF, both netlists, "
-              f"{', '.join(f'rxe_{corner}.lib' for corner in corners)}, the pin table and fill.def")
+              f"{', '.join(f'{LEVEL}_{corner}.lib' for corner in corners)}, the pin table and fill.def")
         print(f"size: LEF {figures['lef_size'][0]:.3f} x {figures['lef_size'][1]:.3f} um, "
               f"die {figures['die'][0]:.3f} x {figures['die'][1]:.3f} um, floorplan {width:.3f} x {height:.3f} um")
-        rules = check_spef(arguments.views / "rxe.spef", arguments.rules, faults)
-        print(f"parasitics: rxe.spef from {rules}, one set of rules read at every corner")
+        rules = check_spef(arguments.views / f"{LEVEL}.spef", arguments.rules, faults)
+        print(f"parasitics: {LEVEL}.spef from {rules}, one set of rules read at every corner")
         check_mode_sdc(arguments.views, modes, faults)
-        print(f"constraints: {', '.join(f'rxe_{mode}.sdc' for mode in modes)} against their sources")
-        check_gds(arguments.views / "rxe.gds", figures["die"], faults)
-        print("layout: rxe.gds top cell and extent")
+        print(f"constraints: {', '.join(f'{LEVEL}_{mode}.sdc' for mode in modes)} against their sources")
+        check_gds(arguments.views / f"{LEVEL}.gds", figures["die"], faults)
+        print(f"layout: {LEVEL}.gds top cell and extent")
 
         source = modes.get("func")
         if source is None:
@@ -1039,7 +1046,7 @@ def main():
         clocks = clock_ports(commands, source)
         for port in clocks:
             if figures["netlist_ports"].get(port) != "input":
-                raise CheckError(f"{source}: clock port {port} is no input of rxe.v")
+                raise CheckError(f"{source}: clock port {port} is no input of {LEVEL}.v")
         ports = {name: direction for name, direction in figures["netlist_ports"].items() if name not in clocks}
         groups = split_ports(ports, arguments.jobs // len(corners))
 

@@ -2,7 +2,7 @@ foreach file $::env(RXE_CHECK_LIBERTY) {
   read_liberty $file
 }
 read_verilog $::env(RXE_CHECK_NETLIST)
-link_design rxe_top
+link_design $::env(RXE_TOP)
 read_spef $::env(RXE_CHECK_SPEF)
 read_sdc $::env(RXE_CHECK_SDC)
 set_propagated_clock [all_clocks]

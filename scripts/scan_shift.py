@@ -25,6 +25,7 @@ parser.add_argument("--liberty-reader", default="yosys", help="command that turn
 parser.add_argument("--work", required=True)
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--top", default="rxe_top", help="module of the netlist under test")
 arguments = parser.parse_args()
 
 work = pathlib.Path(arguments.work)
@@ -132,9 +133,9 @@ simulated_netlist = work / "netlist.v"
 simulated_netlist.write_text(netlist_text)
 
 body = re.sub(r"//[^\n]*", "", netlist_text)
-module_start = body.find("module rxe_top")
+module_start = body.find(f"module {arguments.top}")
 if module_start < 0:
-    fail(f"{netlist_path} has no module rxe_top")
+    fail(f"{netlist_path} has no module {arguments.top}")
 instances = {}
 drivers = {}
 inputs = set()
@@ -246,6 +247,7 @@ binary = (work / "scan_shift_tb").resolve()
 binary.unlink(missing_ok=True)
 build_started = time.time()
 run([*shlex.split(arguments.simulator), "--top-module", "scan_shift_tb", "--timescale", "1ns/1ps",
+     f"+define+RXE_DUT={arguments.top}",
      "--Mdir", str(work / "objects"), "--build-jobs", str(arguments.jobs), "-o", str(binary),
      str(bench), *arguments.models.split(), str(cell_models), str(simulated_netlist)],
     work / "build.log", arguments.timeout)

@@ -2,13 +2,14 @@ source flow/common.tcl
 load_stage fill
 set ::clock_tree_built 1
 load_timing
+set level $::env(RXE_LEVEL)
 
 # netlists
-write_verilog $build/rxe.v
-write_verilog -include_pwr_gnd $build/rxe_power.v
+write_verilog $build/$level.v
+write_verilog -include_pwr_gnd $build/${level}_power.v
 
 # block abstract
-write_abstract_lef -bloat_occupied_layers $build/rxe.lef
+write_abstract_lef -bloat_occupied_layers $build/$level.lef
 
 # pin table, one row a pin shape, sides found against the die
 set block [ord::get_db_block]
@@ -48,14 +49,14 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no pin shape"
   }
 }
-set table [open $build/rxe_pins.csv w]
+set table [open $build/${level}_pins.csv w]
 puts $table "port,direction,side,layer,x_um,y_um"
 foreach pin [lsort -index 0 [lsort -integer -index 1 [lsort -index 2 $pins]]] {
   lassign $pin side along name direction layer x y
   puts $table [join [list $name $direction $side $layer $x $y] ,]
 }
 close $table
-puts "pin table $build/rxe_pins.csv: [llength $pins] pins"
+puts "pin table $build/${level}_pins.csv: [llength $pins] pins"
 
 # the platform gives m8 and m9 no resistance, which stops any drop analysis
 set_layer_rc -layer M8 -resistance $m8_resistance
@@ -66,20 +67,20 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # serves both timing views; its header names the rules and their hash
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
-write_spef $build/rxe_raw.spef
-set source [open $build/rxe_raw.spef]
-set spef [open $build/rxe.spef w]
+write_spef $build/${level}_raw.spef
+set source [open $build/${level}_raw.spef]
+set spef [open $build/$level.spef w]
 puts $spef [gets $source]
 puts $spef "// extraction rules $rules sha256 [lindex [exec sha256sum $rules] 0]"
 puts $spef "// one set of rules and one process corner, read at the corners [join [dict keys $corners] { and }]"
 fcopy $source $spef
 close $source
 close $spef
-file delete $build/rxe_raw.spef
+file delete $build/${level}_raw.spef
 
 # final timing with the extracted parasitics
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build/rxe.spef
+  read_spef -corner $corner $build/$level.spef
 }
 report_clock_skew -setup
 report_clock_skew -hold

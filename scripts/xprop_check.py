@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", required=True, help="command that compiles and runs a four-state simulation")
 parser.add_argument("--files", required=True, help="sources, separated by spaces")
 parser.add_argument("--top", default="xprop_tb")
+parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the sources")
 parser.add_argument("--work", required=True)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=600)
@@ -33,7 +34,8 @@ for name in files:
     if not pathlib.Path(name).is_file():
         fail(f"no source {name}")
 file_list = work / "files.f"
-file_list.write_text("".join(f"{name}\n" for name in files))
+file_list.write_text("".join(f"+define+{define}\n" for define in arguments.define)
+                     + "".join(f"{name}\n" for name in files))
 
 log = work / "simulation.log"
 command = [*shlex.split(arguments.simulator), "-f", str(file_list), "--top", arguments.top, "--seed", str(arguments.seed)]
