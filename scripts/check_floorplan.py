@@ -2,7 +2,6 @@
 
 import argparse
 import copy
-import math
 import os
 import re
 import sys
@@ -395,34 +394,23 @@ class Checker:
                 self.fault(f"report fifo {plain(name)} is not at the south centre")
 
     def check_channels(self, slots, boxes):
-        """Channels share the width left beside the west strip, and none is narrower than the floor inside its
-        pin halos. The strip is left out where it would take a channel below that floor."""
+        """Channels share the width left beside the west strip, and none is narrower than the floor."""
         if not self.channels:
             self.fault("no logic channels between the symbol srams")
             return
         widths = [x1 - x0 for x0, x1 in self.channels]
         floor = float(self.settings["min_channel_width"])
         site = float(self.settings["site_width"])
-        halo = float(self.settings["pin_halo"])
         self.figures["channel_um"] = f"{min(widths):.3f}"
         if max(widths) - min(widths) > 0.01:
             self.fault(f"channels range from {min(widths):.3f} to {max(widths):.3f} um wide")
-        if min(widths) - 2 * halo < floor:
-            self.fault(f"a channel is {min(widths):.3f} um wide, below {floor:.2f} um inside its halos")
+        if min(widths) < floor:
+            self.fault(f"a channel is {min(widths):.3f} um wide, below {floor:.2f} um")
         row_x0 = min(box[0] for box in (boxes[name] for name in slots.values()))
         row_x1 = max(box[2] for box in (boxes[name] for name in slots.values()))
         strip = row_x0 - self.core[0]
         self.figures["west_strip_um"] = f"{strip:.2f}"
-        row = len(slots) * self.sizes[MASTERS["symbol"]][0]
-        core_width = self.core[2] - self.core[0]
-
-        def beside(width):
-            return math.floor((core_width - width - row) / len(self.channels) / site + 1e-6) * site
-
         wanted = float(self.settings["west_strip_width"])
-        if beside(wanted) - 2 * halo < floor:
-            wanted = 0.0
-        self.figures["ingress"] = "west strip" if wanted else "north band"
         if not wanted - 1e-3 <= strip <= wanted + 2 * len(self.channels) * site:
             self.fault(f"the west strip is {strip:.2f} um wide, expected {wanted:.2f} um and a site a channel")
         if abs(row_x1 - self.core[2]) > 1e-3:
@@ -676,6 +664,8 @@ def main():
         global CORE_PREFIX
         CORE_PREFIX = core_prefix(design)
         chains = [] if arguments.stage == "floorplan" else read_chains(os.path.join(arguments.build, "scan_chains.txt"))
+        chains = [(domain, scan_in, scan_out, [plain(member) for member in members])
+                  for domain, scan_in, scan_out, members in chains]
         checker = Checker(design, settings, sizes, outputs, chains, arguments.stage)
         faults = checker.run()
         for name, value in checker.figures.items():
