@@ -754,7 +754,12 @@ def liberty_timing(cell, port, clock, load):
             arc = "early" if "sdf_cond" in group.attributes else "late"
             if any(key[0] == arc for key in figures):
                 raise CheckError(f"{cell.source}: two {arc} rising_edge groups on {port}")
-            point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+            # the load axis counts the net's whole capacitance, the block's own port wire included, which
+            # the view gives as the pin's capacitance and a timer adds to the outside load
+            pin_capacitance = cell.pins[port][1].attributes.get("capacitance")
+            if pin_capacitance is None:
+                raise CheckError(f"{cell.source}: output {port} has no capacitance")
+            point = {"input_net_transition": 0.0, "total_output_net_capacitance": load + float(pin_capacitance)}
             for transition in TRANSITIONS:
                 figures[(arc, transition)] = cell.table(group, f"cell_{transition}", point)
     return figures

@@ -86,6 +86,20 @@ def test_view_arcs_at_zero_slew_and_load():
     assert arcs[("hold", "fall")] == pytest.approx(35.0)
 
 
+def test_output_arc_counts_the_pin_capacitance():
+    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
+    cell.pins["rep_valid"][1].attributes["capacitance"] = "1.0"
+    arcs = check_views.liberty_timing(cell, "rep_valid", "clk", LOAD)
+    assert arcs[("late", "rise")] == pytest.approx(178.5)
+
+
+def test_output_without_capacitance_cannot_pass():
+    cell = check_views.read_liberty(CASES / "rxe_slow.lib")
+    del cell.pins["rep_valid"][1].attributes["capacitance"]
+    with pytest.raises(check_views.CheckError, match="no capacitance"):
+        check_views.liberty_timing(cell, "rep_valid", "clk", LOAD)
+
+
 def test_block_timing_agrees():
     rows, faults = timing_faults((CASES / "timer_slow.txt").read_text())
     assert faults == []

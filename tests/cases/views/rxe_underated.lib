@@ -70,6 +70,7 @@ library (rxe_slow) {
     }
     pin("rep_valid") {
       direction : output;
+      capacitance : 0.0;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
