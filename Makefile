@@ -60,7 +60,7 @@ EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
 
 .PHONY: scan-hold-paths
-.PHONY: all test ci-layout sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
+.PHONY: all test ci-layout ci-derivative sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
 .DEFAULT_GOAL := all
 all: test
 
@@ -79,7 +79,7 @@ $(SIM_DIR)/$(BENCH_TOP): $(SIM_DIR)/bench.stamp
 		$(BENCH_FILES) $(RTL) > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/$(BENCH_TOP)
-	$(PYTHON) scripts/run_bench.py $< $(SIM_DIR)
+	$(PYTHON) scripts/run_bench.py $< $(SIM_DIR) $(DESIGN_JSON)
 
 # synthesis
 $(BUILD)/synth.stamp: FORCE
@@ -172,7 +172,7 @@ rtl-equivalence:
 
 # sign-off
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-$(LEVEL)
 
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
@@ -189,8 +189,14 @@ ci-layout: $(BUILD)/detail_place.checked
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 
+# the derivative is synthesized but not placed in ci, so its early checks run on the synthesized netlist
+ci-derivative:
+	$(MAKE) LEVEL=rxe512 synth
+	signoff run signoff/rxe512.toml --early build/rxe512/synth.v
+	$(MAKE) LEVEL=rxe512 signoff-ci
+
 test: tools
-	$(MAKE) -j 2 --output-sync=target signoff-ci ci-layout
+	$(MAKE) -j 3 --output-sync=target signoff-ci ci-layout ci-derivative
 	$(PYTHON) -m pytest -q tests
 
 clean:
@@ -233,7 +239,7 @@ layout-figures:
 		--log $(OWN)/layout_figures.log
 
 bench-latency: $(SIM_DIR)/$(BENCH_TOP)
-	$(PYTHON) scripts/bench_latency.py $< --work $(OWN)/bench --report-max $(REPORT_LATENCY_MAX) \
+	$(PYTHON) scripts/bench_latency.py $< --work $(OWN)/bench --design $(DESIGN_JSON) --report-max $(REPORT_LATENCY_MAX) \
 		--feedthrough $(FEEDTHROUGH_LATENCY)
 
 # every check runs, and the target fails if any of them did
@@ -260,6 +266,20 @@ hold-buffers: $(BUILD)/eco.odb
 	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
 		$(PNR) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
 	@grep "^hold buffers" $(LOGS)/hold_buffers.log
+
+# the known risks of the plan on the final layout: worst setup slack of the chain links between groups, the byte
+# address, the context bus and the feedthrough, and the track use of the routed wires in the bands, over the middle
+# pair of each group and over the pairs between groups
+.PHONY: risk-paths
+risk-paths: $(BUILD)/eco.odb $(BUILD)/fill.def
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) \
+		RXE_SPEF=$(BUILD)/eco.spef $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths.log 2>&1 \
+		|| { tail -20 $(LOGS)/risk_paths.log; exit 1; }
+	@grep "^risk " $(LOGS)/risk_paths.log | grep -v "^risk box"
+	@for nets in "ft_|feedthrough" "context_sram.sram (rd_out|wd_in)"; do \
+		$(PYTHON) scripts/track_use.py $(BUILD)/fill.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			--boxes-from $(LOGS)/risk_paths.log --nets "$$nets" || exit 1; \
+	done
 
 # clock arrival at the port registers against the port reference, one corner a session
 .PHONY: port-clocks
@@ -356,6 +376,7 @@ view-files: $(VIEWS)
 # block's timing at both corners
 # the die of each level, fixed with its outline
 VIEW_DIE_UM_rxe := 332.64x168.48
+VIEW_DIE_UM_rxe512 := 371.52x187.92
 VIEW_DIE_UM := $(VIEW_DIE_UM_$(LEVEL))
 # limits from the derated views of the r09 layout, all 1,255 ports with arcs: at most 2.7 ps optimistic, on
 # feedthrough outputs whose model arcs fall that much short of the layout tool's own timing, and at most

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run every bench run of design.json and hold its latency figures to the targets."""
+"""Run every bench run of a design file and hold its latency figures to the targets."""
 
 import argparse
 import json
@@ -15,6 +15,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--report-max", type=int, required=True)
 parser.add_argument("--feedthrough", type=int, required=True)
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--design", default="design.json", help="design file whose bench runs these are")
 arguments = parser.parse_args()
 
 started = time.time()
@@ -35,13 +36,13 @@ for old in work.glob("*.log"):
 # the bench runner writes one log a run, named after its plusargs
 runner = pathlib.Path(__file__).resolve().parent / "run_bench.py"
 try:
-    result = subprocess.run([sys.executable, str(runner), arguments.bench, str(work)], capture_output=True,
+    result = subprocess.run([sys.executable, str(runner), arguments.bench, str(work), arguments.design], capture_output=True,
                             text=True, timeout=arguments.timeout)
 except subprocess.TimeoutExpired:
     fail(f"the bench runs timed out after {arguments.timeout} s")
 (work / "runs.txt").write_text(result.stdout + result.stderr)
 
-runs = json.load(open("design.json"))["bench"]["plusargs"]
+runs = json.load(open(arguments.design))["bench"]["plusargs"]
 report_figures = {}
 problems = []
 for plusargs in runs:

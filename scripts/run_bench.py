@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Run the testbench once for each plusargs entry of design.json and judge each run by its last line,
+"""Run the testbench once for each plusargs entry of a design file (design.json unless a third argument names
+another) and judge each run by its last line,
 leaving out the simulator's own report lines, which begin with a dash."""
 
 import json
@@ -9,7 +10,7 @@ import subprocess
 import sys
 
 program, folder = sys.argv[1], pathlib.Path(sys.argv[2])
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[3] if len(sys.argv) > 3 else "design.json"))
 period = design["clocks"][0]["period_ns"]
 passed = failed = 0
 for plusargs in design["bench"]["plusargs"]:
