@@ -181,9 +181,9 @@ def case_files(seed=DEFAULT_SEED, states=DEFAULT_STATES):
     report_values += [END_MARK, END_MARK]
 
     return {
-        "replay_writes.memh": render(write_values, seed, states),
-        "replay_beats.memh": render(beat_values, seed, states),
-        "replay_reports.memh": render(report_values, seed, states),
+        f"replay_{states}_writes.memh": render(write_values, seed, states),
+        f"replay_{states}_beats.memh": render(beat_values, seed, states),
+        f"replay_{states}_reports.memh": render(report_values, seed, states),
     }
 
 

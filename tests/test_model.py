@@ -391,17 +391,19 @@ def test_rules_against_python_re():
 
 # generated cases
 
-def test_generated_cases_reproduce():
-    expected = gen_cases.case_files()
+@pytest.mark.parametrize("size", [384, 512])
+def test_generated_cases_reproduce(size):
+    expected = gen_cases.case_files(states=size)
     for name, text in expected.items():
         committed = (ROOT / "tests" / "cases" / name).read_text()
         assert committed == text, f"tests/cases/{name} differs from model/gen_cases.py output"
 
 
-def test_generated_cases_cover():
-    writes, beats, words = gen_cases.generate()
+@pytest.mark.parametrize("size", [384, 512])
+def test_generated_cases_cover(size):
+    writes, beats, words = gen_cases.generate(states=size)
     assert len(beats) <= 4096
-    engine = Engine(gen_cases.DEFAULT_STATES)
+    engine = Engine(size)
     for address, data in writes:
         engine.write(address, data)
     states = set()
@@ -413,6 +415,7 @@ def test_generated_cases_cover():
         for report in result.reports:
             states.add(report >> 22)
             flows.add((report >> 16) & 0x3F)
-    assert {131, 258, gen_cases.DEFAULT_STATES - 1} <= states
+    boundary_ends = {131} | {boundary + 2 for boundary in range(256, size, 128)}
+    assert boundary_ends | {size - 1} <= states
     assert {0, 63} <= flows
     assert wide >= 20
