@@ -12,6 +12,7 @@ The parameter ``STATES`` sets the number of states, in groups of 128 (``GROUPS =
 A chunk is the 128 states of one group at one lane, so there are ``CHUNKS = 4*GROUPS`` chunks.
 The block is built with ``STATES`` = 384, so ``GROUPS`` = 3 and ``CHUNKS`` = 12, and figures below are for that size.
 Estimates made before the first synthesis were for 512 states and are marked so.
+The derivative ``rxe512`` is the same RTL at 512 states, built by the same flow, and section Derivative rxe512 gives what differs at that size.
 
 Data flow
 ---------
@@ -667,3 +668,318 @@ The reason is the failing mutant check of sign-off in runs r13 and r14.
 Yosys flattens the indexed form into a part-select with a negative signed base, which Verilator 5.046 places at bit 0, so words 1 to 3 were never written and every bench run failed with no mutant on.
 The change adds no function.
 ``make rtl-equivalence`` proves the RTL equal to that of commit cd5e1dc, every output and every register's next state, register by register and from any state.
+
+Derivative rxe512
+-----------------
+
+The level ``rxe512`` is the same engine at ``STATES`` = 512, for rule sets that need more than 384 states.
+It has four state groups, 16 chunks and 19 macros.
+The chain links between groups beside 16 symbol SRAMs, and the fan-out of each byte's address to four macros across the field, have their full size in it.
+Both levels are built and signed off from this repository, with the same RTL files, constraints and flow scripts.
+``make`` builds ``rxe`` by default and the derivative with ``LEVEL=rxe512``.
+The levels differ in the size parameter, the configuration and the names below, and in every figure that the flow scripts find by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rxe``
+     - ``rxe512``
+   * - top module
+     - ``rxe_top`` at ``STATES`` = 384
+     - ``rxe512_top``, which holds ``rxe_top`` at ``STATES`` = 512 as instance ``rxe`` and has the same ports
+   * - design file
+     - ``design.json``
+     - ``designs/rxe512.json``
+   * - sign-off configuration
+     - ``signoff/rxe.toml``, including ``signoff/rxe.limits.toml``
+     - ``signoff/rxe512.toml``, including ``signoff/rxe512.limits.toml``
+   * - build folder
+     - ``build/rxe``
+     - ``build/rxe512``
+   * - planned cells
+     - 48,000
+     - 56,000
+
+The limits of ``rxe512`` are those of ``rxe`` in clocks, modes, port budgets, uncertainty, IR drop, routing layers and macro power.
+Its planned size of 56,000 cells comes from the 512-state trial of run r01 (56,042 cells).
+The RTL of ``rxe`` stays as frozen at commit c7b04c3, so release 1.2 still builds as it was, and the derivative adds only the wrapper.
+
+Macros at 512 states
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count at 384
+     - count at 512
+     - area at 512 (um2)
+   * - symbol tables (groups 0 to 3, lanes 0 to 3)
+     - ``fakeram_256x128``
+     - 12
+     - 16
+     - 22,471.7
+   * - context store
+     - ``fakeram7_64x256``
+     - 2
+     - 2
+     - 3,112.2
+   * - report FIFO
+     - ``fakeram_256x64``
+     - 1
+     - 1
+     - 702.2
+   * - total
+     -
+     - 15
+     - 19
+     - 26,286.1
+
+The context store uses all 512 bits of an entry.
+Bank 0 holds groups 0 and 1 and bank 1 holds groups 2 and 3, where at 384 states 128 bits of bank 1 are unused.
+
+Size at 512 states
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis of ``rxe512``, with the flow's synthesis script and registers kept, gives the cells below.
+The trial of run r01 synthesized the RTL of commit 7378e7c, before the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``rxe512``, first synthesis
+     - 512-state trial (run r01)
+   * - report
+     - 37,690
+     - 37,648
+   * - groups
+     - 11,596
+     - 11,599
+   * - feedthrough
+     - 2,054
+     - 2,054
+   * - regs
+     - 1,770
+     - 1,958
+   * - ingress
+     - 1,382
+     - 1,356
+   * - ahb
+     - 901
+     - 893
+   * - context_store
+     - 331
+     - 332
+   * - symbol
+     - 152
+     - 152
+   * - core_reset_sync
+     - 23
+     - 23
+   * - top-level glue
+     - 21
+     - 19
+   * - ahb_reset_sync
+     - 8
+     - 8
+   * - total cells
+     - 55,928
+     - 56,042
+   * - flops
+     - 12,055
+     - 12,051
+   * - macros
+     - 19
+     - 19
+
+The derivative comes within 72 cells of the planned 56,000.
+The level ``rxe`` synthesizes to 43,748 cells by sign-off's count (run r16), so the step from 384 to 512 states adds about 12,200 cells.
+
+Outline at 512 states
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the first synthesis by the rule of ``rxe`` (section RTL freeze) and was fixed with commit 41c0181.
+The RTL of that commit is the RTL of ``rxe`` frozen at c7b04c3 with the wrapper added.
+
+=================  ==========
+figure             value
+=================  ==========
+core width         367.20 um
+core height        183.60 um
+die width          371.52 um
+die height         187.92 um
+``die_area_um2``   69,816.0
+=================  ==========
+
+The synthesized cells take 7,580.8 um2 and the 19 macros 26,286.1 um2.
+Their sum over the starting utilization of 0.5 gives a core area of 67,733.8 um2, which at 2:1 is 368.05 x 184.03 um.
+The height is rounded to the nearest multiple of 2.16 um, which gives 183.60 um, and the width is twice the height.
+A core margin of 2.16 um on every side gives the die.
+The synthesized cells and macros fill 50.2% of the core, slightly above 50% because the height was rounded down.
+The die area is the ``die_area_um2`` goal of ``signoff/rxe512.toml`` and will join the locked limits of the level later.
+The outline is not widened to ease the channels, and the arrangement inside it is chosen by placement as described below.
+
+Floorplan at 512 states
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, power grid, clock tree and placement scripts are those of ``rxe``, and the floorplan of ``rxe512`` is that of ``rxe`` at its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - height (um)
+     - contents
+   * - north band
+     - 49.78
+     - AHB port and registers, the byte address and table write buses above the macros' address pins, and the feedthrough with its stages at one third and two thirds of the width
+   * - macro band
+     - 84.00
+     - the 16 symbol SRAMs in group order from west to east, flush with the east core edge, with the state logic in eight channels between them
+   * - south band
+     - 49.82
+     - context bank 0 under group 0 and bank 1 under group 3, both flush with the south edge, the hit copies and chunk encoders under their own channel, and the report merge and egress queue around the report FIFO at the centre
+   * - west strip
+     - 84.00
+     - ingress and flow switch beside the byte stream pins, 12.42 um wide
+
+The row of 16 SRAMs is 267.52 um wide.
+The west strip is set to 12 um, and the remaining 87.68 um of the core width are shared among the eight channels and rounded down to the site grid, which gives 10.908 um between pin edges.
+This is above the flow's floor of 10 um.
+A group is therefore 4 x 16.72 + 2 x 10.908 = 88.70 um wide, and the west strip takes the rounding at 12.42 um.
+Inside the 1 um halo at each pin edge, 8.9 um of a channel's width are left for rows, against 17.3 um at 384 states.
+
+The routing demand of one channel does not change with the size, since a group holds the same logic at both sizes.
+The supply counts the vertical tracks of one 10.908 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vertical wires at the worst cut (near the top of the write data pins)
+     - demand
+     - supply
+     - use
+   * - 128 write data, 16 address and control, 24 read bits
+     - 168
+     - M3 303 + M5 227 + M7 170 = 700 tracks
+     - 24%
+   * - the same with the 256 hit wires of the channel kept inside it instead of on M7 over the macros
+     - 424
+     - 700 tracks
+     - 61%
+
+The macro band keeps its height, so the 1,312 M6 tracks across the middle pair of SRAMs and the 734 above the read pin region are those of ``rxe``.
+In the routed layout the channels use FIGURE(vertical track use of the most crowded channel at 512 states, and the run).
+
+The 513 feedthrough inputs are spread evenly over the 46.78 um of the north band between 2 um above the macros and 1 um below the core edge.
+257 are on M4 (3.79 tracks apart) and 256 on M6 (2.85 tracks apart), against 2.2 and 1.7 tracks at 384 states.
+
+The west strip was to be kept only where placement at 512 states shows the fill and timing met with it.
+Otherwise the ingress would move to the west end of the north band, beside the byte stream pins, so that the symbol row spans the core width.
+Run r19 placed both arrangements through detailed placement, with the same netlist in the same outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - channel (um)
+     - read-pin row fill by channel
+     - setup, slow corner (ps)
+     - hold, fast corner (ps)
+     - congestion edges over adjusted capacity
+   * - west strip, as in ``rxe``
+     - 10.908
+     - 22.9 to 26.0%
+     - +19.8
+     - +0.3
+     - 106
+   * - ingress at the west end of the north band, row spanning the core
+     - 12.420
+     - 23.8 to 27.2%
+     - -0.1
+     - +11.1
+     - 396
+
+In both arrangements the worst setup path lies inside a chunk encoder, in its rank loop, and not at the ingress.
+The west strip met the fill and timing, so it is kept.
+The design review (finding D3) estimated from the narrower rows that the fill beside the read pins would rise to 34 to 38%, and to about 40% with repair buffers.
+Run r19 measured 22.9 to 26.0%.
+In that run the group's logic spreads over the full 84 um height of its channels at the 40% density cap, and the rows beside the read pins take only part of it.
+The north-band arrangement was also taken through routing and the eco stage, with 0 routing violations, setup +39.4 ps and hold +11.3 ps (FIGURE(run that routed the north-band arrangement)), and was not signed off.
+
+Budgets at 512 states
+~~~~~~~~~~~~~~~~~~~~~
+
+The byte address runs from the FS register in the west strip to the pin edge of group 3 lane 3 over about 345 um, and about 40 um further up the pin edge, against about 305 um at 384 states (review finding D4).
+At the rate of the budgets table that is about 420 ps at the slow corner, or 471 ps with OCV and uncertainty, which replaces the 350 ps of the table for this size.
+The feedthrough crosses 367 um instead of 328 um, with its stages at about one third and two thirds of the width, so each of its three segments is about 122 um long, the length that the table assumes from the port to the first stage.
+
+The pipeline is that of ``rxe``.
+The worst first-word latency is 11 edges at 384 states, at its limit, behind adjacent flow changes, so no stage may be added between ingress and egress (review finding D1).
+A timing repair at 512 states is made inside the existing stages.
+The later words of a beat that ends more than two rules follow one cycle apart at both sizes, as the stall rule of "Marbachi-RXE interface" (section Throughput and latency) allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at 512 states
+     - estimate (ps)
+     - worst setup slack, slow corner
+   * - state register round the four-lane loop, with the chain links between groups
+     - 405
+     - FIGURE(worst setup slack of the state loop and group links at 512 states, and the run)
+   * - symbol SRAM to ``H0`` in the south band
+     - 720
+     - FIGURE(worst setup slack from the symbol SRAMs to H0 at 512 states, and the run)
+   * - emission inside a chunk, in its rank loop
+     - 550
+     - +19.8 ps at detailed placement, the worst path of the block (run r19), and FIGURE(worst setup slack of the chunk rank loop in the routed rxe512 layout, and the run)
+   * - byte address from FS to the 16 symbol SRAMs
+     - 420
+     - FIGURE(worst setup slack of the byte address paths at 512 states, run r19)
+   * - context restore and save over the 512-bit context bus
+     - not estimated
+     - FIGURE(worst setup slack of the context restore and save paths at 512 states, and the run)
+   * - feedthrough, port to first stage over about 122 um
+     - 585
+     - FIGURE(worst setup slack of the feedthrough paths at 512 states, and the run)
+
+The feedthrough competes with the state logic for the M6 and M7 tracks across the macro field, where it takes FIGURE(M6 and M7 track use over the macro band at 512 states, and the run).
+The final layout of ``rxe512`` closes with FIGURE(setup slack at the slow corner and hold slack at the fast corner of the final rxe512 layout in sign-off's timing check, and the run), and holds FIGURE(placed standard cells after fill, hold buffers and routing violations of the final rxe512 layout, and the run).
+
+Power at 512 states
+~~~~~~~~~~~~~~~~~~~
+
+The macros take 50.8 mW (16 x 3.0 mW for the symbol SRAMs, 2 x 1.0 mW for the context SRAMs and 0.8 mW for the report FIFO), against 38.8 mW at 384 states, in 0.0698 mm2 of die.
+The whole block takes FIGURE(power on the workload run at the typical corner at 512 states, and the run).
+The static drop is FIGURE(static IR drop on VDD and VSS at 512 states, and the run), against the limit of 3% per rail.
+The macro figure rests on the macros' assumed power and the logic on the SRAMs' typical-only views, so both are estimates.
+
+Telling the levels apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top tells the levels apart by their names and by the ``STATES`` register, which reads 384 at ``rxe`` and 512 at ``rxe512``.
+The ``ID`` register is the same at both.
+The ports and their edges are the same, and the position of each pin is given in the pin table of its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rxe``
+     - ``rxe512``
+   * - netlist module, LEF macro, GDS cell, Liberty cell
+     - ``rxe_top``
+     - ``rxe512_top``
+   * - instance names inside the block
+     - unit instances at the top (``ahb``, ``regs``)
+     - unit instances below the core instance (``rxe.ahb``, ``rxe.regs``)
+   * - hand-off files
+     - ``rxe.v``, ``rxe_power.v``, ``rxe.lef``, ``rxe.gds``, ``rxe.spef``, ``rxe_slow.lib``, ``rxe_fast.lib``, ``rxe_func.sdc``, ``rxe_shift.sdc``, ``rxe_pins.csv``
+     - ``rxe512.v``, ``rxe512_power.v``, ``rxe512.lef``, ``rxe512.gds``, ``rxe512.spef``, ``rxe512_slow.lib``, ``rxe512_fast.lib``, ``rxe512_func.sdc``, ``rxe512_shift.sdc``, ``rxe512_pins.csv``
+   * - ``STATES`` register
+     - 384
+     - 512
