@@ -2,9 +2,9 @@ Marbachi-RXE interface
 ======================
 
 Marbachi-RXE scans the payload bytes of one flow group against a set of rules and reports every byte position at which a rule ends.
-This document gives what is seen at the ports and through the registers of ``rxe_top``.
-The level is ``rxe``.
-The parameter ``STATES`` sets the number of NFA states (384, 512 or 640; 384 as built).
+This document gives what is seen at the ports and through the registers of ``rxe_top``, and of ``rxe512_top``, which wraps it.
+The parameter ``STATES`` sets the number of NFA states.
+The RTL takes 384, 512 or 640, and the block is built at 384 states as level ``rxe`` and at 512 states as level ``rxe512`` (section Levels).
 
 Ports
 -----
@@ -390,3 +390,22 @@ core access that waits 256 ``hclk`` cycles             ERROR, no effect
 core reset while a core access waits                   ERROR; the access may or may not have taken effect
 AHB reset while a core access waits                    the access may or may not take effect; the next core access waits for the handshake to finish
 =====================================================  ===============================================================================
+
+Levels
+------
+
+The two levels have the same ports, register map and behaviour.
+They differ in ``STATES`` and in what follows from it.
+
+==============================================  ============  ==============
+item                                            ``rxe``       ``rxe512``
+==============================================  ============  ==============
+top module                                      ``rxe_top``   ``rxe512_top``
+``STATES`` register                             384           512
+state index ``i``                               0 to 383      0 to 511
+group ``g`` of ``TABLE_CMD``                    0 to 2        0 to 3
+words ``w`` of ``START``, ``SELF`` and ``END``  0 to 11 (12)  0 to 15 (16)
+context store, bits a flow                      384           512
+==============================================  ============  ==============
+
+Software and testbenches read ``STATES`` to learn the level, since ``ID`` is the same at both.
