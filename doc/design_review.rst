@@ -5,10 +5,11 @@ Two design reviews of the plan, working from the requirements and the plan alone
 The reviews worked on the plan at 512 states, and the figures in the failing cases are for that size.
 Each row gives a case that failed on the plan as written, and the fix that the design plan now carries.
 Findings R1 to R8 come from the first review and cases 1 to 6 from the second, all of which held for the plan.
+A third review, of the derivative ``rxe512`` at 512 states, worked from the requirements, the plan and the derivative's limits, and gave rows D1 to D5.
 The fix of R3 was changed at 384 states after layout run r05, as its row says.
 
 Bench runs are named by their plusargs and layout runs by their record.
-The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states.
+The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states, and for rows D1 to D5 at the levels that each row names.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +105,33 @@ The outcome column gives the result of the covering runs where they have been ma
      - Each reset must be low for at least two cycles of its clock, the core domain stays in reset for eight ``clk`` cycles after its synchronized reset is released, and a sticky flag in the ``hclk`` domain records every core reset event and ends a waiting core access with ERROR.
      - ``+test=corereset``
      - passes
+   * - D1
+     - A beat behind two adjacent flow changes gives its first word at edge 11. If it ends three rules, its second word leaves at edge 12, past the limit of 11.
+     - serious as reported
+     - No change to the rule. The latency bound of "Marbachi-RXE interface" (section Throughput and latency) is stated for the first word of a beat, and the extra words of a beat that ends more than two rules are counted there as idle cycles, at both levels. The derivative keeps the pipeline of ``rxe``, whose worst first-word latency is already 11 edges, and adds no stage between ingress and egress.
+     - the bench's latency runs at both levels, and ``make bench-latency``, which fails when the worst first-word latency exceeds 11 edges
+     - ``rxe`` FIGURE(worst first-word latency at rxe in the bench's latency runs and make bench-latency, and the run), ``rxe512`` FIGURE(worst first-word latency at rxe512 in the bench's latency runs and make bench-latency, and the run)
+   * - D2
+     - The locked limits hold no limit on the share of SLVT cells, because the sign-off command gives no figure for it. A netlist of either level with more than 32% SLVT cells would sign off.
+     - serious as reported
+     - ``make vt-share`` holds the netlist of each level to 32% SLVT cells, and ``make signoff`` runs it among the own checks.
+     - ``make vt-share`` at both levels, and its failing case ``tests/cases/vt_share_slvt.v``
+     - The check fails on its failing case (66.67% SLVT of 3 cells). ``rxe`` 0% SLVT (runs r15 and r18), ``rxe512`` FIGURE(SLVT share of the final rxe512 netlist in make vt-share, and the run)
+   * - D3
+     - With the 1 um halo at each pin edge, the rows of a channel narrow from 17.3 um at 384 states to about 9 um at 512 states. The fill beside the read pins then rises from 18 to 20% to 34 to 38%, and to about 40% with repair buffers, at the 40% channel cap.
+     - medium
+     - The west strip is kept only where placement at 512 states shows the fill and timing met with it. Otherwise the ingress moves to the west end of the north band, so that the symbol row spans the core width with 12.420 um channels.
+     - the placement comparison of run r19, and the floorplan check's read-pin fill
+     - West strip kept. At detailed placement its read-pin rows are 22.9 to 26.0% full, setup +19.8 ps, hold +0.3 ps and 106 congestion edges over adjusted capacity, against 23.8 to 27.2%, -0.1 ps, +11.1 ps and 396 edges with the ingress in the north band (run r19). The estimate of 34 to 38% did not hold.
+   * - D4
+     - The byte address runs from the FS register to the pin edge of group 3 lane 3 over about 345 um, and about 40 um up the pin edge, more than the 340 um of the budgets table.
+     - low
+     - Figure corrected in the plan (section Derivative rxe512) to about 420 ps at the slow corner, which still closes.
+     - the placed slack of the byte address paths in the record of run r19
+     - FIGURE(placed setup slack of the byte address paths at the slow corner, run r19)
+   * - D5
+     - The plan let the outline of the derivative wait for a channel trial after the RTL was frozen. A trial that widened the core for easier channels would still pass sign-off, at a lower starting utilization.
+     - medium
+     - The outline follows by the rule of ``rxe`` from the first synthesis of the derivative and stays, and the arrangement adapts inside it. Its die area is a goal of the derivative's configuration at once and joins its locked limits later.
+     - the outline fixed at the first synthesis (commit 41c0181), and the ``die_area_um2`` goal in ``signoff/rxe512.toml``, checked by sign-off's goals
+     - Core 367.20 x 183.60 um and die 371.52 x 187.92 um (69,816.0 um2), with the synthesized cells and macros at 50.2% of the core. Run r19 placed both arrangements in that outline. Sign-off's goal check gives FIGURE(result of the die_area_um2 goal at rxe512 in sign-off, and the run).
