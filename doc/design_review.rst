@@ -110,13 +110,13 @@ The outcome column gives the result of the covering runs where they have been ma
      - serious as reported
      - No change to the rule. The latency bound of "Marbachi-RXE interface" (section Throughput and latency) is stated for the first word of a beat, and the extra words of a beat that ends more than two rules are counted there as idle cycles, at both levels. The derivative keeps the pipeline of ``rxe``, whose worst first-word latency is already 11 edges, and adds no stage between ingress and egress.
      - the bench's latency runs at both levels, and ``make bench-latency``, which fails when the worst first-word latency exceeds 11 edges
-     - ``rxe`` FIGURE(worst first-word latency at rxe in the bench's latency runs and make bench-latency, and the run), ``rxe512`` FIGURE(worst first-word latency at rxe512 in the bench's latency runs and make bench-latency, and the run)
+     - worst first-word latency 11 edges at both levels, in the flow-switch and replay runs (``make bench-latency`` at commit 81d8c73)
    * - D2
      - The locked limits hold no limit on the share of SLVT cells, because the sign-off command gives no figure for it. A netlist of either level with more than 32% SLVT cells would sign off.
      - serious as reported
      - ``make vt-share`` holds the netlist of each level to 32% SLVT cells, and ``make signoff`` runs it among the own checks.
      - ``make vt-share`` at both levels, and its failing case ``tests/cases/vt_share_slvt.v``
-     - The check fails on its failing case (66.67% SLVT of 3 cells). ``rxe`` 0% SLVT (runs r15 and r18), ``rxe512`` FIGURE(SLVT share of the final rxe512 netlist in make vt-share, and the run)
+     - The check fails on its failing case (66.67% SLVT of 3 cells). ``rxe`` 0% SLVT (runs r15 and r18), ``rxe512`` 0% SLVT of 71,126 cells (run r19)
    * - D3
      - With the 1 um halo at each pin edge, the rows of a channel narrow from 17.3 um at 384 states to about 9 um at 512 states. The fill beside the read pins then rises from 18 to 20% to 34 to 38%, and to about 40% with repair buffers, at the 40% channel cap.
      - medium
@@ -127,8 +127,8 @@ The outcome column gives the result of the covering runs where they have been ma
      - The byte address runs from the FS register to the pin edge of group 3 lane 3 over about 345 um, and about 40 um up the pin edge, more than the 340 um of the budgets table.
      - low
      - Figure corrected in the plan (section Derivative rxe512) to about 420 ps at the slow corner, which still closes.
-     - the placed slack of the byte address paths in the record of run r19
-     - FIGURE(placed setup slack of the byte address paths at the slow corner, run r19)
+     - the slack of the byte address paths in the record of run r19
+     - +243.3 ps on the worst byte address path, into group 2 lane 3, and +296.8 ps into group 3 lane 3, at the slow corner after routing (run r19). The slack at placement was not read.
    * - D5
      - The plan let the outline of the derivative wait for a channel trial after the RTL was frozen. A trial that widened the core for easier channels would still pass sign-off, at a lower starting utilization.
      - medium

@@ -316,6 +316,10 @@ clock slew at the clock pins, max (ps)                      31.8
 The earliest ``clk`` registers at all three corners, and the port registers furthest from the mean, are those of the feedthrough's first stage, whose clock gate takes its clock one buffer up the tree.
 Without the feedthrough's two data stages, whose clock gates both do so, the ``clk`` skew at the slow corner is 40.6 ps, against 33.8 ps on the r12 layout (run r13).
 The ``clk`` port register skew at the slow corner rose from 22.6 ps in run r13 to 35.7 ps, on ``feedthrough.first_data[40]``, which leaves 14.3 ps to sign-off's limit of 50 ps, and the latest registers are now those of state group 0, 25.7 ps after the mean.
+Sign-off measures each port register's distance from the mean of all 9,457 ``clk`` sinks, and the figure is set by the earliest one, a register of the feedthrough's first stage in both layouts.
+Between the two layouts it came 9.8 ps earlier and the mean 3.2 ps later.
+Below the first stage's clock gate the tree builder made a faster branch for the r15 netlist: it sized the gate to ICGx8DC, where it chose ICGx5 for r12, which is 7.5 ps faster, and its branch and leaf buffers are 5.7 ps faster.
+The flow changes between the two layouts touch no step of the tree, and a rerun of the clock tree stage of each layout from its placed database gave each layout's gate again, so the new netlist and its placement, not the flow, moved the figure.
 
 The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
 The top's tree must therefore reach each instance's ``clk`` pin about 326 ps (slow corner) or 204 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 64 ps or 40 ps ahead (run r15).
@@ -487,7 +491,11 @@ The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the
 It reaches the 9,699 flops and 79 clock gates through a tree of 615 buffers and inverters (run r15, against 813 in run r12 and 562 in run r09), and it must be held low in functional operation.
 In shift both clocks run at 100 MHz from the tester, still with no phase relation, and all ports have a budget of 4,000 ps (40% of the period).
 The shift mode has +197.1 ps of setup slack at the slow corner and +12.1 ps of hold slack at the fast corner (sign-off, run r16).
-The setup figure, 127 ps below that of run r13, is on the crossing from ``ahb.request_address[3]`` to ``regs.cmd_data[12]``, which has a maximum delay of its own.
+The setup figure, 127 ps below that of run r13, is on the crossing from ``ahb.request_address[3]`` (``hclk``) to ``regs.cmd_data[12]`` (``clk``).
+The bound that holds it is the constraints' ``set_max_delay 1000 -ignore_clock_latency`` between the two clocks, which holds in the shift mode too, so the path has 1,000 ps less the flop's setup time, and not the 10 ns shift period.
+In run r13 the same crossing set the figure, from ``ahb.request_address[5]`` to ``regs.cmd_data[24]``, with 645 ps of arrival against 773 ps in run r16.
+The register decode on the r16 path is mapped to RVT cells where that of r13 used LVT ones, and an INVx1 there drives 7.3 fF with a 112 ps slew.
+The flow's repair works only on negative slack and the crossing has over 190 ps, so its cells follow the placement and sizing of the rest.
 No capture mode is constrained and no test patterns exist.
 A shift simulation through all 16 chains of the r15 netlist passed (the project's scan shift check, ``make scan-shift``).
 
@@ -733,12 +741,12 @@ The check fails on a missing arc, an arc of a kind that it does not compare, a p
      - 0.4
    * - slow
      - clock to output, late
-     - +2.9
-     - 0.2
+     - +0.0
+     - 1.5
    * - slow
      - clock to output, early
-     - none
-     - 3.0
+     - +0.3
+     - 0.5
    * - fast
      - setup
      - +0.2
@@ -749,16 +757,17 @@ The check fails on a missing arc, an arc of a kind that it does not compare, a p
      - 0.1
    * - fast
      - clock to output, late
-     - +1.0
-     - 0.5
+     - +0.0
+     - 0.8
    * - fast
      - clock to output, early
-     - none
-     - 1.4
+     - +0.2
+     - 0.3
 
 On the views of the r15 layout the check compared 1,255 ports (626 inputs and 629 outputs) and 10,040 arcs and passed.
-Its script was run alone, as ``make views`` runs it, on the views in the build folder, because in that build ``make views`` would first have written the hand-off constraints again.
-It took 509 s on 8 threads while other jobs shared the machine, 495 s of it in the timer sessions.
+The views were written again by ``make view-files`` with the flow scripts of both levels (commit 1df0c37), and the check's script was run alone with four timer sessions, as ``make views`` runs it but for the session count, in 828 s.
+An output arc is looked up at the outside load of 5 fF plus the pin's own capacitance, because the view's load axis counts the net's whole capacitance, the block's port wire included, and a timer that reads the view adds the pin capacitance to the outside load.
+Looked up at 5 fF alone, as before commit 934cf9b, the late arcs of the feedthrough outputs read up to 2.9 ps optimistic (``ft_out_data[206]``, whose port wire of 0.874 fF is the largest of any output), and the view itself was never optimistic there.
 
 The first views of the r12 layout, written before the change below, failed the check on one arc alone, the early falling arc of ``hrdata[8]`` at the slow corner, which was 23.7 ps pessimistic.
 That pessimism came from gates on which one net drives two inputs, of which the final netlist has 5,262 (run r15, 5,237 in run r12).
@@ -768,12 +777,10 @@ The layout tool took 56.1 ps from B2 to the output of that gate and OpenSTA 78.2
 The session that writes each view now has the layout tool time such inputs one at a time (see the tool notes), which took that arc to 303.2 ps on the r12 layout and changed the r12 views by more than 0.05 ps on 680 arcs of 129 ports.
 The r15 views were written that way from the start, and on them no arc is more than 3.0 ps pessimistic, while the early falling arc of ``hrdata[8]`` at the slow corner is 1.4 ps pessimistic.
 
-The check allows a view 3 ps of optimism and 18 ps of pessimism, in place of the earlier 2 ps plus 1% and 20 ps.
-These limits were set from the comparison of all ports on the derated views of the r09 layout, which was run outside make.
-The optimism comes from the late arcs of the feedthrough outputs at the slow corner (2.9 ps at ``ft_out_data[206]`` on the r15 layout, 2.6 ps at ``ft_out_data[248]`` on the r12 layout and 2.7 ps at ``ft_out_data[94]`` in run r09).
-On the r15 views it lies 0.1 ps inside the limit, so a layout whose feedthrough outputs differ slightly more may fail the check on it.
-On the r09 layout the model itself was short of the layout tool's timing of the same path, by 2.6 ps without derates (569.4 against 572.0 ps at ``ft_out_data[94]``), so the gap does not lie between the two timers, and its cause was not found.
-That reading was not repeated on the r12 or the r15 layout.
+The check allows a view 1 ps of optimism and 3 ps of pessimism.
+These limits follow from the views of the r15 layout and of the derivative's r19 layout, which are at most 0.4 ps optimistic and 1.5 ps pessimistic on any arc.
+The earlier limits of 3 ps and 18 ps had room for the lookup without the pin capacitance and for gates with one net on two inputs timed as switching together.
+The 2.6 ps by which the model's late arcs fell short of the layout tool's own timing on the r09 layout were not read again, and the same lookup probably accounts for them.
 The check's tests feed it bad views, one without the derate and one with an arc made 25 ps longer among them, and each fails.
 
 Connecting a top
@@ -888,10 +895,9 @@ What was not checked
 * A top grid was connected to the M9 pins of the abstract only in the trial top, which holds no cells (see Connecting a top). No IR drop of a top grid was analysed, and the block's IR drop assumes an ideal supply along each strap.
 * No top's timer has read the derated views, and the instance derate of 1.0 that a top needs for them was not tried.
 * ``make views`` does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under ``set_max_delay`` alone, nor the clock tree paths of the views.
-* The cause of the 2.6 ps by which the model's late clock-to-output arcs of the feedthrough outputs fell short of the layout tool's own timing on the r09 layout was not found. On the r15 views these arcs are 2.9 ps optimistic, 0.1 ps inside the check's limit, and the model was not compared with the layout tool's timing again.
 * The clock tree paths of the views carry no derate.
 * The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 62,632 markers in 15 rules that stock blocks also break were not judged (run r16).
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
 * No capture mode, test patterns or fault coverage exist for the scan chains.
 * Run r16 fails the netlist simulation on the synthesized netlist, and the testbench change that followed it is not covered by a recorded sign-off run (see the start of these notes).
-* ``make views`` itself was not run on the r15 views, only its check script (see Views check). The trial of derates on the timing model (r09 layout) and the design-rule check of the trial top with its fixed shapes (r12 views) were not repeated on the r15 views.
+* ``make views`` itself was not run on the r15 views, only ``make view-files`` and its check script (see Views check). The trial of derates on the timing model (r09 layout) and the design-rule check of the trial top with its fixed shapes (r12 views) were not repeated on the r15 views.

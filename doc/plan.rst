@@ -852,6 +852,11 @@ This is above the flow's floor of 10 um.
 A group is therefore 4 x 16.72 + 2 x 10.908 = 88.70 um wide, and the west strip takes the rounding at 12.42 um.
 Inside the 1 um halo at each pin edge, 8.9 um of a channel's width are left for rows, against 17.3 um at 384 states.
 
+The floorplan check holds the derivative to the figures of ``rxe``, which do not depend on the size.
+At least 90% of a group's cells must lie in its two channels, at most 60% of the rows beside the read pins may be filled, and at least 90% of a group's encoder cells must lie in the south band under the group or within a quarter of a group's width beside it, 22.2 um at 512 states.
+The west strip must be 12 um wide, give or take a site for each of the eight channels, and no channel may fall below the 10 um floor.
+Run r19 gives 99.8 to 100%, 22.9 to 26.0% and 100% at detailed placement.
+
 The routing demand of one channel does not change with the size, since a group holds the same logic at both sizes.
 The supply counts the vertical tracks of one 10.908 um channel.
 
@@ -872,7 +877,7 @@ The supply counts the vertical tracks of one 10.908 um channel.
      - 61%
 
 The macro band keeps its height, so the 1,312 M6 tracks across the middle pair of SRAMs and the 734 above the read pin region are those of ``rxe``.
-In the routed layout the channels use FIGURE(vertical track use of the most crowded channel at 512 states, and the run).
+In the routed layout of run r19 the signal wires take 32.6 to 36.0% of the M6 tracks over the middle pair of a group and 10.9 to 19.4% over the pairs between groups.
 
 The 513 feedthrough inputs are spread evenly over the 46.78 um of the north band between 2 um above the macros and 1 um below the core edge.
 257 are on M4 (3.79 tracks apart) and 256 on M6 (2.85 tracks apart), against 2.2 and 1.7 tracks at 384 states.
@@ -908,7 +913,7 @@ The west strip met the fill and timing, so it is kept.
 The design review (finding D3) estimated from the narrower rows that the fill beside the read pins would rise to 34 to 38%, and to about 40% with repair buffers.
 Run r19 measured 22.9 to 26.0%.
 In that run the group's logic spreads over the full 84 um height of its channels at the 40% density cap, and the rows beside the read pins take only part of it.
-The north-band arrangement was also taken through routing and the eco stage, with 0 routing violations, setup +39.4 ps and hold +11.3 ps (FIGURE(run that routed the north-band arrangement)), and was not signed off.
+The north-band arrangement was also taken through routing and the eco stage, with 0 routing violations, setup +39.4 ps and hold +11.3 ps (run r19), and was not signed off.
 
 Budgets at 512 states
 ~~~~~~~~~~~~~~~~~~~~~
@@ -930,24 +935,24 @@ The later words of a beat that ends more than two rules follow one cycle apart a
      - worst setup slack, slow corner
    * - state register round the four-lane loop, with the chain links between groups
      - 405
-     - FIGURE(worst setup slack of the state loop and group links at 512 states, and the run)
+     - +127.4 ps on the link from group 2 to group 3 (run r19)
    * - symbol SRAM to ``H0`` in the south band
      - 720
-     - FIGURE(worst setup slack from the symbol SRAMs to H0 at 512 states, and the run)
+     - +115.1 ps, group 0 lane 0 into chunk 12 (run r19)
    * - emission inside a chunk, in its rank loop
      - 550
      - +19.8 ps at detailed placement, the worst path of the block (run r19), and FIGURE(worst setup slack of the chunk rank loop in the routed rxe512 layout, and the run)
    * - byte address from FS to the 16 symbol SRAMs
      - 420
-     - FIGURE(worst setup slack of the byte address paths at 512 states, run r19)
+     - +243.3 ps, and +296.8 ps to group 3 lane 3 (run r19)
    * - context restore and save over the 512-bit context bus
      - not estimated
-     - FIGURE(worst setup slack of the context restore and save paths at 512 states, and the run)
+     - +83.9 ps for the restore and +354.8 ps for the save (run r19)
    * - feedthrough, port to first stage over about 122 um
      - 585
-     - FIGURE(worst setup slack of the feedthrough paths at 512 states, and the run)
+     - +141.7 ps, and +140.0 ps from the second stage to the port (run r19)
 
-The feedthrough competes with the state logic for the M6 and M7 tracks across the macro field, where it takes FIGURE(M6 and M7 track use over the macro band at 512 states, and the run).
+The plan had the feedthrough compete with the state logic for the M6 and M7 tracks across the macro field. In run r19 it is routed in the north band, where it takes 11.4% of the M4 tracks and 8.3% of the M6 tracks, and it has no wire over the macro band.
 The final layout of ``rxe512`` closes with FIGURE(setup slack at the slow corner and hold slack at the fast corner of the final rxe512 layout in sign-off's timing check, and the run), and holds FIGURE(placed standard cells after fill, hold buffers and routing violations of the final rxe512 layout, and the run).
 
 Power at 512 states

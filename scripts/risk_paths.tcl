@@ -73,6 +73,9 @@ worst "byte address farthest" -from $ingress \
   -to [macro_pins [list [dict get $slots [list [expr {$groups - 1}] 3]]] addr_in*]
 worst "symbol address pins" -to [macro_pins [insts_of $symbol_master] addr_in*]
 
+# symbol sram reads through the four lanes into the hit queue
+worst "symbol read" -from [macro_pins [insts_of $symbol_master] rd_out*]
+
 # context bus, save into the store and restore out of it
 worst "context save" -to [macro_pins [insts_of $context_master] wd_in*]
 worst "context restore" -from [macro_pins [insts_of $context_master] rd_out*]
