@@ -378,12 +378,11 @@ view-files: $(VIEWS)
 VIEW_DIE_UM_rxe := 332.64x168.48
 VIEW_DIE_UM_rxe512 := 371.52x187.92
 VIEW_DIE_UM := $(VIEW_DIE_UM_$(LEVEL))
-# limits from the derated views of the r09 layout, all 1,255 ports with arcs: at most 2.7 ps optimistic, on
-# feedthrough outputs whose model arcs fall that much short of the layout tool's own timing, and at most
-# 17.9 ps pessimistic, through gates with one net on two inputs, which the view session then timed as
-# switching together and sign-off's timer times one input at a time, as the session now does too
-VIEW_OPTIMISM := 3 0
-VIEW_PESSIMISM := 18 0
+# limits from the views of runs r15 (rxe) and r19 (rxe512), all 1,255 ports with arcs at both corners: at most
+# 0.4 ps optimistic and 1.5 ps pessimistic, with each output arc looked up at the outside load plus the pin's
+# own capacitance and with the inputs of a gate that share one net timed one at a time, as sign-off times them
+VIEW_OPTIMISM := 1 0
+VIEW_PESSIMISM := 3 0
 # THREADS timer sessions at once, of one thread each, shared out between the corners
 VIEW_TIMER := sta -no_init -exit -threads 1
 fast_cells = $(subst _SS_,_FF_,$(call slow_cells,$(1)))
