@@ -15,3 +15,19 @@ rxe,setup_slack_ns,0.074711
 rxe,synth_cells,43748
 rxe,timed_endpoints,44446
 rxe,wire_length_um,1.19071e+06
+rxe512,bench_bytes_per_cycle,4
+rxe512,bench_feedthrough_latency_cycles,2
+rxe512,bench_report_latency_cycles,9
+rxe512,cell_area_um2,9901.72
+rxe512,core_area_um2,67417.9
+rxe512,die_area_um2,69816
+rxe512,excepted_endpoints,784
+rxe512,exceptions,14
+rxe512,hold_slack_ns,0.012239
+rxe512,max_delays_ns,1
+rxe512,period_ns,1
+rxe512,power_mw,127.577
+rxe512,setup_slack_ns,0.072565
+rxe512,synth_cells,55909
+rxe512,timed_endpoints,55272
+rxe512,wire_length_um,1.51674e+06
