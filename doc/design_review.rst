@@ -134,4 +134,4 @@ The outcome column gives the result of the covering runs where they have been ma
      - medium
      - The outline follows by the rule of ``rxe`` from the first synthesis of the derivative and stays, and the arrangement adapts inside it. Its die area is a goal of the derivative's configuration at once and joins its locked limits later.
      - the outline fixed at the first synthesis (commit 41c0181), and the ``die_area_um2`` goal in ``signoff/rxe512.toml``, checked by sign-off's goals
-     - Core 367.20 x 183.60 um and die 371.52 x 187.92 um (69,816.0 um2), with the synthesized cells and macros at 50.2% of the core. Run r19 placed both arrangements in that outline. Sign-off's goal check gives FIGURE(result of the die_area_um2 goal at rxe512 in sign-off, and the run).
+     - Core 367.20 x 183.60 um and die 371.52 x 187.92 um (69,816.0 um2), with the synthesized cells and macros at 50.2% of the core. Run r19 placed both arrangements in that outline. Sign-off's goal check passes with 69,816.0 um2 (run r21).

@@ -887,6 +887,38 @@ resets, programming                                        "Marbachi-RXE interfa
 The typical corner was not measured apart from sign-off's figures, and no timing view exists for it.
 Port slacks were measured in the functional mode only, and the shift mode rests on sign-off's worst figures.
 
+The derivative rxe512
+---------------------
+
+The derivative ``rxe512`` (top module ``rxe512_top``) is the same engine at 512 states, with 16 symbol SRAMs and 19 macros in all, for rule sets that need more states.
+It has the ports, register map, clocks, resets, modes and port budgets of ``rxe``, and everything above holds for it but the figures below.
+Software tells the two apart by the ``STATES`` register, which reads 512.
+Its views are built by ``make LEVEL=rxe512 views`` into ``build/rxe512`` and carry the level's name (``rxe512.lef``, ``rxe512_slow.lib`` and so on).
+Figures come from the layout of run r19 and its whole sign-off, run r21.
+
+=====================================================  ==============================  ==============================
+figure                                                 ``rxe``                         ``rxe512``
+=====================================================  ==============================  ==============================
+die                                                    332.64 x 168.48 um              371.52 x 187.92 um
+core                                                   328.32 x 164.16 um              367.20 x 183.60 um
+north band, where the feedthrough pins lie             30.34 um                        49.78 um
+feedthrough pins on M4 and M6, tracks apart            2.2 and 1.7                     3.79 and 2.85
+``clk`` mean at the registers, slow / fast (ps)        349.0 / 219.6                   362.9 / 229.5
+``hclk`` mean at the registers, slow / fast (ps)       85.6 / 48.7                     83.9 / 48.1
+``clk`` port register skew, slow / fast (ps)           35.7 / 23.1                     26.3 / 22.2
+``clk`` skew, slow corner (ps)                         61.4                            47.6
+power on the workload, typical corner                  100.9 mW                        127.6 mW
+static drop of the block, VDD / VSS                    7.92 mV / 7.73 mV               5.05 mV / 5.64 mV
+left of the 3% to the levels above, VDD / VSS          13.1 mV / 13.3 mV               16.0 mV / 15.4 mV
+scan chains on ``clk`` and ``hclk``                    14 of 675-676, 2 of 121         14 of 843-844, 2 of 121
+=====================================================  ==============================  ==============================
+
+The sign-off means include the BUFx4 that the constraints put on the clock inputs, as for ``rxe`` under Clocks.
+``make LEVEL=rxe512 port-clocks`` reads the feedthrough's first stage 23.0 to 26.2 ps and its second stage up to 22.1 ps ahead of the port reference at the slow corner, and the byte stream and report registers within 6.1 ps of it.
+The pins lie on the same edges and in the same ranges of their edges as for ``rxe``, and ``rxe512_pins.csv`` gives the place of each.
+The derivative's views pass the views check on all 1,255 ports with arcs, at most 0.2 ps optimistic and 1.4 ps pessimistic (r19 views), and ``make LEVEL=rxe512 abstract-trial`` routes all 1,289 signal pins of its abstract with 0 router violations and reaches all 33 VDD and 32 VSS pin shapes.
+The SRAM share of its power, 104.6 mW in sign-off's reading, is an estimate for the same reasons as for ``rxe``.
+
 What was not checked
 --------------------
 

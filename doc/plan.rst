@@ -941,7 +941,7 @@ The later words of a beat that ends more than two rules follow one cycle apart a
      - +115.1 ps, group 0 lane 0 into chunk 12 (run r19)
    * - emission inside a chunk, in its rank loop
      - 550
-     - +19.8 ps at detailed placement, the worst path of the block (run r19), and FIGURE(worst setup slack of the chunk rank loop in the routed rxe512 layout, and the run)
+     - +19.8 ps at detailed placement (run r19), and +72.6 ps in sign-off round the emission mask of chunk 2, the worst path of the block (run r21)
    * - byte address from FS to the 16 symbol SRAMs
      - 420
      - +243.3 ps, and +296.8 ps to group 3 lane 3 (run r19)
@@ -952,15 +952,16 @@ The later words of a beat that ends more than two rules follow one cycle apart a
      - 585
      - +141.7 ps, and +140.0 ps from the second stage to the port (run r19)
 
-The plan had the feedthrough compete with the state logic for the M6 and M7 tracks across the macro field. In run r19 it is routed in the north band, where it takes 11.4% of the M4 tracks and 8.3% of the M6 tracks, and it has no wire over the macro band.
-The final layout of ``rxe512`` closes with FIGURE(setup slack at the slow corner and hold slack at the fast corner of the final rxe512 layout in sign-off's timing check, and the run), and holds FIGURE(placed standard cells after fill, hold buffers and routing violations of the final rxe512 layout, and the run).
+The plan had the feedthrough compete with the state logic for the M6 and M7 tracks across the macro field.
+In run r19 it is routed in the north band, where it takes 11.4% of the M4 tracks and 8.3% of the M6 tracks, and it has no wire over the macro band.
+The final layout of ``rxe512`` closes with +72.6 ps of setup at the slow corner and +12.2 ps of hold at the fast corner in sign-off's timing (run r21), and holds 71,126 placed standard cells, 474 of them hold buffers, with 0 routing violations (runs r19 and r21).
 
 Power at 512 states
 ~~~~~~~~~~~~~~~~~~~
 
 The macros take 50.8 mW (16 x 3.0 mW for the symbol SRAMs, 2 x 1.0 mW for the context SRAMs and 0.8 mW for the report FIFO), against 38.8 mW at 384 states, in 0.0698 mm2 of die.
-The whole block takes FIGURE(power on the workload run at the typical corner at 512 states, and the run).
-The static drop is FIGURE(static IR drop on VDD and VSS at 512 states, and the run), against the limit of 3% per rail.
+The whole block takes 127.6 mW on the workload run at the typical corner (run r21), against 100.9 mW at 384 states (run r16).
+The static drop is 0.72% on VDD and 0.81% on VSS (run r21), against the limit of 3% per rail.
 The macro figure rests on the macros' assumed power and the logic on the SRAMs' typical-only views, so both are estimates.
 
 Telling the levels apart

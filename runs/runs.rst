@@ -2,6 +2,7 @@ Runs
 ====
 
 One line for each run that decided something.
+The states column tells the level: 384 is ``rxe`` and 512 its derivative ``rxe512``.
 WNS and TNS are setup at the slow corner, hold is at the fast corner, both after extraction from detailed routing on, and with ideal clocks before the tree.
 Overflow counts global-route edges short of tracks.
 DRC is the router's violation count, and in r06 the sign-off deck's markers beyond those of a stock block.
@@ -29,7 +30,10 @@ r15  384          2091958  fill, GDS      +74.7     0           +12.1      0    
 r16  384          2091958  sign-off       +74.7     0           +12.1      0         0    7,723 cells
 r17  384          990418e  release run    +74.7     0           +12.1      0         0    7,723 cells
 r18  384          dba2c5f  clean sign-off +74.7     0           +12.1      0         0    7,723 cells
+r19  512          1df0c37  fill, GDS      +35.2     0           +12.2      0 short   0    36,469
+r20  384          1df0c37  fill, GDS      +74.7     0           +12.1      0         0    7,723 cells
+r21  512          81d8c73  sign-off       +72.6     0           +12.2      0         0    9,902 cells
 ===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
 
-Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record).
-``signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record``.
+Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record), r19 the first layout of the derivative ``rxe512`` and its choice of arrangement, r20 the layout of ``rxe`` rebuilt with the flow scripts of both levels, r21 the whole sign-off of ``rxe512``.
+``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by the sign-off command with ``--record``.
