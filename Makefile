@@ -182,6 +182,12 @@ signoff: gds view-files
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
+# both levels in turn, each from synthesis to its own checks
+.PHONY: signoff-all
+signoff-all:
+	$(MAKE) LEVEL=rxe signoff
+	$(MAKE) LEVEL=rxe512 signoff
+
 # continuous integration
 # the bench build of sign-off and the layout checks share no files, so they run side by side
 ci-layout: $(BUILD)/detail_place.checked
@@ -217,7 +223,8 @@ FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
 CLOCK_GATE_MODEL := $(filter tb/models/ICG%,$(BENCH_FILES))
-OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views
+OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views \
+	hold-margin abstract-trial
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift:
