@@ -15,7 +15,7 @@ Hold repair aims at 8 ps of margin in place of 20 ps, the eco stage times the ro
 Since commit 2091958 the eco stage also reads the extracted wires before its constraints, so that it picks the port reference on them.
 The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and the r09 layout 4,988 (run records "r11 and r12 hold buffers taken out at their causes" and "r15 layout of the RTL frozen at c7b04c3").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
-The block is signed off: the release run of sign-off on the r15 layout, run r17, ended SIGNOFF PASS with nothing open.
+The block is signed off: the release run of sign-off on the r15 layout for release 1.3, run r23, ended SIGNOFF PASS with nothing open, as run r17 of release 1.2 had, and the derivative's release run r22 did the same for ``rxe512``.
 The whole sign-off of run r16 before it failed one check, the netlist simulation, because from one random power-up state the bench took a report word before the start-up reset had taken effect; the bench takes none since commit 92ee855, and run r17 passed all 24 netlist runs.
 
 Outline and pins
@@ -931,5 +931,4 @@ What was not checked
 * The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 62,632 markers in 15 rules that stock blocks also break were not judged (run r16).
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
 * No capture mode, test patterns or fault coverage exist for the scan chains.
-* Run r16 fails the netlist simulation on the synthesized netlist, and the testbench change that followed it is not covered by a recorded sign-off run (see the start of these notes).
 * ``make views`` itself was not run on the r15 views, only ``make view-files`` and its check script (see Views check). The trial of derates on the timing model (r09 layout) and the design-rule check of the trial top with its fixed shapes (r12 views) were not repeated on the r15 views.

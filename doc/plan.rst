@@ -549,11 +549,16 @@ Because the two readings are of the same paths, the margin is the larger of the 
      - 13,683
      - +3.9 (report prefix distance)
      - +7.5 (register file scan link)
+   * - r19 (``rxe512``), OpenROAD, margin 8 ps
+     - 16,969
+     - +0.7 (feedthrough second stage scan input)
+     - +5.9 (feedthrough second stage input)
 
 The median gap against sign-off is 0.0 ps with OpenROAD's extraction.
 The rows of r09 and r11 read the constraints before the parasitics, so that their port reference was picked without extracted wires; read the other way, as sign-off and the r12 row read them, the r12 layout's worst gap against sign-off falls from 2.3 to 0.8 ps.
 The worst gap, 7.8 ps, sets the margin at 8 ps.
 On the r15 layout, the first after the margin was set on a new netlist, the flat reading came within 0.5 ps of it (``regs.report_count[2]`` at its scan input, 27.3 against 19.7 ps).
+On the derivative's r19 layout, read against its sign-off run r21, the worst gap is 5.9 ps, so the margin of 8 ps holds at 512 states too.
 A scan link between two flops on one clock leaf leaves about 10.7 ps of hold slack without a buffer (run r08), so such links need no hold delay at this margin.
 Before the hold repair after the clock tree, a net that drives both a pin on a path with under 100 ps of setup slack and pins that need hold delay has the latter moved behind a buffer of their own, so that the hold repair pads only them.
 

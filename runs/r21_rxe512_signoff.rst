@@ -80,4 +80,6 @@ Not checked in this run
 -----------------------
 
 This run is not a release run.
-The own checks of the derivative were run on the same layout outside it: ``make LEVEL=rxe512`` with ``views`` (10,040 arcs, at most 0.2 ps optimistic and 1.4 ps pessimistic, under the earlier limits of 3 and 18 ps), ``scan-shift`` (16 chains of 843 to 844 flops on ``clk`` and 121 on ``hclk``), ``xprop``, ``vt-share`` (0% SLVT), ``layout-figures``, ``bench-latency`` (worst 11 cycles) and ``abstract-trial`` (1,289 nets routed with 0 violations), each of which passed.
+The own checks of the derivative were run on the same layout outside it: ``make LEVEL=rxe512`` with ``views`` (10,040 arcs, at most 0.2 ps optimistic and 1.4 ps pessimistic, under the earlier limits of 3 and 18 ps), ``scan-shift`` (16 chains of 843 to 844 flops on ``clk`` and 121 on ``hclk``), ``xprop``, ``vt-share`` (0% SLVT), ``layout-figures``, ``bench-latency`` (worst 11 cycles), ``abstract-trial`` (1,289 nets routed with 0 violations) and ``hold-margin``, each of which passed.
+``make LEVEL=rxe512 hold-margin`` read the flow's hold slack after its last repair at most 0.72 ps above this run's (``feedthrough.second_data[343]``, scan input) and at most 5.94 ps above a flat reading with the hand-off SPEF (``feedthrough.second_data[316]``), within the 8 ps margin, so the margin of ``rxe`` holds at 512 states.
+After the views limits were taken down to 1 ps and 3 ps, ``make LEVEL=rxe512 own-checks`` at commit a7af4fe ran every own check of the derivative in turn on the same layout, the hold margin against this run and the abstract trial among them, and all passed.

@@ -9,31 +9,34 @@ DRC is the router's violation count, and in r06 the sign-off deck's markers beyo
 Area is the core area taken by cells and macros, or the cell area where marked.
 Runs r02, r03 and r11 used the RTL and flow of the working tree before they were committed, and their records say what they held.
 
-===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
-run  states       commit   stage reached  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area (um2)
-===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
-r01  384/512/640  7378e7c  synthesis      -         -           -          -         -    cells only
-r02  512          -        detail_place   -221      -1,654,969  -          0 short   -    52% util.
-r03  512          -        fill, GDS      -242.2    -2,212,248  +2.69      0 short   0    36,574
-r04  512          7378e7c  detail_place   +14.2     0           -          -         -    -
-r05  384          cd5e1dc  fill, GDS      +13.7     0           +22.3      0 short   0    29,090
-r06  384          89ca2fc  sign-off       +57.6     0           +5.1       0         0    8,169 cells
-r07  384          6d192ea  mutants        -         -           -          -         -    -
-r08  384          41952ee  GDS, slack     +17.2     0           +21.0      -         -    8,081 cells
-r09  384          41952ee  sign-off       +17.2     0           +21.0      0         0    8,081 cells
-r10  384          58b8936  release run    +17.2     0           +21.0      0         0    8,081 cells
-r11  384          -        slack          +33.5     0           +5.2       0         0    -
-r12  384          a8f05e6  slack, routing +39.6     0           +11.3      0         0    7,741 cells
-r13  384          a8f05e6  sign-off       +39.6     0           +11.3      0         0    7,741 cells
-r14  384          a6be712  clean sign-off +39.6     0           +11.3      0         0    7,741 cells
-r15  384          2091958  fill, GDS      +74.7     0           +12.1      0         0    7,723 cells
-r16  384          2091958  sign-off       +74.7     0           +12.1      0         0    7,723 cells
-r17  384          990418e  release run    +74.7     0           +12.1      0         0    7,723 cells
-r18  384          dba2c5f  clean sign-off +74.7     0           +12.1      0         0    7,723 cells
-r19  512          1df0c37  fill, GDS      +35.2     0           +12.2      0 short   0    36,469
-r20  384          1df0c37  fill, GDS      +74.7     0           +12.1      0         0    7,723 cells
-r21  512          81d8c73  sign-off       +72.6     0           +12.2      0         0    9,902 cells
-===  ===========  =======  =============  ========  ==========  =========  ========  ===  ===========
+===  ===========  =======  ==============  ========  ==========  =========  ========  ===  ===========
+run  states       commit   stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area (um2)
+===  ===========  =======  ==============  ========  ==========  =========  ========  ===  ===========
+r01  384/512/640  7378e7c  synthesis       -         -           -          -         -    cells only
+r02  512          -        detail_place    -221      -1,654,969  -          0 short   -    52% util.
+r03  512          -        fill, GDS       -242.2    -2,212,248  +2.69      0 short   0    36,574
+r04  512          7378e7c  detail_place    +14.2     0           -          -         -    -
+r05  384          cd5e1dc  fill, GDS       +13.7     0           +22.3      0 short   0    29,090
+r06  384          89ca2fc  sign-off        +57.6     0           +5.1       0         0    8,169 cells
+r07  384          6d192ea  mutants         -         -           -          -         -    -
+r08  384          41952ee  GDS, slack      +17.2     0           +21.0      -         -    8,081 cells
+r09  384          41952ee  sign-off        +17.2     0           +21.0      0         0    8,081 cells
+r10  384          58b8936  release run     +17.2     0           +21.0      0         0    8,081 cells
+r11  384          -        slack           +33.5     0           +5.2       0         0    -
+r12  384          a8f05e6  slack, routing  +39.6     0           +11.3      0         0    7,741 cells
+r13  384          a8f05e6  sign-off        +39.6     0           +11.3      0         0    7,741 cells
+r14  384          a6be712  clean sign-off  +39.6     0           +11.3      0         0    7,741 cells
+r15  384          2091958  fill, GDS       +74.7     0           +12.1      0         0    7,723 cells
+r16  384          2091958  sign-off        +74.7     0           +12.1      0         0    7,723 cells
+r17  384          990418e  release run     +74.7     0           +12.1      0         0    7,723 cells
+r18  384          dba2c5f  clean sign-off  +74.7     0           +12.1      0         0    7,723 cells
+r19  512          1df0c37  fill, GDS       +35.2     0           +12.2      0 short   0    36,469
+r20  384          1df0c37  fill, GDS       +74.7     0           +12.1      0         0    7,723 cells
+r21  512          81d8c73  sign-off        +72.6     0           +12.2      0         0    9,902 cells
+r22  512          890cfc2  release run     +72.6     0           +12.2      0         0    9,902 cells
+r23  384          890cfc2  release run     +74.7     0           +12.1      0         0    7,723 cells
+r24  both         2e7b055  clean, GDS      -         -           -          -         -    -
+===  ===========  =======  ==============  ========  ==========  =========  ========  ===  ===========
 
-Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record), r19 the first layout of the derivative ``rxe512`` and its choice of arrangement, r20 the layout of ``rxe`` rebuilt with the flow scripts of both levels, r21 the whole sign-off of ``rxe512``.
+Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record), r19 the first layout of the derivative ``rxe512`` and its choice of arrangement, r20 the layout of ``rxe`` rebuilt with the flow scripts of both levels, r21 the whole sign-off of ``rxe512``, r22 and r23 the release runs of 1.3 for ``rxe512`` and ``rxe``, and r24 both levels rebuilt to GDS from a clean checkout (one record).
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by the sign-off command with ``--record``.

@@ -2,13 +2,51 @@
 
 Marbachi-RXE is a regular-expression match engine for one 25 Gb/s flow group of a 400 Gb/s DPI SmartNIC.
 It takes four payload bytes per clock at 1.0 GHz in ASAP7 and reports every byte at which one of its rules ends.
-Rules are compiled offline into one-hot NFA state chains, held in 12 symbol SRAMs and per-state flops, and 64 flows keep their state in a context store.
-The block is flat (level `rxe`, top `rxe_top`) with 384 states, about 44,000 synthesized cells and 15 SRAM macros, and carries a 512-bit feedthrough of the neighbours' datapath.
+Rules are compiled offline into one-hot NFA state chains, held in symbol SRAMs and per-state flops, and 64 flows keep their state in a context store.
+The block is flat and carries a 512-bit feedthrough of the neighbours' datapath.
+It is built at two sizes from one RTL and one flow: level `rxe` (top `rxe_top`) with 384 states, about 44,000 synthesized cells and 15 SRAM macros, and its derivative `rxe512` (top `rxe512_top`) with 512 states, about 56,000 cells and 19 SRAM macros.
 
-![Placed and routed layout of run r15, 332.64 x 168.48 um, with the cells coloured by unit: the symbol SRAMs in the middle band between the state-group channels, the context and report FIFO SRAMs in the south band](doc/images/rxe_layout.png)
+![Placed and routed layout of rxe512 in run r19, 371.52 x 187.92 um, with the cells coloured by unit: 16 symbol SRAMs in the middle band between the state-group channels, the ingress in the west strip, the context and report FIFO SRAMs in the south band](runs/r19_rxe512_layout.png)
 
-This is release 1.2, and it is **signed off**: the release run of sign-off (`signoff run signoff/rxe.toml --release`, run r17) ended SIGNOFF PASS with 29 checks passed and nothing open.
-Figures below come from the layout of run r15 (RTL frozen at c7b04c3, layout flow of commit 2091958) and its whole sign-off with `--record`, run r16, unless the table says otherwise, and runs r17 and r18 repeated them.
+This is release 1.3.
+Both levels are **signed off**: the release runs of sign-off, `signoff run signoff/rxe512.toml --release` (run r22) and `signoff run signoff/rxe.toml --release` (run r23), both at commit 890cfc2, ended SIGNOFF PASS with 29 checks passed each and nothing open.
+The tables give each level's targets against its measured results, with the run and commit of each figure.
+
+## rxe512, 512 states
+
+Figures come from the layout of run r19 (RTL of c7b04c3 under the wrapper of commit 41c0181, layout flow of commit 1df0c37) and its whole sign-off with `--record`, run r21, at commit 81d8c73, unless the table says otherwise.
+
+| target | limit | measured | source | run, commit |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +72.6 ps | sign-off slack | r21, 81d8c73 |
+| hold at the fast corner | >= 0 | +12.2 ps (func and shift) | sign-off slack | r21, 81d8c73 |
+| AHB clock, asynchronous | 500 MHz | met, crossings bounded at 1.0 ns | sign-off slack, crossings | r21, 81d8c73 |
+| scan shift | 100 MHz | +238.7 ps setup at the slow corner | sign-off slack | r21, 81d8c73 |
+| uncertainty setup / hold | 30 / 8 ps | in the SDC | sign-off sdc | r21, 81d8c73 |
+| port budgets (stream, report, feedthrough, AHB) | 400, 550, 500, 900 ps | met | sign-off sdc and slack | r21, 81d8c73 |
+| port register skew, `clk` | <= 50 ps | 26.3 ps at the slow corner | sign-off clocks | r21, 81d8c73 |
+| SLVT share | <= 32% of cells | 0% (46.1% LVT, 53.9% RVT) | `make LEVEL=rxe512 vt-share` | r19, 1df0c37 |
+| static IR drop | <= 3% per rail | 0.72% VDD, 0.81% VSS | sign-off ir | r21, 81d8c73 |
+| throughput | 4 bytes per cycle net of allowed idles | 4.000 | sign-off bench | r21, 81d8c73 |
+| byte to report latency | <= 11 cycles | 9 typical, 11 worst | sign-off bench and `make bench-latency` | r21, 81d8c73 |
+| feedthrough latency | exactly 2 cycles | 2 in all 12 runs | sign-off bench and `make bench-latency` | r21, 81d8c73 |
+| outline | 2:1 at 50% starting utilization | die 371.52 x 187.92 um, core 367.20 x 183.60 um, 50.2% at the first synthesis | floorplan; die area goal of sign-off | 41c0181; r21, 81d8c73 |
+| cell count | 56,000 planned, at most 84,000 | 55,738 synthesized (buffers and ties aside), 71,126 placed | sign-off size and placement | r21, 81d8c73 |
+| coverage | 90% lines and branches | 100% / 100% | sign-off coverage | r21, 81d8c73 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | sign-off mutants | r21, 81d8c73 |
+| netlist simulation | every run passes from reset | 24 of 24 | sign-off gatesim | r21, 81d8c73 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | sign-off | r21, 81d8c73 |
+| power on the workload | none set | 127.6 mW at the typical corner | sign-off power | r21, 81d8c73 |
+
+`rxe512` is **signed off**: its release run, `signoff run signoff/rxe512.toml --release` (run r22, commit 890cfc2), ended SIGNOFF PASS with 29 checks passed and nothing open, after its whole run with `--record` (run r21) had passed too.
+Its own checks passed on the same layout: the views check on all 1,255 ports with arcs (10,040 arcs), scan shift through all 16 chains, the four-state simulation after reset, VT share, layout figures, both latencies, the hold margin (worst gap 5.9 ps against 8 ps) and a top that places and routes it from its abstract (`make LEVEL=rxe512 own-checks` at commit a7af4fe, on the layout of run r19).
+The plan's known risks at 512 states, with their worst setup slack at the slow corner (run r19): chain links between groups +127.4 ps, byte address from the ingress to the symbol SRAMs +243.3 ps (+296.8 ps to the farthest), context restore +83.9 ps and save +354.8 ps, feedthrough +140.0 ps.
+M6 over the middle pair of a group is the busiest layer over the macros, at up to 36.0% of its tracks.
+
+## rxe, 384 states
+
+Figures come from the layout of run r15 (RTL frozen at c7b04c3, layout flow of commit 2091958) and its whole sign-off with `--record`, run r16, unless the table says otherwise.
+With the flow scripts of both levels the layout of `rxe` is byte for byte that of r15 (runs r20 and r24), so its recorded figures stand, and the release run r23 compared them again.
 
 | target | limit | measured | source | run, commit |
 |---|---|---|---|---|
@@ -19,70 +57,61 @@ Figures below come from the layout of run r15 (RTL frozen at c7b04c3, layout flo
 | uncertainty setup / hold | 30 / 8 ps | in the SDC | sign-off sdc | r16, 2091958 |
 | port budgets (stream, report, feedthrough, AHB) | 400, 550, 500, 900 ps | met | sign-off sdc and slack | r16, 2091958 |
 | port register skew, `clk` | <= 50 ps | 35.7 ps at the slow corner | sign-off clocks | r16, 2091958 |
-| SLVT share | <= 32% of cells | 0% (42.5% LVT, 57.5% RVT) | `make vt-share` | r15, 2091958; r18, dba2c5f |
+| SLVT share | <= 32% of cells | 0% (42.5% LVT, 57.5% RVT) | `make vt-share` | r15, 2091958 |
 | static IR drop | <= 3% per rail | 1.13% VDD, 1.10% VSS | sign-off ir | r16, 2091958 |
-| throughput | 4 bytes per cycle net of allowed idles | 4.000 | sign-off bench | r16, 2091958 |
-| byte to report latency | <= 11 cycles | 9 typical, 11 worst | sign-off bench and `make bench-latency` | r16, 2091958; r18, dba2c5f |
-| feedthrough latency | exactly 2 cycles | 2 in all 12 runs | sign-off bench and `make bench-latency` | r16, 2091958; r18, dba2c5f |
+| throughput | 4 bytes per cycle net of allowed idles | 4.000 | sign-off bench | r23, 890cfc2 |
+| byte to report latency | <= 11 cycles | 9 typical, 11 worst | sign-off bench and `make bench-latency` | r23, 890cfc2 |
+| feedthrough latency | exactly 2 cycles | 2 in all 12 runs | sign-off bench and `make bench-latency` | r23, 890cfc2 |
 | outline | 2:1 at 50% starting utilization | die 332.64 x 168.48 um, core 328.32 x 164.16 um, 49.4% at floorplan | floorplan; die area goal of sign-off | r05, cd5e1dc; r16, 2091958 |
 | cell count | about 48,000 planned, at most 72,000 | 43,711 synthesized (buffers and ties aside), 54,262 placed | sign-off size and placement | r16, 2091958 |
-| coverage | 90% lines and branches | 100% / 100% | sign-off coverage | r17, 990418e |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 (one more proved equivalent) and 17 of 20 | sign-off mutants | r17, 990418e |
-| netlist simulation | every run passes from reset | 24 of 24 | sign-off gatesim | r17, 990418e |
+| coverage | 90% lines and branches | 100% / 100% | sign-off coverage | r23, 890cfc2 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | sign-off mutants | r23, 890cfc2 |
+| netlist simulation | every run passes from reset | 24 of 24 | sign-off gatesim | r23, 890cfc2 |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | sign-off | r16, 2091958 |
 | power on the workload | none set | 100.9 mW at the typical corner | sign-off power | r16, 2091958 |
 
-## Status
+`rxe` is **signed off** again for release 1.3: its release run (run r23, commit 890cfc2) ended SIGNOFF PASS with the bench of 1.3, which checks the outputs from the edge at which the start-up reset acts.
+Its own checks passed on the same layout (`make own-checks` at commit a7af4fe): the RTL equivalence with the first freeze, scan shift, the four-state simulation after reset, VT share, layout figures, both latencies, the views check on all 1,255 ports with arcs, the hold margin (worst gap 7.5 ps against 8 ps) and the abstract trial.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL at full size, the testbench (twelve runs, all passing in Verilator and the four-state simulator), constraints by mode, the layout flow from synthesis to GDS, the hand-off views with their check on every port, a trial top that routes the block from its abstract, the integration notes (`doc/integration.rst`), and the whole sign-off run in both modes.
+## Changes since release 1.2
 
-The RTL was frozen again at commit c7b04c3, with the outline of the first freeze (commit cd5e1dc, die area 56,043.2 um2, which the locked goal holds).
-The one change is the `TABLE_DATA` word write of `rxe_ahb`, written as one constant slice a word where it was an indexed part-select.
-Yosys flattened that part-select, for sign-off's mutant check, into a part-select with a negative signed base, which Verilator 5.046 places at bit 0, so every bench run failed with no mutant on and release 1.1 could not be signed off.
-`make rtl-equivalence` proves the new RTL equal to that of cd5e1dc, every output and every register's next state, and the mutant check now runs.
+Release 1.2 is commit ad9ece3, which still builds as it was.
 
-Run r16, the whole sign-off with `--record` on the r15 layout, failed one check, the netlist simulation: from one random power-up state of the synthesized netlist the bench took a report word at the first clock edge, before the start-up reset had taken effect, which the interface leaves undefined.
-The bench now takes a report word only once its outputs are checked (run record r16), and the release run r17 passed every check, all 24 netlist runs among them.
-From a clean checkout of commit dba2c5f with an empty build folder, `make signoff` rebuilt every result in 63 minutes, gave the same netlist and DEF byte for byte, ended SIGNOFF PASS with 29 checks passed, and every own check passed (run r18).
+- The derivative `rxe512` is added: its locked limits, the wrapper `rtl/rxe512_top.sv`, `designs/rxe512.json` and `signoff/rxe512.toml`. The outline follows from its first synthesis by the rule of `rxe` (55,928 cells, commit 41c0181). The make targets take `LEVEL=rxe512`, with `rxe` the default, and one set of flow scripts and own checks serves both levels, finding the core's instance path below the wrapper by query.
+- Placement at 512 states compared the west ingress strip with the ingress at the west end of the north band. The strip met fill and timing (rows beside the read pins 22.9 to 26.0% full, setup +19.8 ps, 106 congestion edges against 396), so both levels keep the arrangement of `rxe` (run r19).
+- The layout of `rxe` is unchanged: with the scripts of both levels its netlist and the DEF of every stage are byte-identical to those of run r15 (run r20).
+- The bench selects its design under test by the define `RXE_DUT`, reads the replay case of the size that the `STATES` register gives, and derives from the size the directed steps that were set for 384 states. It checks `in_ready` and `rep_valid` from the edge at which the start-up reset acts, where it waited for edge 40, and fails on a report word emitted after that reset. The backpressure run holds its first words to the 9 edges of a flow without writes.
+- `make risk-paths` reports the slack and track use of the plan's known risks on a final layout (record r19).
+- The views check looks up an output arc at the outside load plus the pin's own capacitance. The 2.9 ps optimism of the `ft_out_data` late arcs was the lookup's, not the views', and the check now allows 1 ps of optimism and 3 ps of pessimism, where it allowed 3 and 18 ps.
+- CI also synthesizes `rxe512` and runs its early sign-off on the synthesized netlist and its function checks.
+- The integration notes give the causes of the `clk` port register skew of r15 (the tree builder sized the feedthrough's first-stage gate faster for the r15 netlist) and of the shift-mode setup figure (a crossing held by its 1,000 ps maximum delay), and a section on the derivative.
 
-Open:
-- The review of the plan asks for the state logic to spread over the full band height, which cost timing, so each group's logic stays in its own channels (run r05).
-- Four mutants survive sign-off's check, within its bars, and no test answers them (run record r16): the report FIFO's SRAM write enable stuck at 1 behaves as equivalent under the memory model, one reload of the AHB settle counter changes only the wait-state count, which the interface leaves open, one needs an AHB-Lite protocol violation, and bit 27 of the beat counter needs 2^27 beats.
-- The layout flow's own timer reads a gate with one net on two inputs as switching together, and sign-off one input at a time. The hand-off views are now written with the latter, but the flow's repair still uses the former, and its effect on repair was not measured.
-- A top that times the block flat from the hand-off SPEF, which the layout tool extracts, reads inner hold up to 7.5 ps below the flow (run r15), within the hold margin of 8 ps by 0.5 ps. The hand-off SPEF gives port slacks up to 22.6 ps (setup, AHB-Lite outputs) and 5.6 ps (hold, report outputs) away from sign-off's extraction.
-- The late arcs of the feedthrough outputs in the timing views are up to 2.9 ps optimistic against the block's timing (`ft_out_data[206]`, slow corner, r15 views), against the 3 ps that the views check allows, and the cause was not found.
-- The pin placer places the pins within their regions by the netlist's connections, so the r15 netlist moved 257 signal pins along their edges against r12; a top takes the pin positions from the views of the layout that it instantiates.
+## Open
 
-## Release 1.2
-
-| item | value |
-|---|---|
-| commit | the commit of this README; RTL at c7b04c3, layout flow at 2091958 |
-| runs | r15 (layout), r16 (whole sign-off with `--record`: SIGNOFF FAIL on the netlist simulation, since answered), r17 (`--release`: SIGNOFF PASS), r18 (clean checkout, `make signoff`: SIGNOFF PASS, own checks pass) |
-| views, built by `make views` into `build/rxe` | GDS, LEF abstract, netlist with and without supply pins, Liberty at the slow and fast corners with the 5% derate in their clock-to-output arcs, SPEF with its extraction rules, SDC of the `func` and `shift` modes, pin table |
-| integration notes | `doc/integration.rst` |
-
-Changes since release 1.1 (commit 6b5e077, which still builds as it was):
-- The `TABLE_DATA` word write is written as a constant slice a word (RTL freeze at c7b04c3), and `make rtl-equivalence` proves the RTL equal to that of cd5e1dc. Sign-off's mutant check runs and passes, so its pending row and the own mutant check that stood in for it (`make mutants-own`, its script and tests) are gone.
-- The bench is sharper on three survivors: every START, SELF and END word is written with a value of its own and read back, every pair of 16-state segments is swept in each group and lane, and group hit counts about the powers of two exercise the report prefix carries. A core reset now also lands while a core request is raised. Coverage rose to 100% of lines and branches.
-- The bench takes no report word before the start-up reset has taken effect. Run r16 failed the netlist simulation because one random power-up state of the synthesized netlist showed the report FIFO's output valid before the reset synchronizer had set, and the interface leaves the power-up state undefined.
-- The layout was built again from synthesis (run r15): hold buffers 462 to 368, placed cells 54,722 to 54,262, setup +39.6 to +74.7 ps, hold +11.3 to +12.1 ps, IR drop 1.61% to 1.13%; area, power and wire length within 0.3%.
-- The eco stage reads the extracted wires before its constraints, so that its port reference is picked as sign-off picks it, and the clock tree stage lists the nets that its hold split changes.
-- `make views` compares every arc of every port but the clocks at both corners, and each view is written with the inputs of a gate that share one net timed one at a time. The early falling arc of `hrdata[8]`, 23.7 ps pessimistic in the r12 views, came within 1.3 ps of the block when those views were written again, and the r15 views pass the check on all 1,255 ports.
-- The integration notes warn a top that Verilator 5.046 misreads an indexed part-select with a negative signed base (`tests/cases/part_select_negative_base.v`).
+- The record of `rxe` was not written again in this release. Its layout and its bench figures did not change, the bench's runs give the same figures, and its release run compared them with the rows that run r16 wrote.
+- No `make signoff` of either level ran from a clean checkout in this release. A fresh clone of commit 2e7b055 with an empty build folder and home folder passed `.ci/run`, and then rebuilt both levels to GDS, whose netlists and DEFs of every stage are byte-identical to those that the release runs judged; its GDS files differ only in their date fields. No whole sign-off or own check ran in that clone.
+- Five mutants survive sign-off's check, within its bars, and no test answers them. At 384 states: the report FIFO's SRAM write enable stuck at 1, which the memory model makes equivalent, one reload of the AHB settle counter that changes only the wait-state count, which the interface leaves open, one that needs an AHB-Lite protocol violation, and bit 27 of the beat counter, which needs 2^27 beats (run record r16). At 512 states the draw differs: `!request` dropped from the request raise of `rxe_ahb` reloads the request registers only from values that an AHB-Lite master holds (run record r21).
+- The layout flow's own timer reads a gate with one net on two inputs as switching together, and sign-off one input at a time. The views are written with the latter, but the flow's repair still uses the former, and its effect on repair was not measured.
+- A top that times `rxe` flat from the hand-off SPEF reads inner hold up to 7.5 ps below the flow (run r15), within the hold margin of 8 ps by 0.5 ps; at `rxe512` the gap is 5.9 ps (run r21). The hand-off SPEF gives port slacks of `rxe` up to 22.6 ps (setup, AHB-Lite outputs) and 5.6 ps (hold, report outputs) away from sign-off's extraction, and this was not measured at `rxe512`.
+- The `clk` port register skew follows the size that the tree builder gives the feedthrough's first-stage clock gate, which the flow does not set (35.7 ps at `rxe`, 26.3 ps at `rxe512`, limit 50 ps).
+- The pin placer places the pins within their regions by the netlist's connections, so a top takes the pin positions of each level from that level's pin table.
 
 Known limitations:
 - The SRAMs have typical-only timing views and abstract power figures, so their paths, the power and the IR drop are estimates.
 - The views' clock tree paths carry no derate, and a top that reads the derated views must not derate the instance again. No top's timer has read the views.
-- The LEF abstract obstructs M9 over the whole outline, so a top connects to its supply straps from the Pad layer; a top grid that ends at M9 cannot reach them.
-- The report latency is exactly at its limit of 11 cycles in the worst case.
-- The block has 15 SRAM macros, against the 19 of the headline, because it is built at 384 states, the size nearest the planned cell count (run r01).
+- The LEF abstract obstructs M9 over the whole outline, so a top connects to its supply straps from the Pad layer.
+- The report latency is exactly at its limit of 11 cycles in the worst case, at both levels.
 - No capture mode, test patterns or fault coverage exist for the scan chains.
 
 ## Building and testing
 
 The test command is `make test`, which `.ci/run` calls.
-It runs `signoff run signoff/rxe.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its stage checks, the floorplan check, the equivalence check of the placed netlist against the RTL, the early sign-off on the placed DEF, and the tests of the model and of the own checks.
+For `rxe` it runs `signoff run signoff/rxe.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its stage checks, the floorplan check, the equivalence check of the placed netlist against the RTL and the early sign-off on the placed DEF.
+For `rxe512` it synthesizes the derivative, runs the early sign-off on its synthesized netlist and the same function checks.
+It then runs the tests of the model and of the own checks.
+A fresh clone with an empty home folder passed `.ci/run` in 502 s.
+
+Every target takes `LEVEL=rxe512` for the derivative, and builds `rxe` without it.
 
 | command | result |
 |---|---|
@@ -90,15 +119,17 @@ It runs `signoff run signoff/rxe.toml --only lock,design,bench,coverage,mutants`
 | `make synth` | the synthesized netlist and its cell count by unit |
 | `make gds` | the layout to its final database and GDS |
 | `make views` | the hand-off views of the final layout and their check |
-| `make signoff` | everything from synthesis to GDS, the views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from synthesis to GDS, the views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` renews the level's rows of `runs/signoff.csv`) |
+| `make signoff-all` | `make signoff` of `rxe` and then of `rxe512` |
 | `make own-checks` | the project's checks beyond the sign-off command |
-| `make rtl-equivalence` | the proof that the RTL equals the RTL of the first freeze, commit cd5e1dc |
+| `make rtl-equivalence` | the proof that the RTL of `rxe` equals the RTL of the first freeze, commit cd5e1dc |
+| `make risk-paths` | slack and track use of the plan's known risks on the final layout |
 | `make scan-hold-paths` | the scan-input hold paths of the final layout, by how each link shares its clock |
 | `make hold-buffers` | the final layout's hold buffers by the paths that they delay |
 | `make port-clocks` | the clock arrival at each port's registers against the port reference, by corner |
 | `make hold-margin` | the flow's hold slack against the last sign-off run's, endpoint by endpoint, held to the hold margin |
 | `make abstract-trial` | a top that places and routes the block from its LEF abstract, outside CI |
-| `make picture` | the layout picture above |
+| `make picture` | a layout picture of the level |
 
 A stage is redone when the content of its inputs or the thread count changes, so `build/` may be kept between checkouts.
 The flow needs the installed `signoff` command, the four tools listed in `tools/README.rst`, OpenROAD, Yosys and Verilator, the ASAP7 platform under `$FLOW_HOME`, and Python 3 with pytest.
@@ -107,12 +138,13 @@ The flow needs the installed `signoff` command, the four tools listed in `tools/
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, and the derivative's wrapper |
+| `designs/` | the design file of the derivative (`design.json` at the root is that of `rxe`) |
 | `tb/` | the testbench, its scan and reset benches, and behavioural models of the SRAM macros and the clock-gate cell |
-| `model/`, `tests/` | reference model, rule compiler, case generator and their tests, and the tests of the own checks; `tests/cases/` holds generated inputs and the smallest case of the part-select fault |
-| `constraints/` | SDC for the func and shift modes |
+| `model/`, `tests/` | reference model, rule compiler, case generator and their tests, and the tests of the own checks; `tests/cases/` holds generated inputs, among them the replay cases of both sizes, and the smallest case of the part-select fault |
+| `constraints/` | SDC for the func and shift modes, shared by both levels |
 | `flow/`, `scripts/` | one layout script per stage, the hand-off views, the floorplan check and the own checks |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | the locked limits and the sign-off configuration |
+| `signoff/` | the locked limits and the sign-off configuration of each level |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the runs table and a record of each run |
