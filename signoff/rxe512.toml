@@ -58,10 +58,3 @@ reason = "AHB-Lite sideband inputs that this slave does not use, and IDLE and BU
 what = "unread_input"
 names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
 reason = "the register map decodes haddr[11:0], and the upper address bits select the slave in the fabric's decoder"
-
-# outline fixed with the first synthesis of the derivative: 2:1 core at 50% starting utilization, 367.20 x 183.60 um,
-# in a 371.52 x 187.92 um die
-[[goal]]
-figure = "die_area_um2"
-min = 69816.0
-max = 69816.1
