@@ -1,6 +1,7 @@
 import enum
 
 ID_VALUE = 0x5258_4501
+ID_VALUE_FLOW_CLEAR = 0x5258_4502
 LEGAL_STATES = (384, 512, 640)
 GROUP_STATES = 128
 LANES = 4
@@ -15,6 +16,7 @@ ADDRESS_STATES = 0x004
 ADDRESS_STATUS = 0x008
 ADDRESS_TABLE_DATA = 0x010
 ADDRESS_TABLE_CMD = 0x020
+ADDRESS_FLOW_CLEAR = 0x024
 ADDRESS_BEAT_COUNT = 0x030
 ADDRESS_REPORT_COUNT = 0x034
 ADDRESS_START = 0x100
@@ -22,6 +24,7 @@ ADDRESS_SELF = 0x200
 ADDRESS_END = 0x300
 
 STATUS_CORE_RESET = 1 << 0
+FLOW_MASK = 0x3F
 
 CONFIG_KINDS = {ADDRESS_START: "start", ADDRESS_SELF: "self", ADDRESS_END: "end"}
 
@@ -82,10 +85,13 @@ class BeatResult:
 
 
 class Engine:
-    def __init__(self, states=512):
+    # flow_clear selects the register map of the ECO levels, with FLOW_CLEAR and its ID
+    def __init__(self, states=512, flow_clear=False):
         if states not in LEGAL_STATES:
             raise ValueError(f"STATES must be one of {LEGAL_STATES}, not {states}")
         self.states = states
+        self.flow_clear = flow_clear
+        self.identity = ID_VALUE_FLOW_CLEAR if flow_clear else ID_VALUE
         self.groups = states // GROUP_STATES
         self.config_words = states // 32
         self.mask = (1 << states) - 1
@@ -143,6 +149,8 @@ class Engine:
     def _is_core(self, offset):
         if offset in (ADDRESS_TABLE_CMD, ADDRESS_BEAT_COUNT, ADDRESS_REPORT_COUNT):
             return True
+        if offset == ADDRESS_FLOW_CLEAR and self.flow_clear:
+            return True
         return self._config_word(offset) is not None
 
     def write(self, address, data, size=2):
@@ -158,6 +166,8 @@ class Engine:
             self.table_data[(offset - ADDRESS_TABLE_DATA) >> 2] = data
         elif offset == ADDRESS_TABLE_CMD:
             self._table_command(data & 0xFF, (data >> 8) & 0x7)
+        elif offset == ADDRESS_FLOW_CLEAR and self.flow_clear:
+            self._clear_flow(data & FLOW_MASK)
         elif self._config_word(offset) is not None:
             kind, word = self._config_word(offset)
             self._config_write(kind, word, data)
@@ -172,7 +182,7 @@ class Engine:
             return Response.ERROR, None
 
         if offset == ADDRESS_ID:
-            return Response.OKAY, ID_VALUE
+            return Response.OKAY, self.identity
         if offset == ADDRESS_STATES:
             return Response.OKAY, self.states
         if offset == ADDRESS_STATUS:
@@ -204,6 +214,13 @@ class Engine:
         field = ((1 << GROUP_STATES) - 1) << shift
         self.accept[byte] = (self.accept[byte] & ~field) | (row << shift)
         self.defined[byte] |= 1 << group
+
+    # the clear falls between two beats, so a save ahead of it is dropped and one behind it stands
+    def _clear_flow(self, flow):
+        self.context.pop(flow, None)
+        if flow == self.current_flow:
+            self.vector = 0
+        self.allowed_cycles += 1
 
     def _config_vector(self, kind):
         return {"start": self.start, "self": self.self_loop, "end": self.end}[kind]

@@ -277,6 +277,135 @@ def test_report_count():
     assert engine.read(0x034) == (OKAY, 4)
 
 
+# flow clear
+
+ABC = 2 << 22
+
+
+def rule_abc(engine):
+    set_state(engine, 0, "a", start=True)
+    set_state(engine, 1, "b")
+    set_state(engine, 2, "c", end=True)
+
+
+def abc_engine(states=512, flow_clear=True):
+    engine = Engine(states, flow_clear=flow_clear)
+    for group in range(states // 128):
+        for character in "abcx":
+            load_row(engine, group, ord(character), 0)
+    rule_abc(engine)
+    return engine
+
+
+@pytest.mark.parametrize("states", [384, 512])
+def test_identity_by_level(states):
+    assert Engine(states).read(0x000) == (OKAY, 0x5258_4501)
+    assert Engine(states, flow_clear=True).read(0x000) == (OKAY, 0x5258_4502)
+    assert Engine(states, flow_clear=True).read(0x004) == (OKAY, states)
+
+
+def test_flow_clear_register():
+    engine = abc_engine()
+    assert engine.read(0x024) == (OKAY, 0)
+    assert engine.write(0x024, 0x3F) is OKAY
+    assert engine.read(0x024) == (OKAY, 0)
+    assert engine.write(0x026, 1) is ERROR
+    assert engine.write(0x024, 1, size=1) is ERROR
+
+    engine.assert_core_reset()
+    assert engine.write(0x024, 5) is ERROR
+    assert engine.read(0x024) == (ERROR, None)
+    assert engine.read(0x000) == (OKAY, 0x5258_4502)
+    engine.release_core_reset()
+
+    rule_abc(engine)
+    engine.beat(word_of("xxab"), flow=5, sop=True, eop=True)
+    engine.beat(word_of("xxxx"), flow=6, sop=True, eop=True)
+    assert engine.write(0x024, 5) is OKAY
+    assert engine.beat(word_of("cxxx"), flow=5, sop=True, eop=True).reports == []
+
+
+@pytest.mark.parametrize("flow_clear", [False, True])
+def test_recycled_flow(flow_clear):
+    engine = abc_engine(flow_clear=flow_clear)
+    engine.beat(word_of("xxab"), flow=5, sop=True, eop=True)
+    engine.beat(word_of("xxab"), flow=6, sop=True, eop=True)
+    assert engine.write(0x024, 5) is OKAY
+    assert engine.read(0x024) == (OKAY, 0)
+
+    result = engine.beat(word_of("cxxx"), flow=5, sop=True, eop=True)
+    assert result.flow_change
+    assert result.reports == ([] if flow_clear else [ABC | (5 << 16)])
+    assert engine.beat(word_of("cxxx"), flow=6, sop=True, eop=True).reports == [ABC | (6 << 16)]
+
+
+def test_clear_ignores_upper_bits():
+    engine = abc_engine()
+    engine.beat(word_of("xxab"), flow=37, sop=True, eop=True)
+    engine.beat(word_of("xxxx"), flow=0, sop=True, eop=True)
+    assert engine.write(0x024, 0xFFFF_FFC0 | 37) is OKAY
+    assert engine.beat(word_of("cxxx"), flow=37, sop=True, eop=True).reports == []
+
+
+def test_save_behind_clear_stands():
+    engine = abc_engine()
+    engine.beat(word_of("xxab"), flow=5, sop=True, eop=True)
+    engine.beat(word_of("xxxx"), flow=6, sop=True, eop=True)
+    assert engine.write(0x024, 5) is OKAY
+    engine.beat(word_of("xxab"), flow=5, sop=True, eop=True)
+    engine.beat(word_of("xxxx"), flow=6, sop=True, eop=True)
+    assert engine.beat(word_of("cxxx"), flow=5, sop=True, eop=True).reports == [ABC | (5 << 16)]
+
+
+def test_clear_of_current_flow_mid_packet():
+    engine = abc_engine()
+    engine.beat(word_of("xxab"), flow=9, sop=True)
+    assert engine.write(0x024, 9) is OKAY
+    result = engine.beat(word_of("cabc"), eop=True)
+    assert result.processed and result.offset == 4
+    assert result.reports == [ABC | (9 << 16) | 7]
+    assert engine.current_flow == 9
+
+    engine.beat(word_of("xxab"), flow=9, sop=True)
+    assert engine.write(0x024, 9) is OKAY
+    engine.beat(word_of("xxxx"), flow=10, sop=True, eop=True)
+    assert engine.beat(word_of("cxxx"), flow=9, sop=True, eop=True).reports == []
+    assert engine.read(0x030) == (OKAY, 5)
+
+
+def test_clear_of_current_flow_between_packets():
+    engine = abc_engine()
+    engine.beat(word_of("xxab"), flow=9, sop=True, eop=True)
+    assert engine.write(0x024, 9) is OKAY
+    result = engine.beat(word_of("cxxx"), flow=9, sop=True, eop=True)
+    assert not result.flow_change and result.reports == []
+    assert engine.beat(word_of("xabc"), flow=9, sop=True, eop=True).reports == [ABC | (9 << 16) | 3]
+
+
+def test_clear_of_flow_never_saved():
+    engine = abc_engine()
+    engine.beat(word_of("xxab"), flow=9, sop=True, eop=True)
+    engine.beat(word_of("xxab"), flow=12, sop=True, eop=True)
+    assert engine.write(0x024, 40) is OKAY
+    assert engine.write(0x024, 40) is OKAY
+    result = engine.beat(word_of("cxxx"), flow=40, sop=True, eop=True)
+    assert result.flow_change and result.reports == []
+    assert engine.beat(word_of("cxxx"), flow=9, sop=True, eop=True).reports == [ABC | (9 << 16)]
+    assert engine.beat(word_of("cxxx"), flow=12, sop=True, eop=True).reports == [ABC | (12 << 16)]
+
+
+def test_clear_costs_one_cycle():
+    engine = abc_engine()
+    before = engine.allowed_cycles
+    assert engine.write(0x024, 3) is OKAY
+    assert engine.allowed_cycles - before == 1
+
+    frozen = abc_engine(flow_clear=False)
+    before = frozen.allowed_cycles
+    assert frozen.write(0x024, 3) is OKAY
+    assert frozen.allowed_cycles == before
+
+
 # throughput rule
 
 def test_allowed_cycles():
