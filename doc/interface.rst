@@ -5,6 +5,7 @@ Marbachi-RXE scans the payload bytes of one flow group against a set of rules an
 This document gives what is seen at the ports and through the registers of ``rxe_top``, and of ``rxe512_top``, which wraps it.
 The parameter ``STATES`` sets the number of NFA states.
 The RTL takes 384, 512 or 640, and the block is built at 384 states as level ``rxe`` and at 512 states as level ``rxe512`` (section Levels).
+The levels ``rxe_eco`` and ``rxe512_eco`` are those two layouts changed by a functional ECO, which adds the register ``FLOW_CLEAR`` and the hold of a transfer in the reset tail of the AHB-Lite port.
 
 Ports
 -----
@@ -204,7 +205,7 @@ Within a packet the engine takes one beat per cycle while ``rep_ready`` is high,
 
 * at most two for each flow change (the design takes none for a lone flow change and one between two flow changes on adjacent beats);
 * ``ceil(n/2) - 1`` for each beat that ends ``n`` > 2 rules, since two reports leave per cycle;
-* one for each table or configuration write, when it enters the pipeline.
+* one for each table or configuration write and each ``FLOW_CLEAR`` write, when it enters the pipeline.
 
 The first report word of a beat is accepted on ``rep_data`` at most 11 ``clk`` edges after the edge on which the beat was accepted.
 This holds when ``rep_ready`` has been high from 16 cycles before the beat was accepted until its word is taken, and no beat that was accepted earlier and still had a report word to give ended more than two rules.
@@ -249,8 +250,8 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - ``ID``
      - RO
      - hclk
-     - ``0x5258_4501``
-     - identifies the block
+     - see below
+     - identifies the block and its register map, ``0x5258_4501`` at ``rxe`` and ``rxe512`` and ``0x5258_4502`` at ``rxe_eco`` and ``rxe512_eco``
    * - 0x004
      - ``STATES``
      - RO
@@ -275,6 +276,12 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - core
      - 
      - bits [7:0] byte value ``b``, bits [10:8] group ``g``; writes ``TABLE_DATA0`` to ``TABLE_DATA3`` as row ``b`` of group ``g``; reads as zero
+   * - 0x024
+     - ``FLOW_CLEAR``
+     - WO
+     - core
+     - 
+     - ``rxe_eco`` and ``rxe512_eco`` only; bits [5:0] flow ``f``; drops the saved context of ``f`` (section Flow clear); bits [31:6] are ignored; reads as zero
    * - 0x030
      - ``BEAT_COUNT``
      - RO
@@ -307,7 +314,8 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - ``end`` bits, as ``START``
 
 A ``TABLE_CMD`` write with ``g`` >= ``STATES``/128 has no effect and costs no idle cycle.
-A read of ``TABLE_CMD`` is a core access that returns zero.
+A read of ``TABLE_CMD`` is a core access that returns zero, and so is a read of ``FLOW_CLEAR`` at the levels that have it.
+At ``rxe`` and ``rxe512``, 0x024 is an unlisted address.
 Writes to ``ID``, ``STATES``, ``STATUS``, ``BEAT_COUNT`` and ``REPORT_COUNT`` are ignored.
 ``START``, ``SELF`` and ``END`` words at ``w`` >= ``STATES``/32 are unlisted addresses.
 The symbol tables keep their contents through both resets and are undefined at power-up, so software loads every row that it uses.
@@ -321,8 +329,8 @@ Accesses to registers of the ``hclk`` domain complete with no wait state.
 An access to a register of the core domain crosses to ``clk`` by a request and acknowledge handshake, and ``hreadyout`` is low while it waits, typically 5 to 9 ``hclk`` cycles.
 
 A core write is posted: it completes when the core has accepted it, and it is applied later.
-A table or configuration write travels down the pipeline in the place of one beat.
-It falls between two beats of the stream: beats before it use the old contents and beats after it the new, for the symbol rows and for the ``start``, ``self`` and ``end`` bits alike.
+A table, configuration or ``FLOW_CLEAR`` write travels down the pipeline in the place of one beat.
+It falls between two beats of the stream: beats before it use the old contents and beats after it the new, for the symbol rows, for the ``start``, ``self`` and ``end`` bits and for the saved contexts alike.
 Every beat accepted before the write's AHB transfer started comes before it, and every beat accepted after the transfer completed comes after it.
 Beats accepted while the transfer waited may fall on either side.
 A read of ``BEAT_COUNT`` or ``REPORT_COUNT`` returns the value of the cycle after the one in which the core takes the request.
@@ -339,6 +347,30 @@ If the core domain is reset while a core access waits, that access ends with an 
 An access that completes within about three ``clk`` and three ``hclk`` cycles of the core reset may instead end with OKAY, having taken effect before the reset cleared it.
 Local registers are not affected by a core reset.
 
+Flow clear
+----------
+
+A write of flow ``f`` to ``FLOW_CLEAR`` drops the saved context of ``f``.
+The next restore of ``f`` then gives all zeros, as for a flow never saved since the core reset.
+Other flows, the symbol tables and the ``start``, ``self`` and ``end`` bits are not changed.
+Software clears a flow before it gives the flow ID to a new connection, so that no match begun in the old connection is reported in the new one.
+
+The write is posted and falls between two beats of the stream (section Local and core accesses), and a flow change takes its place in that order with its SOP beat.
+A flow change ahead of the clear that saves ``f`` is applied first, and its save is dropped.
+A flow change behind the clear that saves ``f`` stores its state as usual, and a later restore returns that state.
+Until such a save, a flow change to ``f`` behind the clear restores all zeros, also on the beat directly behind it.
+No beat is held for the clear beyond its own idle cycle (section Throughput and latency).
+
+When ``f`` is the current flow, the state vector is cleared between the two beats, and the packet goes on.
+Beats of the packet behind the clear match from an empty state, keep their byte offsets and are counted as before.
+``f`` stays the current flow, so its next SOP is not a flow change, and the state is saved as usual at the next flow change.
+A clear of the current flow between packets acts in the same way on the packet that follows.
+A clear of a flow that is neither current nor saved has no effect.
+
+A ``FLOW_CLEAR`` write follows the rules of every core access.
+It waits until earlier core writes have been applied, it ends with ERROR and no effect after waiting 256 ``hclk`` cycles, and it ends with ERROR while the core domain is in reset.
+Under long report back-pressure a second clear can therefore end with ERROR, and software that clears flows during traffic must repeat a clear that ended with ERROR.
+
 Resets
 ------
 
@@ -349,8 +381,9 @@ Every register that has a reset is reset synchronously.
 Count the rising edges of a domain's clock from the first one after its pin changes.
 The core domain is in reset from the third edge after ``rst_n`` falls: its registers take their reset values on the fourth, and ``in_ready`` and ``rep_valid`` are low from the third.
 It leaves reset on the eleventh edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it, and its registers act normally from the twelfth.
-The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and a transfer whose address phase is sampled on the fourth edge after ``hresetn`` rises, or later, is handled.
+The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and it leaves reset on the fourth edge after ``hresetn`` rises.
 In this document a domain is in reset between those edges.
+The first three edges after ``hresetn`` rises, on which the pin is high and the domain is still in reset, are the reset tail.
 
 A core reset clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
 A beat accepted on the first three edges after ``rst_n`` falls may be dropped.
@@ -360,7 +393,11 @@ After the reset the engine is outside a packet and no flow is current.
 
 An AHB reset resets the ``hclk`` side only, and traffic on ``clk`` continues.
 A core access in flight when it asserts may or may not take effect.
-While the ``hclk`` domain is in reset, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
+While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
+At ``rxe_eco`` and ``rxe512_eco``, a transfer whose address phase is sampled in the reset tail is held.
+``hreadyout`` is low in its data phase until the domain has left reset, and the access is then performed as any access after the reset, so its response, read data and effect are those of an access made at that time.
+At ``rxe`` and ``rxe512`` such a transfer is ignored with OKAY, as during the reset, so a write in the reset tail is lost.
+A transfer whose address phase is sampled on the fourth edge after ``hresetn`` rises, or later, is handled at every level.
 A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the domain enters reset.
 After the reset, the first core access waits until the handshake from before the reset has finished.
 It also waits, as any core access does, until a write that the core accepted before the reset has been applied, since the ``hclk`` side reads that from the core.
@@ -373,29 +410,45 @@ A beat offered in the first cycle after the core domain leaves reset is accepted
 Order of requests that meet
 ---------------------------
 
-=====================================================  ===============================================================================
-requests                                               outcome
-=====================================================  ===============================================================================
-table or configuration write during traffic            takes effect between two beats, as above
-table write to a row that a held beat has read         the held beat keeps the contents it read; the write applies to later beats
-two core writes back to back                           both applied, in order; the second waits for the first
-read after write to the same core register             returns the written value
-flow change while reports back-pressure the engine     the save and the restore keep their order; nothing is lost
-two flow changes on adjacent beats                     one idle cycle between them; the second restores the state saved by the first when they name the same flow
-flow IDs 0 and 63                                      ordinary flows
-byte offset past 65,535                                wraps to 0 within the packet
-``rep_ready`` low with the FIFO full                   ``in_ready`` low until words leave; no report is lost
-core access while the core domain is in reset          ERROR, no effect
-core access that waits 256 ``hclk`` cycles             ERROR, no effect
-core reset while a core access waits                   ERROR; the access may or may not have taken effect
-AHB reset while a core access waits                    the access may or may not take effect; the next core access waits for the handshake to finish
-=====================================================  ===============================================================================
+Rows that name ``FLOW_CLEAR`` or the reset tail hold at ``rxe_eco`` and ``rxe512_eco``.
+
+==============================================================  =====================================================================================================================================================================================
+requests                                                        outcome
+==============================================================  =====================================================================================================================================================================================
+table or configuration write during traffic                     takes effect between two beats, as above
+table write to a row that a held beat has read                  the held beat keeps the contents it read; the write applies to later beats
+two core writes back to back                                    both applied, in order; the second waits for the first
+read after write to the same core register                      returns the written value
+flow change while reports back-pressure the engine              the save and the restore keep their order; nothing is lost
+two flow changes on adjacent beats                              one idle cycle between them; the second restores the state saved by the first when they name the same flow
+flow IDs 0 and 63                                               ordinary flows
+byte offset past 65,535                                         wraps to 0 within the packet
+``rep_ready`` low with the FIFO full                            ``in_ready`` low until words leave; no report is lost
+core access while the core domain is in reset                   ERROR, no effect
+core access that waits 256 ``hclk`` cycles                      ERROR, no effect
+core reset while a core access waits                            ERROR; the access may or may not have taken effect
+AHB reset while a core access waits                             the access may or may not take effect; the next core access waits for the handshake to finish
+``FLOW_CLEAR`` of the current flow mid-packet                   the state vector is cleared between two beats; later beats of the packet match from an empty state; the flow stays current and is saved at its next flow change
+``FLOW_CLEAR`` of the current flow between packets              the next SOP of that flow is not a flow change and starts from an empty state
+``FLOW_CLEAR`` of ``f``, then an SOP of ``f`` on the next beat  the SOP restores all zeros; no beat is held for the clear
+``FLOW_CLEAR`` of ``f`` behind a flow change that saves ``f``   the save lands first and is dropped; the next restore of ``f`` gives all zeros
+flow change that saves ``f`` behind a ``FLOW_CLEAR`` of ``f``   the save stands; the next restore of ``f`` returns it
+``FLOW_CLEAR`` among flow changes on adjacent beats             the clear costs its own idle cycle and no more; the first word of a beat behind them is taken within 11 edges
+two ``FLOW_CLEAR`` writes back to back                          both applied, in order; the second waits for the first
+two ``FLOW_CLEAR`` writes under report back-pressure            the first is taken; the second waits with ``hreadyout`` low and, if the pipeline does not move, ends with ERROR after 256 ``hclk`` cycles with no effect; it is applied when repeated
+``FLOW_CLEAR`` of a flow never saved                            no effect; the flow restores all zeros
+``FLOW_CLEAR`` while the core domain is in reset                ERROR, no effect
+``FLOW_CLEAR`` in the first cycle after a core reset            waits, or ends with ERROR while the ``hclk`` side still sees the core domain in reset; every flow restores all zeros either way
+``FLOW_CLEAR`` in the first cycle after an AHB reset            waits until the handshake from before the reset has finished and earlier writes have been applied, then is applied
+transfer in the reset tail after ``hresetn`` rises              held with ``hreadyout`` low until the ``hclk`` domain leaves reset, then performed; ignored with OKAY at ``rxe`` and ``rxe512``
+==============================================================  =====================================================================================================================================================================================
 
 Levels
 ------
 
-The two levels have the same ports, register map and behaviour.
-They differ in ``STATES`` and in what follows from it.
+The four levels have the same ports and clocks.
+``rxe`` and ``rxe512`` differ in ``STATES`` and in what follows from it.
+``rxe_eco`` has the top module and the size of ``rxe``, and ``rxe512_eco`` those of ``rxe512``.
 
 ==============================================  ============  ==============
 item                                            ``rxe``       ``rxe512``
@@ -408,4 +461,14 @@ words ``w`` of ``START``, ``SELF`` and ``END``  0 to 11 (12)  0 to 15 (16)
 context store, bits a flow                      384           512
 ==============================================  ============  ==============
 
-Software and testbenches read ``STATES`` to learn the level, since ``ID`` is the same at both.
+The ECO levels differ from the levels that they change only in the items below.
+
+=================================================  ===========================  ==============================
+item                                               ``rxe`` and ``rxe512``       ``rxe_eco`` and ``rxe512_eco``
+=================================================  ===========================  ==============================
+``ID`` register                                    ``0x5258_4501``              ``0x5258_4502``
+``FLOW_CLEAR`` at 0x024                            unlisted address             core register
+transfer sampled in the reset tail of ``hresetn``  ignored with OKAY            held, then performed
+=================================================  ===========================  ==============================
+
+Software and testbenches read ``ID`` to learn whether ``FLOW_CLEAR`` is present and ``STATES`` to learn the size.
