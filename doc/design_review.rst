@@ -6,10 +6,12 @@ The reviews worked on the plan at 512 states, and the figures in the failing cas
 Each row gives a case that failed on the plan as written, and the fix that the design plan now carries.
 Findings R1 to R8 come from the first review and cases 1 to 6 from the second, all of which held for the plan.
 A third review, of the derivative ``rxe512`` at 512 states, worked from the requirements, the plan and the derivative's limits, and gave rows D1 to D5.
+A fourth review, of the ECO of release 1.4 (design plan, section ECO: per-flow context clear), worked from the requirements and the plan, and gave rows E1 to E5, which hold for the levels ``rxe_eco`` and ``rxe512_eco``.
 The fix of R3 was changed at 384 states after layout run r05, as its row says.
 
 Bench runs are named by their plusargs and layout runs by their record.
 The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states, and for rows D1 to D5 at the levels that each row names.
+For rows E1 to E5 the bench runs on the patched RTL and the layout runs of the ECO have not yet been made, and the outcome column says so.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +137,33 @@ The outcome column gives the result of the covering runs where they have been ma
      - The outline follows by the rule of ``rxe`` from the first synthesis of the derivative and stays, and the arrangement adapts inside it. Its die area is a goal of the derivative's configuration at once and joins its locked limits later.
      - the outline fixed at the first synthesis (commit 41c0181), and the ``die_area_um2`` goal in ``signoff/rxe512.toml``, checked by sign-off's goals
      - Core 367.20 x 183.60 um and die 371.52 x 187.92 um (69,816.0 um2), with the synthesized cells and macros at 50.2% of the core. Run r19 placed both arrangements in that outline. Sign-off's goal check passes with 69,816.0 um2 (run r21).
+   * - E1
+     - Flow ``f`` is saved mid-match on "ab". A ``FLOW_CLEAR`` of ``f`` is followed at once by an SOP of ``f`` that starts with "c". The SOP registers the valid bit of ``f`` as it enters LK, on the edge at which the clear leaves UP and clears the bit, so it reads 1, the old context is restored and "abc" is reported, the case that the clear exists to stop.
+     - serious
+     - The clear is forwarded into the valid read at LK, so the restore takes the bit as 0. No beat is held for it.
+     - ``+test=flowswitch``: a clear followed on the next beat, and on each of the next three beats, by an SOP of the cleared flow with "ab" saved before the clear, checked against the model; the model tests of the flow clear
+     - bench run not yet made; the model tests pass (commit 833f29f)
+   * - E2
+     - With the SOP of E1 held by an interlock instead, a one-beat packet of ``f``, a clear of ``f`` and an SOP of another flow on adjacent slots put the second flow change three edges late, 12 edges from its byte to its report, against the limit of 11.
+     - serious
+     - Fixed with E1. Because the clear is forwarded, no beat is held for it, and it costs only its own idle cycle.
+     - ``+test=flowswitch`` with clears among adjacent flow changes, worst first-word latency at most 11 edges
+     - not yet run
+   * - E3
+     - ``rep_ready`` is held low. The first ``FLOW_CLEAR`` is taken and waits in the pipeline, and a second one waits with ``hreadyout`` low.
+     - medium
+     - No change. The wait is bounded as for every core write: after 256 ``hclk`` cycles the access ends with ERROR and no effect, and software repeats it, so the bus is not held for longer. A pending mask of 64 flows would end the wait at once, but it needs a new ordering rule between the mask and the restores, which is too large a change for an ECO.
+     - ``+test=backpressure``: two clears under back-pressure, the second ending with ERROR after 256 ``hclk`` cycles and applied when repeated
+     - not yet run
+   * - E4
+     - ``hresetn`` rises and the master starts a write in the next cycle, while the ``hclk`` domain is still in reset behind its synchronizer. The frozen slave ignores the transfer with OKAY, so the write is lost without an error and the port accepts a transfer while the logic behind it is in reset.
+     - serious
+     - Fixed in the same ECO. An address phase seen in the reset tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed. ``rxe`` and ``rxe512`` keep the frozen behaviour.
+     - ``+test=ahbreset``: a write and a read whose address phase falls on each edge from the rise of the pin to the release of the domain, each performed and read back
+     - not yet run
+   * - E5
+     - The new command-kind flop on ``hclk`` lies beside the ``clk`` registers of ``rxe_regs``, so the nearest scan chain may be of the other clock, and the shift step from it is not timed.
+     - low
+     - A new flop joins the nearest chain of its own clock domain.
+     - the scan shift simulation through every chain of the ECO layouts, and sign-off's shift mode
+     - not yet run
