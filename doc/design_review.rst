@@ -162,7 +162,7 @@ For rows E1 to E5 the bench runs on the patched RTL and the layout runs of the E
      - ``+test=ahbreset``: a write and a read whose address phase falls on each edge from the rise of the pin to the release of the domain, each performed and read back
      - not yet run
    * - E5
-     - The new command-kind flop on ``hclk`` lies beside the ``clk`` registers of ``rxe_regs``, so the nearest scan chain may be of the other clock, and the shift step from it is not timed.
+     - A new flop of the register port lies in the north band, where the ``hclk`` registers of ``rxe_ahb`` and the ``clk`` registers of ``rxe_regs`` stand side by side, so the nearest scan chain may be of the other clock, and the shift step from it is not timed.
      - low
      - A new flop joins the nearest chain of its own clock domain.
      - the scan shift simulation through every chain of the ECO layouts, and sign-off's shift mode

@@ -13,6 +13,7 @@ A chunk is the 128 states of one group at one lane, so there are ``CHUNKS = 4*GR
 The block is built with ``STATES`` = 384, so ``GROUPS`` = 3 and ``CHUNKS`` = 12, and figures below are for that size.
 Estimates made before the first synthesis were for 512 states and are marked so.
 The derivative ``rxe512`` is the same RTL at 512 states, built by the same flow, and section Derivative rxe512 gives what differs at that size.
+Release 1.4 changes both signed-off layouts by a functional ECO into the levels ``rxe_eco`` and ``rxe512_eco`` (section ECO: per-flow context clear).
 
 Data flow
 ---------
@@ -973,7 +974,7 @@ Telling the levels apart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A top tells the levels apart by their names and by the ``STATES`` register, which reads 384 at ``rxe`` and 512 at ``rxe512``.
-The ``ID`` register is the same at both.
+The ``ID`` register is the same at both, and reads ``0x5258_4502`` at their ECO levels ``rxe_eco`` and ``rxe512_eco``.
 The ports and their edges are the same, and the position of each pin is given in the pin table of its level.
 
 .. list-table::
@@ -994,3 +995,149 @@ The ports and their edges are the same, and the position of each pin is given in
    * - ``STATES`` register
      - 384
      - 512
+
+ECO: per-flow context clear
+---------------------------
+
+Release 1.4 adds a per-flow clear of the context store and a fix of the AHB-Lite port's reset tail, as a functional ECO on the signed-off layouts of release 1.3.
+The level ``rxe_eco`` is the layout of ``rxe`` with the change, and ``rxe512_eco`` that of ``rxe512``.
+``rxe`` and ``rxe512`` stay as frozen in release 1.3 and have neither change.
+
+Without the clear, the context store is emptied only by a core reset, which also clears the configuration and every other flow.
+The SmartNIC gives a flow ID to a new connection when an old one closes, so the new connection restores the old one's state.
+A rule whose first bytes ended one connection is then reported in the next, as when the old flow was saved mid-match on "ab" and the new one starts with "c", which reports "abc".
+
+Function
+~~~~~~~~
+
+``FLOW_CLEAR`` at offset 0x024 is a write-only core register.
+A write with flow ``f`` in bits [5:0] drops the saved context of ``f``, so that its next restore gives all zeros, as for a flow never saved since the core reset.
+It is a posted core write and travels down the pipeline as a command bubble in the place of one beat, as a configuration write does, so beats ahead of it and behind it are ordered as for a table write.
+
+The clear takes effect on the flow valid bits in ``rxe_context``, at the edge at which its bubble leaves UP, where a save sets the bit.
+A save of ``f`` by a flow change ahead of the clear therefore lands first and is dropped, and a save behind it sets the bit again.
+A restore registers the valid bit as its beat enters LK.
+A clear one or two slots ahead of it has not yet left UP at that edge, so an SOP of ``f`` right behind the clear would read the old bit and restore the old context (review finding E1).
+The clear is forwarded into that read, and the restore takes the bit as 0.
+No beat is held for the clear.
+It uses no SRAM port, and a hold behind its bubble would put a flow change three edges late, 12 edges from its byte to its report against the limit of 11 (review finding E2).
+
+If ``f`` is the current flow, the state vector is cleared between the two beats through the restore path, with its valid bit low, and the packet goes on.
+Later beats of that packet match from an empty state, the flow stays current, and it is saved as usual at its next flow change.
+
+A second clear that finds the first not yet applied waits as any core write does.
+Under long report back-pressure it ends with ERROR after 256 ``hclk`` cycles and has no effect, so software that clears flows during traffic must repeat it, as it must for any core write (review finding E3).
+``ID`` becomes ``0x5258_4502``, so that software can tell a block with ``FLOW_CLEAR`` from one without.
+No port, clock or other register changes.
+
+The same ECO fixes a fault of the AHB-Lite port that concerns every register (review finding E4).
+``hresetn`` enters the ``hclk`` domain through a two-flop synchronizer, so the domain stays in reset for three edges after the pin rises, while a master released by the same pin may already start a transfer.
+The frozen slave ignores such a transfer and completes it with OKAY, so a write in the first cycle after the reset is lost without an error, and the port accepts a transfer while the logic behind it is in reset.
+At the ECO levels an address phase seen in that tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed as usual.
+While the pin is low, ``hreadyout`` stays high, as AHB-Lite requires.
+
+Change by unit
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - change
+   * - register port, AHB side
+     - ``rxe_ahb``
+     - hclk
+     - decode of 0x024 as a core register, capture of an address phase in the reset tail with ``hreadyout`` held low until the domain leaves reset, ``ID`` constant
+   * - register port, core side
+     - ``rxe_regs``
+     - clk
+     - a command kind for the clear, which needs a third kind bit because the four kinds of two bits are taken by the table and the three configuration kinds
+   * - input staging and flow switch
+     - ``rxe_ingress``
+     - clk
+     - the compare of the cleared flow with the current flow, which sends the current-flow case through the restore path
+   * - context store
+     - ``rxe_context``
+     - clk
+     - a 6-to-64 clear of the flow valid bits, and its forwarding into the valid read of a restore
+   * - every other unit
+     -
+     -
+     - unchanged
+
+Placement of the new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed in a gap beside its fan-in, with every cell of the frozen layout locked.
+The changed units lie in three regions of the floorplan: the register port in the north band under the AHB-Lite pins, the ingress in the west strip, and the flow valid bits in the south band beside the context SRAMs.
+Global placement filled them under density caps of 30% in the north band and 50% in the south band, and at the block's target density of 55% in the west strip, so free sites are expected beside each changed unit and no frozen cell needs to move to make room.
+Placing the cells beside their fan-in keeps the new wires short and the touched nets inside one region, so the incremental routing stays local and no new path crosses the macro field.
+
+ECO script
+~~~~~~~~~~
+
+The ECO is a script of stages on the frozen final database of the level, with a database written after each stage.
+At ``rxe_eco`` it starts from the final layout of run r15, which the release run r23 judged, and at ``rxe512_eco`` from the final layout of run r19, which the release run r22 judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - read
+     - read the frozen database and the synthesis of the patched RTL, and bring the fan-in cones of the changed registers into the database, every register keeping its name
+   * - sweep
+     - remove the gates that the change leaves without a load
+   * - place
+     - remove the filler cells and place the new cells in gaps beside their fan-in, with every cell of the frozen layout locked
+   * - scan
+     - stitch each new flop into the nearest chain of its own clock domain (review finding E5) and clock it from an existing leaf of that clock
+   * - route
+     - reroute the touched nets incrementally
+   * - repair
+     - repair only what the change breaks, on the new and touched paths
+   * - fill
+     - put filler cells in the remaining gaps
+   * - extract
+     - extract the parasitics of the finished layout
+   * - gds
+     - write the GDS
+
+The register port has ``hclk`` and ``clk`` flops side by side in the north band, so the chain nearest to a new flop can be of the other clock, and the shift step from it would be untimed.
+A new flop therefore joins the nearest chain of its own clock, and chains 0 to 13 stay on ``clk`` and 14 and 15 on ``hclk``.
+
+Frozen items
+~~~~~~~~~~~~
+
+The ports, the pins and their order, the outline, the placement of every cell of the start database and the clock tree are frozen.
+The clock tree may differ only in the new flops and the swept cells, and each of them is listed in the ``[frozen]`` table of the level's sign-off configuration with its reason.
+The goals of each ECO configuration are no start cell moved, at most the cells added that the patched synthesis bounds, and the bench figures of release 1.3: 9 edges typical and 11 worst to the first report word, 4 bytes a cycle and a feedthrough of exactly two cycles.
+Because pins and outline are frozen, the LEF abstract of each ECO level is that of its frozen level.
+
+Release 1.3 stays buildable.
+Its RTL, bench, constraints, flow scripts and design files are held unchanged, so that ``make`` and ``make LEVEL=rxe512`` rebuild its databases.
+The ECO's RTL and bench change is a patch in ``eco/`` that make applies to a copy under ``build/``, and the ECO levels are built from that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rxe_eco``
+     - ``rxe512_eco``
+   * - start database
+     - final layout of ``rxe`` (run r15)
+     - final layout of ``rxe512`` (run r19)
+   * - top module
+     - ``rxe_top``
+     - ``rxe512_top``
+   * - sign-off configuration
+     - ``signoff/rxe_eco.toml``, including ``signoff/rxe_eco.limits.toml``
+     - ``signoff/rxe512_eco.toml``, including ``signoff/rxe512_eco.limits.toml``
+   * - build folder
+     - ``build/rxe_eco``
+     - ``build/rxe512_eco``
+   * - make
+     - ``make LEVEL=rxe_eco``
+     - ``make LEVEL=rxe512_eco``
