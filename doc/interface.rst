@@ -381,9 +381,9 @@ Every register that has a reset is reset synchronously.
 Count the rising edges of a domain's clock from the first one after its pin changes.
 The core domain is in reset from the third edge after ``rst_n`` falls: its registers take their reset values on the fourth, and ``in_ready`` and ``rep_valid`` are low from the third.
 It leaves reset on the eleventh edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it, and its registers act normally from the twelfth.
-The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and it leaves reset on the fourth edge after ``hresetn`` rises.
+The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and it leaves reset on the third edge after ``hresetn`` rises, so that its registers act normally from the fourth.
 In this document a domain is in reset between those edges.
-The first three edges after ``hresetn`` rises, on which the pin is high and the domain is still in reset, are the reset tail.
+The first, second and third edges after ``hresetn`` rises, at which the pin is high and the domain still in reset, are the reset tail.
 
 A core reset clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
 A beat accepted on the first three edges after ``rst_n`` falls may be dropped.
