@@ -1017,13 +1017,17 @@ It is a posted core write and travels down the pipeline as a command bubble in t
 The clear takes effect on the flow valid bits in ``rxe_context``, at the edge at which its bubble leaves UP, where a save sets the bit.
 A save of ``f`` by a flow change ahead of the clear therefore lands first and is dropped, and a save behind it sets the bit again.
 A restore registers the valid bit as its beat enters LK.
-A clear one or two slots ahead of it has not yet left UP at that edge, so an SOP of ``f`` right behind the clear would read the old bit and restore the old context (review finding E1).
+An SOP of ``f`` directly behind the clear enters LK at the edge at which the clear leaves UP, so it would register the old bit and restore the old context (review finding E1).
 The clear is forwarded into that read, and the restore takes the bit as 0.
+An SOP further behind reads the bit already cleared.
 No beat is held for the clear.
 It uses no SRAM port, and a hold behind its bubble would put a flow change three edges late, 12 edges from its byte to its report against the limit of 11 (review finding E2).
 
-If ``f`` is the current flow, the state vector is cleared between the two beats through the restore path, with its valid bit low, and the packet goes on.
+While the clear waits in FS, the ingress compares its flow with the current flow, that of the last SOP ahead of it.
+If they are equal, the restore selects are set with the valid bit low as the clear enters LK, without an SRAM read, and the state register steps with no bytes as the clear leaves UP, so the state vector becomes all zeros between the beat ahead and the beat behind.
+The packet goes on, no flow change is made, and no idle cycle is added beyond the bubble.
 Later beats of that packet match from an empty state, the flow stays current, and it is saved as usual at its next flow change.
+Under report back-pressure the clear waits in LK as a configuration write does, with the restore selects held, and applies when it leaves UP.
 
 A second clear that finds the first not yet applied waits as any core write does.
 Under long report back-pressure it ends with ERROR after 256 ``hclk`` cycles and has no effect, so software that clears flows during traffic must repeat it, as it must for any core write (review finding E3).
@@ -1049,19 +1053,23 @@ Change by unit
    * - register port, AHB side
      - ``rxe_ahb``
      - hclk
-     - decode of 0x024 as a core register, capture of an address phase in the reset tail with ``hreadyout`` held low until the domain leaves reset, ``ID`` constant
+     - decode of 0x024 as a core register, capture of an address phase in the reset tail in flops without reset with ``hreadyout`` held low until the domain leaves reset, and the ``ID`` constant
    * - register port, core side
      - ``rxe_regs``
      - clk
-     - a command kind for the clear, which needs a third kind bit because the four kinds of two bits are taken by the table and the three configuration kinds
+     - decode of word 0x009 on the rising request, and a third kind bit in the command register for the clear (kind 4), because the four kinds of two bits are taken by the table and the three configuration kinds; the flow travels in the request data, so the crossing gains no signal
    * - input staging and flow switch
      - ``rxe_ingress``
      - clk
-     - the compare of the cleared flow with the current flow, which sends the current-flow case through the restore path
+     - the compare of the cleared flow with the current flow in FS, which sends the current-flow case through the restore path
    * - context store
      - ``rxe_context``
      - clk
      - a 6-to-64 clear of the flow valid bits, and its forwarding into the valid read of a restore
+   * - top
+     - ``rxe_top``
+     - 
+     - wiring of the command kind and the clear between the units
    * - every other unit
      -
      -
