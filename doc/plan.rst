@@ -1024,7 +1024,7 @@ No beat is held for the clear.
 It uses no SRAM port, and a hold behind its bubble would put a flow change three edges late, 12 edges from its byte to its report against the limit of 11 (review finding E2).
 
 While the clear waits in FS, the ingress compares its flow with the current flow, that of the last SOP ahead of it.
-If they are equal, the restore selects are set with the valid bit low as the clear enters LK, without an SRAM read, and the state register steps with no bytes as the clear leaves UP, so the state vector becomes all zeros between the beat ahead and the beat behind.
+If they are equal, the restore selects are set with the valid bit low as the clear enters LK, without an SRAM read, and as the clear leaves UP the state register is loaded from the zeros of the restore select with no byte kept, so the state vector becomes all zeros between the beat ahead and the beat behind.
 The packet goes on, no flow change is made, and no idle cycle is added beyond the bubble.
 Later beats of that packet match from an empty state, the flow stays current, and it is saved as usual at its next flow change.
 Under report back-pressure the clear waits in LK as a configuration write does, with the restore selects held, and applies when it leaves UP.
