@@ -393,11 +393,11 @@ After the reset the engine is outside a packet and no flow is current.
 
 An AHB reset resets the ``hclk`` side only, and traffic on ``clk`` continues.
 A core access in flight when it asserts may or may not take effect.
-While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
+While the ``hclk`` domain is in reset with ``hresetn`` low, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
 At ``rxe_eco`` and ``rxe512_eco``, a transfer whose address phase is sampled in the reset tail is held.
 ``hreadyout`` is low in its data phase until the domain has left reset, and the access is then performed as if its address phase had been sampled on the fourth edge after ``hresetn`` rises.
 A local access sampled on the first, second or third edge of the tail therefore completes with three, two or one wait states, and a core access waits as any core access after an AHB reset does (see below).
-If ``hresetn`` falls again while a transfer is held, the transfer is dropped with no effect, and ``hreadyout`` is high from the next edge.
+If ``hresetn`` falls again while a transfer is held, the transfer is dropped with no effect, and ``hreadyout`` is high from the second edge after the fall at the latest.
 At ``rxe`` and ``rxe512`` such a transfer is ignored with OKAY, as during the reset, so a write in the reset tail is lost.
 A transfer whose address phase is sampled on the fourth edge after ``hresetn`` rises, or later, is handled at every level.
 A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the domain enters reset.
@@ -443,7 +443,7 @@ two ``FLOW_CLEAR`` writes under report back-pressure            the first is tak
 ``FLOW_CLEAR`` in the first cycle after a core reset            waits, or ends with ERROR while the ``hclk`` side still sees the core domain in reset; every flow restores all zeros either way
 ``FLOW_CLEAR`` in the first cycle after an AHB reset            waits until the handshake from before the reset has finished and earlier writes have been applied, then is applied
 transfer in the reset tail after ``hresetn`` rises              held with ``hreadyout`` low until the ``hclk`` domain leaves reset, then performed; ignored with OKAY at ``rxe`` and ``rxe512``
-``hresetn`` falls while a transfer of the reset tail is held    the transfer is dropped with no effect; ``hreadyout`` is high from the next edge
+``hresetn`` falls while a transfer of the reset tail is held    the transfer is dropped with no effect; ``hreadyout`` is high from the second edge after the fall at the latest
 ==============================================================  =====================================================================================================================================================================================
 
 Levels

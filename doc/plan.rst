@@ -1066,14 +1066,97 @@ Change by unit
      - ``rxe_context``
      - clk
      - a 6-to-64 clear of the flow valid bits, and its forwarding into the valid read of a restore
+   * - symbol lookup
+     - ``rxe_symbol``
+     - clk
+     - the write enable of the symbol SRAMs is taken only for a table command, now that a command may be a clear
+   * - state array
+     - ``rxe_state_group``
+     - clk
+     - no change in the module; the enable of the state register's clock gate (``up_advance``) also advances for a clear
    * - top
      - ``rxe_top``
      - 
      - wiring of the command kind and the clear between the units
-   * - every other unit
+   * - report path, feedthrough
      -
      -
      - unchanged
+
+The raw ``hresetn`` pin now reaches one flop besides its synchronizer, ``ahb.tail_pending``, which marks a held address phase.
+The synchronizer shows the pin high only from the third edge after it rises, and the first and second edges of the tail need the pin itself.
+The pin only qualifies an address phase, which a master released by the same pin presents only after the pin has risen, and the existing maximum delay of 1,000 ps from the pin covers the new path.
+The crossing check of each ECO level lists this path with that reason.
+If the pin falls while a phase is held, ``tail_pending`` can be metastable for one cycle while the domain enters reset, so ``hreadyout`` may be unknown for that cycle with the pin low.
+
+Cells and flops
+~~~~~~~~~~~~~~~
+
+The patched RTL (commit a9c3299) synthesizes, with the flow's synthesis script, to the cells and flops below, against the synthesis of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``rxe``, cells / flops
+     - ``rxe_eco``
+     - ``rxe512``
+     - ``rxe512_eco``
+   * - report
+     - 28,596 / 6,146
+     - 28,590 / 6,146
+     - 37,690 / 7,984
+     - 37,468 / 7,984
+   * - groups
+     - 8,735 / 1,536
+     - 8,700 / 1,536
+     - 11,596 / 2,048
+     - 11,712 / 2,048
+   * - feedthrough
+     - 2,054 / 1,026
+     - 2,054 / 1,026
+     - 2,054 / 1,026
+     - 2,054 / 1,026
+   * - regs
+     - 1,528 / 259
+     - 1,539 / 260
+     - 1,770 / 259
+     - 1,832 / 260
+   * - ingress
+     - 1,342 / 407
+     - 1,358 / 409
+     - 1,382 / 411
+     - 1,383 / 413
+   * - ahb
+     - 862 / 238
+     - 868 / 241
+     - 901 / 238
+     - 880 / 241
+   * - context_store
+     - 321 / 76
+     - 423 / 76
+     - 331 / 78
+     - 434 / 78
+   * - top, resets, symbol
+     - 325 / 11
+     - 328 / 11
+     - 204 / 11
+     - 203 / 11
+   * - total
+     - 43,763 / 9,699
+     - 43,860 / 9,705
+     - 55,928 / 12,055
+     - 55,966 / 12,061
+
+The change adds 97 cells and 6 flops at ``rxe`` and 38 cells and 6 flops at ``rxe512``.
+Only the context store grows by the same amount at both sizes (102 and 103 cells), for the clear of the valid bits and the compare of the forwarding.
+The differences of up to about 220 cells either way in the report path, the groups and ``regs`` come from synthesis mapping logic whose function did not change, so the totals do not bound the cells that the ECO adds.
+The ECO therefore takes from the patched synthesis only the fan-in cones of the registers below, and its bound on added cells is counted from those cones.
+
+No register is removed, and every register keeps its name.
+The new flops are ``ahb.tail_pending``, ``ahb.phase_format_error`` and ``ahb.phase_core_target`` on ``hclk``, and ``regs.cmd_kind[2]``, ``ingress.fs_kind[2]`` and ``ingress.lk_kind[2]`` on ``clk``.
+The next-state logic changes for ``state``, ``phase_local_read``, ``phase_local_write`` and ``core_reset_event`` in ``ahb``, for the command register in ``regs`` through its load enable, and for ``flow_valid``, ``restore`` and ``restore_valid`` in the context store.
+The outputs ``hreadyout`` and ``hrdata[1:0]``, the clock gate enable ``up_advance`` of the state registers and the write enable of the symbol SRAMs change without a register of their own.
 
 Placement of the new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1114,7 +1197,7 @@ At ``rxe_eco`` it starts from the final layout of run r15, which the release run
      - write the GDS
 
 The register port has ``hclk`` and ``clk`` flops side by side in the north band, so the chain nearest to a new flop can be of the other clock, and the shift step from it would be untimed.
-A new flop therefore joins the nearest chain of its own clock, and chains 0 to 13 stay on ``clk`` and 14 and 15 on ``hclk``.
+A new flop therefore joins the nearest chain of its own clock, the three ``ahb`` flops a chain on ``hclk`` and the three kind bits a chain on ``clk``, so chains 0 to 13 stay on ``clk`` and 14 and 15 on ``hclk``.
 
 Frozen items
 ~~~~~~~~~~~~
