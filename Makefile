@@ -7,9 +7,13 @@ THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-# the level to build: rxe, or its derivative rxe512 at 512 states
+# the level to build: rxe, or its derivative rxe512 at 512 states, or the ECO of either on its frozen layout
+# (rxe_eco, rxe512_eco)
 LEVEL ?= rxe
 DESIGN_JSON := $(if $(filter rxe,$(LEVEL)),design.json,designs/$(LEVEL).json)
+ECO_BASE := $(patsubst %_eco,%,$(filter %_eco,$(LEVEL)))
+BASE_BUILD := build/$(ECO_BASE)
+ECO_PATCH := eco/flow_clear.patch
 design_field = $(shell $(PYTHON) scripts/design.py $(1) $(DESIGN_JSON))
 TOP := $(call design_field,top)
 BUILD := build/$(LEVEL)
@@ -69,6 +73,27 @@ tools:
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 
+# the sources of an ECO level: the frozen rtl and bench with the patch applied, in the build folder
+TB_DIR := $(if $(ECO_BASE),$(BUILD)/src/tb,tb)
+ifneq ($(ECO_BASE),)
+ECO_SOURCES := $(filter $(BUILD)/src/%,$(RTL) $(BENCH_FILES))
+$(BUILD)/src.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ rtl tb $(ECO_PATCH)
+
+$(BUILD)/src/applied: $(BUILD)/src.stamp
+	rm -rf $(BUILD)/src
+	mkdir -p $(BUILD)/src
+	cp -r rtl tb $(BUILD)/src/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(BUILD)/src < $(ECO_PATCH)
+	@touch $@
+
+$(ECO_SOURCES) $(TB_DIR)/xprop_tb.sv $(TB_DIR)/scan_clock_gates.sv: $(BUILD)/src/applied ;
+$(SIM_DIR)/bench.stamp $(BUILD)/synth.stamp: $(ECO_SOURCES)
+
+.PHONY: sources
+sources: $(BUILD)/src/applied
+endif
+
 # simulation
 $(SIM_DIR)/bench.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(BENCH_FILES) tools/tools.mk --value "$(SIM_VERSION) $(BENCH_DEFINES)"
@@ -110,6 +135,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb
 endef
 
+ifeq ($(ECO_BASE),)
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
@@ -121,6 +147,43 @@ $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb))
 $(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
+else
+# an ECO level: the changed cones of the patched synthesis, brought into the frozen level's final database
+.PHONY: frozen-base eco_edits
+frozen-base:
+	$(MAKE) LEVEL=$(ECO_BASE) gds
+
+$(BUILD)/eco_edits.stamp: frozen-base $(BUILD)/synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ eco/cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BASE_BUILD)/fill.def
+
+$(BUILD)/eco_edits.tcl: $(BUILD)/eco_edits.stamp
+	$(PYTHON) eco/cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v --layout $(BASE_BUILD)/fill.def \
+		--lef $(LAYOUT_LEF) --liberty $(LAYOUT_LIBERTY) --edits $@ --report $(BUILD)/eco_cones.txt \
+		--work $(BUILD)/eco_proof --solver "$(LIBERTY_READER)"
+
+eco_edits: $(BUILD)/eco_edits.tcl
+
+# 1 stage, 2 script, 3 database or file it reads, 4 more inputs
+define eco_stage
+$(BUILD)/$(1).stamp: $(3) FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ eco/$(2).tcl $$(FLOW_SHARED) $$(SDC_FUNC) tools/tools.mk $(3) $(4) \
+		--value "$$(PNR_VERSION) threads $$(THREADS)"
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@mkdir -p $$(LOGS)
+	RXE_BUILD=$$(BUILD) RXE_LEVEL=$$(LEVEL) RXE_TOP=$$(TOP) RXE_THREADS=$$(THREADS) RXE_SDC=$$(SDC_FUNC) \
+		RXE_ECO_START=$$(BASE_BUILD)/fill.odb RXE_ECO_EDITS=$$(BUILD)/eco_edits.tcl \
+		RXE_ECO_CHAINS=$$(BASE_BUILD)/scan_chains.txt \
+		$$(PNR) eco/$(2).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -30 $$(LOGS)/$(1).log; rm -f $$@; exit 1; }
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call eco_stage,eco_cones,cones,$(BUILD)/eco_edits.tcl,$(BASE_BUILD)/fill.odb))
+$(eval $(call eco_stage,eco_place,place,$(BUILD)/eco_cones.odb,$(BASE_BUILD)/scan_chains.txt))
+$(eval $(call eco_stage,eco,route,$(BUILD)/eco_place.odb))
+$(eval $(call eco_stage,fill,fill,$(BUILD)/eco.odb))
+endif
 
 $(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/merge_gds.py $(BUILD)/fill.def
@@ -227,15 +290,17 @@ OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-s
 	hold-margin abstract-trial
 .PHONY: own-checks $(OWN_CHECKS)
 
+scan-shift xprop: $(if $(ECO_BASE),$(BUILD)/src/applied)
+
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
-		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) tb/scan_clock_gates.sv" \
+		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) $(TB_DIR)/scan_clock_gates.sv" \
 		--simulator "$(SIM_BUILD)" --liberty-reader "$(LIBERTY_READER)" --work $(OWN)/scan_shift --jobs $(OWN_THREADS) \
 		--top $(TOP)
 
 xprop:
 	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop --define RXE_DUT=$(TOP) \
-		--files "$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(RTL) tb/xprop_tb.sv"
+		--files "$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(RTL) $(TB_DIR)/xprop_tb.sv"
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(OWN_NETLIST) --slvt-limit-pct $(SLVT_LIMIT_PCT)

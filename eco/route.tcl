@@ -1,0 +1,175 @@
+source flow/common.tcl
+load_stage eco_place
+set ::clock_tree_built 1
+
+set block [ord::get_db_block]
+
+proc read_lines {path} {
+  set handle [open $path]
+  set lines [lsearch -all -inline -not [split [read $handle] \n] {}]
+  close $handle
+  return $lines
+}
+
+# wires from OpenROAD's extraction, as sign-off extracts them
+proc extract_wires {name} {
+  write_def $::build/${name}_extract.def
+  exec env RXE_EXTRACT_DEF=$::build/${name}_extract.def RXE_EXTRACT_SPEF=$::build/$name.spef \
+    openroad -no_init -no_splash -exit -threads $::threads flow/extract.tcl > $::build/${name}_extract.log 2>@1
+  file delete $::build/${name}_extract.def
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  foreach pin [$net getBTerms] {
+    lappend pins [$pin getName]
+  }
+  return [lsort $pins]
+}
+
+proc route_touched {touched round} {
+  foreach name $touched {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # a pin taken off and put back marks the net for the incremental global route, since the edits were
+    # made in an earlier stage
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::build/eco_route_${round}_congestion.rpt
+  set stop_file $::build/eco_route.stop
+  file delete $stop_file
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $::build/eco_route_${round}_drc.rpt \
+    -droute_time_limit $::route_time_limit -droute_stop_file $stop_file -verbose 1
+  if {![file exists $::build/eco_route_${round}_drc.rpt]} {
+    error "the router wrote no violation report"
+  }
+  set violations 0
+  set report [open $::build/eco_route_${round}_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  puts "eco route $round: [llength $touched] nets routed again, $violations violations"
+  if {$violations > 0} {
+    write_db $::build/eco_failed.odb
+    error "$violations routing violations remain"
+  }
+}
+
+# first round: the nets that the new cells and the moved pins touch
+set touched [read_lines $build/eco_touched.txt]
+global_route -start_incremental
+route_touched $touched first
+check_antennas
+global_connect
+
+extract_wires eco_first
+load_timing
+report_corners eco_first
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# repair only where the change broke timing or a design rule, with the flow's margins
+set misses [expr {[worst_slack -max] < $setup_margin || [worst_slack -min] < 0}]
+foreach kind {max_slew_violation_count max_capacitance_violation_count max_fanout_violation_count} {
+  if {[sta::$kind] > 0} {
+    set misses 1
+  }
+}
+set repaired {}
+if {$misses} {
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      lappend touched $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      lappend repaired "[string map {\\ {}} $name] [[$inst getMaster] getName] new"
+      continue
+    }
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend repaired "[string map {\\ {}} $name] [[$inst getMaster] getName] resized"
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched [$net getName]
+        }
+      }
+    }
+  }
+  route_touched [lsort -unique $touched] repair
+  check_antennas
+  global_connect
+}
+set report [open $build/eco_repaired.txt w]
+foreach line $repaired {
+  puts $report $line
+}
+close $report
+puts "eco repair: [llength $repaired] cells added or resized"
+
+save_stage eco
+extract_wires eco
+report_corners eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
