@@ -8,7 +8,9 @@ It is built at two sizes from one RTL and one flow: level `rxe` (top `rxe_top`) 
 
 ![Placed and routed layout of rxe512 in run r19, 371.52 x 187.92 um, with the cells coloured by unit: 16 symbol SRAMs in the middle band between the state-group channels, the ingress in the west strip, the context and report FIFO SRAMs in the south band](runs/r19_rxe512_layout.png)
 
-This is release 1.3.
+This is release 1.3, with release 1.4 in progress.
+Release 1.4 adds `FLOW_CLEAR` (0x024), the hold of an AHB-Lite transfer taken in the `hresetn` reset tail, and the ID 0x5258_4502, as an ECO on the frozen layouts of 1.3, at levels `rxe_eco` and `rxe512_eco`.
+Neither ECO level is signed off or has a sign-off configuration yet; what stands is listed under Open.
 Both levels are **signed off**: the release runs of sign-off, `signoff run signoff/rxe512.toml --release` (run r22) and `signoff run signoff/rxe.toml --release` (run r23), both at commit 890cfc2, ended SIGNOFF PASS with 29 checks passed each and nothing open.
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
@@ -87,6 +89,16 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 - The integration notes give the causes of the `clk` port register skew of r15 (the tree builder sized the feedthrough's first-stage gate faster for the r15 netlist) and of the shift-mode setup figure (a crossing held by its 1,000 ps maximum delay), and a section on the derivative.
 
 ## Open
+
+Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
+- Landed: the interface, plan and review sections for `FLOW_CLEAR`, the reset-tail rule and E1 to E5; the model with its tests; the RTL and bench change as `eco/flow_clear.patch`, which make applies to a copy under the build folder; the design files of both ECO levels; and the ECO stages (`eco/`), run once on `rxe` to a routed and repaired database with 0 routing violations and +30.7 ps setup and +7.0 ps fast hold in the flow's own timing (run record r25, commits af8103b and 51106eb).
+- Open: `signoff/rxe_eco.toml` and `signoff/rxe512_eco.toml` with their `[frozen]` tables and goals; fill, GDS, sign-off (`--record`, then `--release`) and own checks of both ECO levels; every stage of `rxe512_eco`; CI's early checks of `rxe_eco`; the bench's first showing that the recycled-flow and reset-tail runs fail on the frozen RTL; mutants and coverage of the patched design; the LEF abstract comparison and the hand-off SPEF port slacks at both ECO levels; the IR cause section; a fresh-clone `make signoff` of each ECO level.
+- The patch changes the bench's ID constant and its reset-tail expectation, so the twelve runs of 1.3 do not pass unchanged on the patched RTL: the patched bench carries both changes.
+- The repair round of r25 resized 56 frozen cells; whether any moved, which the frozen placement forbids, was not read.
+- In the patched RTL the raw `hresetn` pin reaches the D input of `ahb.tail_pending`, not only the synchronizer, so the reset crossing needs its own entry and the frozen SDC's comment on the reset pins is no longer exact.
+- The frozen databases were rebuilt on a new machine, and their sums were not compared with those of the databases that the 1.3 release runs judged, which were not recorded.
+
+Release 1.3:
 
 - The record of `rxe` was not written again in this release. Its layout and its bench figures did not change, the bench's runs give the same figures, and its release run compared them with the rows that run r16 wrote.
 - No `make signoff` of either level ran from a clean checkout in this release. A fresh clone of commit 2e7b055 with an empty build folder and home folder passed `.ci/run`, and then rebuilt both levels to GDS, whose netlists and DEFs of every stage are byte-identical to those that the release runs judged; its GDS files differ only in their date fields. No whole sign-off or own check ran in that clone.
