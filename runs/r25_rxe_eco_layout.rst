@@ -34,9 +34,25 @@ Placement, routing and repair (``make LEVEL=rxe_eco eco``, 3 min 23 s)
 - After the repair: slow setup +30.7 ps, slow hold +26.0 ps; fast setup +241.3 ps, fast hold +7.0 ps
   (the flow's own extraction, not sign-off's).
 
+Fill and GDS of ``rxe_eco`` (``make LEVEL=rxe_eco gds``) then ran without an error; the fillers were not
+compared with the frozen ones.
+
+``rxe512_eco`` on the frozen layout of ``rxe512`` (same commits, ``make LEVEL=rxe512_eco eco``)
+------------------------------------------------------------------------------------------------
+
+- 260 endpoints changed; of 2,770 with equal words and another structure, 121 not proved equal and taken as
+  changed; 593 new cells and 6 new flops; 322 frozen nets stand in, each proved (three rounds).
+- 439 dead cells swept; 599 new cells legalized with every frozen cell locked.
+- First routing of 1,295 touched nets: 0 violations; slow setup -852.9 ps, fast hold +0.4 ps.
+- One repair round: 78 cells added, 41 frozen cells resized, 217 nets routed again with 0 violations.
+- After the repair: slow setup **-11.0 ps** (TNS -31.4 ps), a miss; slow hold +32.4 ps; fast setup
+  +222.4 ps, fast hold +12.2 ps. The failing paths were not read.
+- The new cells of the derivative are named ``rxe.eco_N``, after the first part of their hierarchical
+  name, and not after their unit.
+
 Not run yet
 -----------
 
-Fill, GDS, the whole sign-off and the own checks of ``rxe_eco``, and every stage of ``rxe512_eco``.
+The whole sign-off and the own checks of ``rxe_eco``, and fill, GDS, sign-off and own checks of ``rxe512_eco``.
 Whether the 56 resized frozen cells moved in legalizing, which ``cells_moved`` = 0 forbids, was not read.
 The cause of the -1,106.6 ps setup miss before repair was not read either.

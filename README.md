@@ -91,7 +91,7 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 ## Open
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
-- Landed: the interface, plan and review sections for `FLOW_CLEAR`, the reset-tail rule and E1 to E5; the model with its tests; the RTL and bench change as `eco/flow_clear.patch`, which make applies to a copy under the build folder; the design files of both ECO levels; and the ECO stages (`eco/`), run once on `rxe` to a routed and repaired database with 0 routing violations and +30.7 ps setup and +7.0 ps fast hold in the flow's own timing (run record r25, commits af8103b and 51106eb).
+- Landed: the interface, plan and review sections for `FLOW_CLEAR`, the reset-tail rule and E1 to E5; the model with its tests; the RTL and bench change as `eco/flow_clear.patch`, which make applies to a copy under the build folder; the design files of both ECO levels; and the ECO stages (`eco/`), run once on `rxe` to a routed and repaired database with 0 routing violations and +30.7 ps setup and +7.0 ps fast hold in the flow's own timing, then filled and streamed to GDS; and on `rxe512` to a routed and repaired database with 0 routing violations but a setup miss of -11.0 ps at the slow corner (run record r25, commits af8103b and 51106eb).
 - Open: `signoff/rxe_eco.toml` and `signoff/rxe512_eco.toml` with their `[frozen]` tables and goals; fill, GDS, sign-off (`--record`, then `--release`) and own checks of both ECO levels; every stage of `rxe512_eco`; CI's early checks of `rxe_eco`; the bench's first showing that the recycled-flow and reset-tail runs fail on the frozen RTL; mutants and coverage of the patched design; the LEF abstract comparison and the hand-off SPEF port slacks at both ECO levels; the IR cause section; a fresh-clone `make signoff` of each ECO level.
 - The patch changes the bench's ID constant and its reset-tail expectation, so the twelve runs of 1.3 do not pass unchanged on the patched RTL: the patched bench carries both changes.
 - The repair round of r25 resized 56 frozen cells; whether any moved, which the frozen placement forbids, was not read.
