@@ -532,6 +532,30 @@ The worst points lie in the south band, at the first clock buffer behind a clock
 On the r12 layout the block dropped 1.61% on VDD and 1.21% on VSS (run r13), so the share left to the levels above has grown by 0.48 and 0.10 points.
 The drop along the straps between the points where the top feeds them, and the top's grid, bumps and package, must fit into the share left to the levels above.
 
+Worst points of the static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop of each level is set at the end of a row that stops at a macro or at the core edge, beyond the last via stack from M2 to M9 on that row (run r27).
+Such a row end is fed along its M1 and M2 rails from one side only, and 69% to 83% of the drop falls along that length of rail.
+The nearest M9 pin shape can lie closer in plan, 2.26 um from the VDD worst point of ``rxe`` and 2.28 um from that of ``rxe512``, but it runs over the macro and has no via to the row.
+The table gives the length of rail from the last stack to the worst point and to the row's end, and the current that enters it at the stack.
+
+==========  ====  =================  ===============  ===============================  ====================  ================
+level       rail  worst point (um)   drop             rail beyond the last stack (um)  current into it (uA)  strap pitch (um)
+==========  ====  =================  ===============  ===============================  ====================  ================
+``rxe``     VDD   (48.654, 28.890)   7.92 mV (1.13%)  10.32 of 10.92                   36.8                  13.180
+``rxe``     VSS   (296.028, 22.680)  7.73 mV (1.10%)  9.10 of 9.70                     40.4                  13.180
+``rxe512``  VDD   (175.797, 20.790)  5.05 mV (0.72%)  8.20 of 8.77                     23.8                  11.087
+``rxe512``  VSS   (2.754, 93.960)    5.64 mV (0.81%)  6.61 of 7.21                     31.6                  11.087
+==========  ====  =================  ===============  ===============================  ====================  ================
+
+A row that ends just short of a strap over a macro keeps most of a strap pitch of rail beyond its last stack.
+The straps of ``rxe512`` stand closer, because its groups are narrower, so its rail ends are shorter, at most 8.8 um on VDD and 10.1 um on VSS against 13.2 and 12.2 um for ``rxe``, and they carry less current.
+This, and not the power density, makes its drop lower.
+The 26% more power of ``rxe512`` is mostly SRAM power, which reaches the macros over M8 and M5 and does not pass the rails, and its logic draws 6% less power per row area than that of ``rxe``.
+The VSS worst point of ``rxe512`` is the root buffer of ``clk`` in the west strip, which has one VSS stack at both levels, and the same buffer drops 5.54 mV at ``rxe``.
+A drop that scales with the square of the strap pitch and with the power density predicts a ratio of 1.40 to 1.50 between the levels, where 1.57 on VDD and 1.37 on VSS were measured, and it misses because it places the worst point midway between two stacks.
+
 Programming
 -----------
 
