@@ -112,10 +112,98 @@ foreach item $eco_connections {
   [[find_inst $name] findITerm $pin] connect [touch [reference_net $reference]]
 }
 
-# changed register, gate and macro inputs and output ports move to their new drivers
-set released {}
+# a changed input behind repeaters keeps them: where every load of a net moves to one new driver and the net hangs
+# from a chain of buffers and inverter pairs, the chain's input moves instead, since the frozen layout sized and
+# placed the chain for that wire
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc pin_key {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+set moves [dict create]
 foreach item $eco_rewires {
   lassign $item target pin reference
+  if {$target ne "port"} {
+    dict lappend moves $reference "$target/$pin"
+  }
+}
+set behind_chain [dict create]
+set chain_moves {}
+dict for {reference keys} $moves {
+  set nets [dict create]
+  foreach key $keys {
+    set slash [string last / $key]
+    set iterm [[find_inst [string range $key 0 [expr {$slash - 1}]]] findITerm [string range $key [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set loads {}
+    set every 1
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        lappend loads [pin_key $other]
+        if {[lsearch -exact $keys [pin_key $other]] < 0} {
+          set every 0
+        }
+      }
+    }
+    if {!$every || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set top NULL
+    set inversions 0
+    set current $net
+    while {true} {
+      set driver [net_driver $current]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+        incr inversions
+      }
+      if {$inversions % 2 == 0} {
+        set top $input
+      }
+      set current [$input getNet]
+      if {$current eq "NULL" || [llength [$current getITerms]] != 2 || [llength [$current getBTerms]] > 0} {
+        break
+      }
+    }
+    if {$top ne "NULL"} {
+      foreach key $loads {
+        dict set behind_chain $key 1
+      }
+      lappend chain_moves [list $top $reference]
+    }
+  }
+}
+
+# changed register, gate and macro inputs and output ports move to their new drivers
+set released {}
+foreach move $chain_moves {
+  lassign $move iterm reference
+  set net [touch [reference_net $reference]]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  lappend released [touch $old]
+}
+puts "eco cones: [llength $chain_moves] repeater chains kept for [dict size $behind_chain] moved inputs"
+foreach item $eco_rewires {
+  lassign $item target pin reference
+  if {[dict exists $behind_chain "$target/$pin"]} {
+    continue
+  }
   set net [touch [reference_net $reference]]
   if {$target eq "port"} {
     set bterm [$block findBTerm $pin]

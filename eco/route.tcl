@@ -88,14 +88,39 @@ report_corners eco_first
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # repair only where the change broke timing or a design rule, with the flow's margins
-set misses [expr {[worst_slack -max] < $setup_margin || [worst_slack -min] < 0}]
-foreach kind {max_slew_violation_count max_capacitance_violation_count max_fanout_violation_count} {
-  if {[sta::$kind] > 0} {
-    set misses 1
+proc misses {} {
+  if {[worst_slack -max] < $::setup_margin || [worst_slack -min] < 0} {
+    return 1
+  }
+  foreach kind {max_slew_violation_count max_capacitance_violation_count max_fanout_violation_count} {
+    if {[sta::$kind] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set new_cells [dict create]
+foreach name [read_lines $build/eco_new.txt] {
+  dict set new_cells $name 1
+}
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+    lappend frozen_cells $inst
   }
 }
+
+# the change adds a few hundred cells to a block of tens of thousands, so area does not limit the repair
+set_opt_config -area_per_period 20
+
 set repaired {}
-if {$misses} {
+set cells_start [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+# each round closes most of what is left, so up to five are run
+for {set round 1} {$round <= 5 && [misses]} {incr round} {
   set nets_before [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -107,18 +132,26 @@ if {$misses} {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # the first round leaves the start cells as they are, and later rounds may also resize them
+  foreach inst $frozen_cells {
+    $inst setDoNotTouch [expr {$round == 1}]
+  }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  # on a routed block the default setup repair only resizes a few cells and may move others, so the moves are
+  # named: sizes, buffers and swaps, and no cell moves. the routed result came out 17 to 27 ps below the repair's
+  # estimate on the new sram write enables, so the repair aims 30 ps above the flow's margin
+  repair_timing -setup -setup_margin [expr {$setup_margin + 30.0}] -sequence size,buffer,swap,vt_swap -skip_placing_again
   repair_timing -hold -hold_margin $hold_margin
+  foreach inst $frozen_cells {
+    $inst setDoNotTouch 0
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-      continue
-    }
-    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -126,6 +159,29 @@ if {$misses} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # a resized start cell that the legalizer had to move takes back its master and its place, and the new cells
+  # are legalized around it
+  set reverted 0
+  foreach inst $frozen_cells {
+    lassign [dict get $cells_start [$inst getName]] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr reverted
+    }
+  }
+  if {$reverted > 0} {
+    puts "eco repair $round: $reverted resized start cells set back"
+    foreach inst $frozen_cells {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $frozen_cells {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement -verbose
 
@@ -141,12 +197,7 @@ if {$misses} {
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-      lappend repaired "[string map {\\ {}} $name] [[$inst getMaster] getName] new"
-      continue
-    }
-    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      lappend repaired "[string map {\\ {}} $name] [[$inst getMaster] getName] resized"
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -155,9 +206,24 @@ if {$misses} {
       }
     }
   }
-  route_touched [lsort -unique $touched] repair
+  route_touched [lsort -unique $touched] repair_$round
   check_antennas
   global_connect
+  extract_wires eco_repair_$round
+  report_corners eco_repair_$round
+}
+if {[misses]} {
+  puts "eco repair: misses remain after [expr {$round - 1}] rounds"
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_start $name]} {
+    lappend repaired "[string map {\\ {}} $name] $master new"
+  } elseif {[dict get $cells_start $name] ne [list $master [$inst getLocation] [$inst getOrient]]} {
+    lappend repaired "[string map {\\ {}} $name] $master resized"
+  }
 }
 set report [open $build/eco_repaired.txt w]
 foreach line $repaired {
