@@ -64,7 +64,7 @@ EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
 
 .PHONY: scan-hold-paths
-.PHONY: all test ci-layout ci-derivative sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
+.PHONY: all test ci-layout ci-derivative ci-eco sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
 .DEFAULT_GOAL := all
 all: test
 
@@ -183,6 +183,11 @@ $(eval $(call eco_stage,eco_cones,cones,$(BUILD)/eco_edits.tcl,$(BASE_BUILD)/fil
 $(eval $(call eco_stage,eco_place,place,$(BUILD)/eco_cones.odb,$(BASE_BUILD)/scan_chains.txt))
 $(eval $(call eco_stage,eco,route,$(BUILD)/eco_place.odb))
 $(eval $(call eco_stage,fill,fill,$(BUILD)/eco.odb))
+
+# the cells that the ECO swept, as the except list of the frozen check in the level's sign-off configuration
+.PHONY: frozen-except
+frozen-except: $(BUILD)/eco_cones.odb
+	$(PYTHON) eco/frozen_except.py $(CONFIG) $(BUILD)/eco_swept.txt
 endif
 
 $(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
@@ -264,8 +269,13 @@ ci-derivative:
 	signoff run signoff/rxe512.toml --early build/rxe512/synth.v
 	$(MAKE) LEVEL=rxe512 signoff-ci
 
+# the ECO of rxe: the patch applied to a copy of the frozen sources, and its bench
+ci-eco:
+	$(MAKE) LEVEL=rxe_eco sources
+	signoff run signoff/rxe_eco.toml --only lock,design,bench --out build/signoff/ci-rxe_eco
+
 test: tools
-	$(MAKE) -j 3 --output-sync=target signoff-ci ci-layout ci-derivative
+	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative ci-eco
 	$(PYTHON) -m pytest -q tests
 
 clean:
@@ -395,6 +405,15 @@ $(PICTURE): $(BUILD)/fill.odb flow/picture.tcl
 
 .PHONY: picture
 picture: $(PICTURE)
+
+# the cells that an ECO added or resized, marked on its final layout
+ECO_PICTURE ?= $(BUILD)/eco_cells.png
+.PHONY: eco-picture
+eco-picture: $(BUILD)/fill.odb eco/picture.tcl
+	@mkdir -p $(LOGS) $(dir $(ECO_PICTURE))
+	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE=$(abspath $(ECO_PICTURE)) \
+		openroad -gui -exit -no_init -no_splash eco/picture.tcl > $(LOGS)/eco_picture.log 2>&1 || { tail -20 $(LOGS)/eco_picture.log; exit 1; }
+	@grep "^eco picture" $(LOGS)/eco_picture.log
 
 # hand-off views of the final layout
 VIEW_CORNERS := slow fast

@@ -23,8 +23,8 @@ def main():
     block = re.search(r"^except = \[\n(.*?)^\]\n", text, re.S | re.M)
     if block is None:
         sys.exit(f"{args.config} has no except list")
-    kept = [line for line in block.group(1).splitlines(keepends=True) if not line.startswith(MARKER)]
-    cut = next((i for i, line in enumerate(kept) if line.startswith("    # swept")), len(kept))
+    kept = block.group(1).splitlines(keepends=True)
+    cut = next((i for i, line in enumerate(kept) if line.startswith(MARKER)), len(kept))
     kept = kept[:cut]
 
     lines = [MARKER + args.swept + "\n"]
