@@ -141,29 +141,29 @@ For rows E1 to E5 the bench runs on the patched RTL and the layout runs of the E
      - Flow ``f`` is saved mid-match on "ab". A ``FLOW_CLEAR`` of ``f`` is followed at once by an SOP of ``f`` that starts with "c". The SOP registers the valid bit of ``f`` as it enters LK, on the edge at which the clear leaves UP and clears the bit, so it reads 1, the old context is restored and "abc" is reported, the case that the clear exists to stop.
      - serious
      - The clear is forwarded into the valid read at LK, so the restore takes the bit as 0. No beat is held for it.
-     - ``+test=flowswitch``: a clear followed on the next beat, and on each of the next three beats, by an SOP of the cleared flow with "ab" saved before the clear, checked against the model; the model tests of the flow clear
-     - bench run not yet made; the model tests pass (commit 833f29f)
+     - ``+test=flowswitch``: a clear followed on the next beat, and on each of the next three beats, by an SOP of the cleared flow with "ab" saved before the clear, checked against the model, and the standalone run ``flowclear``; the model tests of the flow clear (commit 608dcc2)
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check and in ``flowclear`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: besides the ``ID`` that it expects of the ECO, ``flowclear`` reports "abc" (state 102) on the cleared flow 40. Mutants 26 at ``rxe_eco`` and 27 at ``rxe512_eco``, in ``context_clear``, are caught by ``flowswitch``, and line and branch coverage is 100% at both. No mutant fell on the forwarding compare into the restore's valid bit. The model tests were not run again with r26.
    * - E2
      - With the SOP of E1 held by an interlock instead, a one-beat packet of ``f``, a clear of ``f`` and an SOP of another flow on adjacent slots put the second flow change three edges late, 12 edges from its byte to its report, against the limit of 11.
      - serious
      - Fixed with E1. Because the clear is forwarded, no beat is held for it, and it costs only its own idle cycle.
      - ``+test=flowswitch`` with clears among adjacent flow changes, worst first-word latency at most 11 edges
-     - not yet run
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL (run r26). The step times 289 first words, the worst at 11 edges, and passes the rate check. The bench figures at both levels are those of release 1.3: 9 edges in the workload, 11 in the worst run, 4.000 bytes a cycle.
    * - E3
      - ``rep_ready`` is held low. The first ``FLOW_CLEAR`` is taken and waits in the pipeline, and a second one waits with ``hreadyout`` low.
      - medium
      - No change. The wait is bounded as for every core write: after 256 ``hclk`` cycles the access ends with ERROR and no effect, and software repeats it, so the bus is not held for longer. A pending mask of 64 flows would end the wait at once, but it needs a new ordering rule between the mask and the restores, which is too large a change for an ECO.
-     - ``+test=backpressure``: two clears under back-pressure, the second ending with ERROR after 256 ``hclk`` cycles and applied when repeated
-     - not yet run
+     - ``+test=backpressure``: two clears under back-pressure, the second ending with ERROR after 256 ``hclk`` cycles and applied when repeated, and the standalone run ``backpressureclear``
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check and in ``backpressureclear`` run by hand, after that run was mended to load the rules of its report stream (run r26, commit 170e473). Mutants 17 and 98 at ``rxe_eco`` and 14 at ``rxe512_eco``, in the hold of the context store's restore selects, are caught by ``replay``.
    * - E4
      - ``hresetn`` rises and the master starts a write in the next cycle, while the ``hclk`` domain is still in reset behind its synchronizer. The frozen slave ignores the transfer with OKAY, so the write is lost without an error and the port accepts a transfer while the logic behind it is in reset.
      - serious
      - Fixed in the same ECO. An address phase seen in the reset tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed. ``rxe`` and ``rxe512`` keep the frozen behaviour.
-     - ``+test=ahbreset``: a write and a read whose address phase falls on each edge from the rise of the pin to the release of the domain, each performed and read back
-     - not yet run
+     - ``+test=ahbreset``: a write and a read whose address phase falls on each edge from the rise of the pin to the release of the domain, each performed and read back, a transfer held in the tail and dropped when ``hresetn`` falls again, and the standalone run ``ahbtail``
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check, where the write sampled on the first tail edge is held for 3 wait states, and in ``ahbtail`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: in ``ahbtail`` that write ends with OKAY and no wait state and reads back 0 instead of ``c0de0001``. The step of the dropped transfer (commit a64a472) was seen to fail on a copy of the patched RTL with ``hresetn`` taken out of ``ahb.tail_pending``. Mutants 25, 96 and 109 at ``rxe_eco`` and 101 at ``rxe512_eco``, in the held transfer and ``hreadyout``, are caught by ``corereset``, ``replay`` and ``random``. No mutant fell on the next state of ``ahb.tail_pending``.
    * - E5
      - A new flop of the register port lies in the north band, where the ``hclk`` registers of ``rxe_ahb`` and the ``clk`` registers of ``rxe_regs`` stand side by side, so the nearest scan chain may be of the other clock, and the shift step from it is not timed.
      - low
      - A new flop joins the nearest chain of its own clock domain.
-     - the scan shift simulation through every chain of the ECO layouts, and sign-off's shift mode
-     - not yet run
+     - the ECO placement stage, which stitches each new flop just ahead of the nearest flop of its own clock domain, and the scan shift simulation through every chain of the ECO layouts
+     - No bench run covers it. The scan shift simulation of the ECO layouts has not run yet.

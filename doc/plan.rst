@@ -1151,7 +1151,7 @@ The patched RTL (commit a9c3299) synthesizes, with the flow's synthesis script, 
 The change adds 97 cells and 6 flops at ``rxe`` and 38 cells and 6 flops at ``rxe512``.
 Only the context store grows by the same amount at both sizes (102 and 103 cells), for the clear of the valid bits and the compare of the forwarding.
 The differences of up to about 220 cells either way in the report path, the groups and ``regs`` come from synthesis mapping logic whose function did not change, so the totals do not bound the cells that the ECO adds.
-The ECO therefore takes from the patched synthesis only the fan-in cones of the registers below, and its bound on added cells is counted from those cones.
+The ECO therefore takes from the patched synthesis only the fan-in cones of the endpoints whose function changed (subsection ECO script), and its bound on added cells is counted from those cones.
 
 No register is removed, and every register keeps its name.
 The new flops are ``ahb.tail_pending``, ``ahb.phase_format_error`` and ``ahb.phase_core_target`` on ``hclk``, and ``regs.cmd_kind[2]``, ``ingress.fs_kind[2]`` and ``ingress.lk_kind[2]`` on ``clk``.
@@ -1161,43 +1161,96 @@ The outputs ``hreadyout`` and ``hrdata[1:0]``, the clock gate enable ``up_advanc
 Placement of the new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each new cell is placed in a gap beside its fan-in, with every cell of the frozen layout locked.
+Each new cell is placed in a gap beside the cells that it connects to, with every cell of the frozen layout locked.
 The changed units lie in three regions of the floorplan: the register port in the north band under the AHB-Lite pins, the ingress in the west strip, and the flow valid bits in the south band beside the context SRAMs.
 Global placement filled them under density caps of 30% in the north band and 50% in the south band, and at the block's target density of 55% in the west strip, so free sites are expected beside each changed unit and no frozen cell needs to move to make room.
-Placing the cells beside their fan-in keeps the new wires short and the touched nets inside one region, so the incremental routing stays local and no new path crosses the macro field.
+Placing the cells beside their neighbours keeps the new wires short and the touched nets inside one region, so the incremental routing stays local and no new path crosses the macro field.
 
 ECO script
 ~~~~~~~~~~
 
 The ECO is a script of stages on the frozen final database of the level, with a database written after each stage.
 At ``rxe_eco`` it starts from the final layout of run r15, which the release run r23 judged, and at ``rxe512_eco`` from the final layout of run r19, which the release run r22 judged.
+``make`` rebuilds that layout from the frozen sources and scripts (target ``frozen-base``) before the first stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - make target
+     - script
      - work
-   * - read
-     - read the frozen database and the synthesis of the patched RTL, and bring the fan-in cones of the changed registers into the database, every register keeping its name
-   * - sweep
-     - remove the gates that the change leaves without a load
-   * - place
-     - remove the filler cells and place the new cells in gaps beside their fan-in, with every cell of the frozen layout locked
-   * - scan
-     - stitch each new flop into the nearest chain of its own clock domain (review finding E5) and clock it from an existing leaf of that clock
-   * - route
-     - reroute the touched nets incrementally
-   * - repair
-     - repair only what the change breaks, on the new and touched paths
-   * - fill
-     - put filler cells in the remaining gaps
-   * - extract
-     - extract the parasitics of the finished layout
-   * - gds
-     - write the GDS
+   * - ``eco_edits``
+     - ``eco/netlist.tcl``, ``eco/cones.py``
+     - write the netlist of the frozen final layout, find the changed endpoints by comparing the frozen and the patched synthesis, and write their fan-in cones as edits of the database, with every stand-in net proved
+   * - ``eco_cones``
+     - ``eco/cones.tcl``
+     - add the new flops and cells, move the changed inputs and output ports to their new drivers, and sweep the gates that the change leaves without a load
+   * - ``eco_place``
+     - ``eco/place.tcl``
+     - take out the fillers, place the new cells beside their neighbours, clock each new flop from a leaf of its clock, stitch it into a scan chain, and legalize the new cells with every start cell locked
+   * - ``eco``
+     - ``eco/route.tcl``
+     - route the touched nets, extract, repair in up to five rounds with the touched nets routed and extracted after each, and extract the result
+   * - ``fill``
+     - ``eco/fill.tcl``
+     - put the frozen fillers back where no new cell stands, fill the remaining gaps and check the power grid
+   * - ``gds``
+     - ``scripts/merge_gds.py``
+     - merge the cell and macro layouts into the level's GDS
+
+Every register input, clock gate pin, SRAM input and output port of the patched synthesis is compared with the same endpoint of the frozen synthesis.
+Both netlists are simulated on the same words of 8,192 random bits at the registers, clock gates, input ports and SRAM outputs.
+The bits of a word are one with probabilities from 1/32 to 31/32, so that address decodes and other rare conditions are reached.
+An endpoint whose words differ has changed.
+An endpoint with equal words but another structure behind it is a suspect, and is taken as changed unless a logic proof shows it equal.
+Synthesis restructures logic that the patch did not touch, so a comparison of structure alone would take far more than the patch.
+An endpoint with equal words and the same structure is taken as unchanged, and sign-off's equivalence check of the patched synthesis against the final netlist covers that choice.
+
+The fan-in cones of the changed endpoints are built from the patched synthesis.
+Registers, clock gates, SRAMs and input ports are taken from the layout by name, an input port behind its input buffer.
+A node of a changed cone may also be taken from the frozen layout instead of being built again, where a net of the layout carries the same words.
+These stand-in nets are read from the netlist of the frozen final layout, which ``eco/netlist.tcl`` writes without taps, fillers and decaps, and not from the frozen synthesis.
+Layout repair rebuilt inverter chains and moved loads, so a gate that keeps its synthesized name may carry the other polarity.
+Every stand-in is proved equal to its patched net by a logic proof.
+Where a stand-in is not proved, the cones are built again without it until every stand-in is proved, and the stage fails if that takes more than 20 attempts.
+A net that drives an output port is never a stand-in, because it takes the new value once the port moves to its new driver.
+A new register is added as the scan flop of the same drive and threshold voltage, with its scan input on its own output until it is stitched.
+
+The ``eco_cones`` stage adds the cells and connects their inputs, with a tie cell of its own for each constant input.
+Each changed register, clock gate or SRAM input then moves to its new driver, and each changed output port moves at the input of its output buffer, which stays.
+Where every load of a net moves to one new driver and the net hangs from a chain of buffers and inverter pairs, the chain's input moves instead and the chain stays.
+Such chains are repeaters that the frozen layout placed for the wire, for example the write enables of the symbol SRAMs, one per group across its four lanes.
+Each link of such a chain drives only the next one, and the input that moves is that of the farthest link with an even number of inverters between it and the loads.
+Gates left without a load are then swept back from every net that lost a pin, as far as the registers, clock gates and SRAMs.
+The stage lists the new cells, the touched nets and the swept cells for the stages that follow.
+
+The ``eco_place`` stage takes out the fillers and keeps their places.
+Each new cell is first placed at the middle of the placed cells that it connects to over nets of up to 40 pins, or over all its nets where it has no such net, and four rounds then move every new cell to the middle of its neighbours.
+Each new flop is clocked from the leaf of the nearest flop under the same clock gate, or under the same clock port where no gate is above it.
+It is stitched just ahead of the nearest flop of its own clock domain (review finding E5), from which it also takes its test enable, and the list of chains is written again with it.
+The new cells are then legalized with every start cell locked.
 
 The register port has ``hclk`` and ``clk`` flops side by side in the north band, so the chain nearest to a new flop can be of the other clock, and the shift step from it would be untimed.
 A new flop therefore joins the nearest chain of its own clock, the three ``ahb`` flops a chain on ``hclk`` and the three kind bits a chain on ``clk``, so chains 0 to 13 stay on ``clk`` and 14 and 15 on ``hclk``.
+
+The ``eco`` stage routes the touched nets again incrementally, on M2 to M7, and fails on any routing violation.
+Antennas are checked after each routing, and the parasitics are extracted as sign-off extracts them.
+Repair runs while the setup slack is below the flow's margin of zero, the hold slack is below zero, or a slew, capacitance or fanout limit is broken, for at most five rounds.
+Each round runs a design repair, a setup repair and a hold repair at the flow's hold margin of 8 ps.
+The setup repair makes only the moves named for it (sizing, buffering, pin swaps and threshold-voltage swaps) and moves no cell.
+It aims 30 ps above the flow's setup margin, because the routed slack of the new SRAM write enables came out 17 to 27 ps below the repair's estimate in the ECO builds of commit b44e21c, of which no run record was written.
+In the first round the start cells are untouched (``dont_touch``).
+Later rounds may resize them, and a resized start cell that the legalizer would have to move takes back its master and its place, with the new cells legalized around it.
+The nets whose pins or cells changed are routed again and extracted after each round.
+The change adds a few hundred cells to a block of tens of thousands, so area does not limit the repair.
+The stage lists the cells that the repair added or resized, and extracts and reports the final database.
+
+The ``fill`` stage puts each frozen filler back where no new cell stands, fills the remaining gaps and checks the power grid of ``VDD`` and ``VSS``.
+``make gds`` then merges the filled layout into the level's GDS, as at the frozen levels.
+
+Two more targets serve the sign-off configuration and the run records.
+``make frozen-except`` (``eco/frozen_except.py``) writes the cells that the ``eco_cones`` stage swept into the except list of the ``[frozen]`` table of the level's configuration, behind the six new flops and in place of the list of an earlier build.
+``make eco-picture`` draws the final layout with the ECO's cells marked, which are the cells of the cones, the cells that the repair added and the start cells that it resized.
 
 Frozen items
 ~~~~~~~~~~~~
@@ -1205,6 +1258,8 @@ Frozen items
 The ports, the pins and their order, the outline, the placement of every cell of the start database and the clock tree are frozen.
 The clock tree may differ only in the new flops and the swept cells, and each of them is listed in the ``[frozen]`` table of the level's sign-off configuration with its reason.
 The goals of each ECO configuration are no start cell moved, at most the cells added that the patched synthesis bounds, and the bench figures of release 1.3: 9 edges typical and 11 worst to the first report word, 4 bytes a cycle and a feedthrough of exactly two cycles.
+The bound on added cells, 700 at ``rxe_eco`` and 750 at ``rxe512_eco``, was set from the cones of run r25, which held 557 new cells and 6 new flops (563 cells) at ``rxe_eco`` and 593 and 6 (599 cells) at ``rxe512_eco``, with room for repair buffers and resized cells.
+The cone count of the present script differs from these, because more stand-ins are taken from the layout.
 Because pins and outline are frozen, the LEF abstract of each ECO level is that of its frozen level.
 
 Release 1.3 stays buildable.
