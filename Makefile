@@ -154,10 +154,15 @@ frozen-base:
 	$(MAKE) LEVEL=$(ECO_BASE) gds
 
 $(BUILD)/eco_edits.stamp: frozen-base $(BUILD)/synth.v FORCE
-	@$(PYTHON) scripts/stamp.py $@ eco/cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BASE_BUILD)/fill.def
+	@$(PYTHON) scripts/stamp.py $@ eco/cones.py eco/netlist.tcl $(BASE_BUILD)/synth.v $(BUILD)/synth.v \
+		$(BASE_BUILD)/fill.def tools/tools.mk
 
 $(BUILD)/eco_edits.tcl: $(BUILD)/eco_edits.stamp
+	@mkdir -p $(LOGS)
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_ECO_START=$(BASE_BUILD)/fill.odb \
+		$(PNR) eco/netlist.tcl > $(LOGS)/eco_netlist.log 2>&1 || { tail -20 $(LOGS)/eco_netlist.log; exit 1; }
 	$(PYTHON) eco/cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v --layout $(BASE_BUILD)/fill.def \
+		--layout-netlist $(BUILD)/eco_frozen.v \
 		--lef $(LAYOUT_LEF) --liberty $(LAYOUT_LIBERTY) --edits $@ --report $(BUILD)/eco_cones.txt \
 		--work $(BUILD)/eco_proof --solver "$(LIBERTY_READER)"
 

@@ -437,6 +437,7 @@ def main():
     parser.add_argument("frozen", help="synthesized netlist of the frozen level")
     parser.add_argument("patched", help="synthesized netlist of the patched rtl")
     parser.add_argument("--layout", required=True, help="frozen final DEF")
+    parser.add_argument("--layout-netlist", required=True, help="netlist of the frozen final layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--edits", required=True, help="Tcl lists of edits to write")
@@ -475,18 +476,21 @@ def main():
     gone_flops = sorted(base for base in frozen_flops if base not in patched_flops)
     new_flops = sorted(base for base in patched_flops if base not in flops_in_layout)
 
-    # frozen nets by their words, those whose driver the database still holds with the same function
+    # nets of the frozen layout by their words. layout repair rebuilt inverter chains and moved loads, so a gate
+    # that keeps its synthesized name may carry the other polarity: the words come from the layout's own netlist
+    layout = Graph(Netlist(args.layout_netlist), directions, functions)
     frozen_by_word = {}
-    for net, (cell, pin) in frozen.driver.items():
+    for net, (cell, pin) in layout.driver.items():
+        # an output port's net takes the new value once the port moves to its new driver
+        if layout.netlist.ports.get(net) == "output":
+            continue
         if cell == "port":
             reference = ("port", pin)
-        elif frozen.kind(cell) == "flop":
-            reference = ("pin", flops_in_layout[register_base(cell)], pin)
-        elif cell in components and function_of(components[cell]) == function_of(frozen.netlist.cells[cell][0]):
+        elif cell in components:
             reference = ("pin", cell, pin)
         else:
             continue
-        frozen_by_word.setdefault(frozen.word(net), (reference, net))
+        frozen_by_word.setdefault(layout.word(net), (reference, net))
 
     # a frozen net stands in for a patched one only where a proof shows them equal; the cones are built again
     # without the nets that failed until every stand-in is proved
@@ -561,7 +565,7 @@ def main():
             layout_reference(patched.netlist.cells[patched_flops[base]][1]["CLK"][0])
 
         nets = sorted(claims)
-        failed = prove([(claims[net], net) for net in nets], frozen, patched,
+        failed = prove([(claims[net], net) for net in nets], layout, patched,
                        os.path.join(args.work, f"reuse_{attempt}"), args.solver)
         proof_lines.append(f"proof: attempt {attempt}, {len(nets)} frozen nets stand in for patched ones, "
                            f"{len(failed)} not proved equal")

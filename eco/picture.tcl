@@ -30,7 +30,9 @@ foreach {name last} [read_names $build/eco_new.txt] {
   dict set kinds $name cone
 }
 foreach {name last} [read_names $build/eco_repaired.txt] {
-  dict set kinds $name [expr {$last eq "new" ? "repair" : "resized"}]
+  if {![dict exists $kinds $name]} {
+    dict set kinds $name [expr {$last eq "new" ? "repair" : "resized"}]
+  }
 }
 
 # the cells drawn dim, the macros in their outline, and every eco cell as a ring over it
@@ -52,11 +54,15 @@ set height [expr {round(([lindex $area 3] - [lindex $area 1]) * $scale)}]
 set colors {cone #ff3030 repair #ffff00 resized #00ffff}
 set counts [dict create cone 0 repair 0 resized 0]
 set drawing {}
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set by_name [string map {\\ {}} [$inst getName]] $inst
+}
 dict for {name kind} $kinds {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+  if {![dict exists $by_name $name]} {
     error "eco cell $name is not in the layout"
   }
+  set inst [dict get $by_name $name]
   set box [$inst getBBox]
   set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] - [lindex $area 0]) * $scale}]
   set y [expr {$height - (([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] - [lindex $area 1]) * $scale}]

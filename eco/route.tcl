@@ -115,6 +115,7 @@ foreach inst [$block getInsts] {
 set_opt_config -area_per_period 20
 
 set repaired {}
+set pinned [dict create]
 set cells_start [dict create]
 foreach inst [$block getInsts] {
   dict set cells_start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -132,16 +133,17 @@ for {set round 1} {$round <= 5 && [misses]} {incr round} {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # the first round leaves the start cells as they are, and later rounds may also resize them
+  # the first round leaves the start cells as they are, and later rounds may also resize them, except those
+  # that an earlier round had to set back
   foreach inst $frozen_cells {
-    $inst setDoNotTouch [expr {$round == 1}]
+    $inst setDoNotTouch [expr {$round == 1 || [dict exists $pinned [$inst getName]]}]
   }
   global_route -start_incremental
   repair_design
   # on a routed block the default setup repair only resizes a few cells and may move others, so the moves are
-  # named: sizes, buffers and swaps, and no cell moves. the routed result came out 17 to 27 ps below the repair's
-  # estimate on the new sram write enables, so the repair aims 30 ps above the flow's margin
-  repair_timing -setup -setup_margin [expr {$setup_margin + 30.0}] -sequence size,buffer,swap,vt_swap -skip_placing_again
+  # named: sizes, buffers and swaps, and no cell moves. the routed result came out 17 to 34 ps below the repair's
+  # estimate on the new paths, so the repair aims 40 ps above the flow's margin
+  repair_timing -setup -setup_margin [expr {$setup_margin + 40.0}] -sequence size,buffer,swap,vt_swap -skip_placing_again
   repair_timing -hold -hold_margin $hold_margin
   foreach inst $frozen_cells {
     $inst setDoNotTouch 0
@@ -167,6 +169,7 @@ for {set round 1} {$round <= 5 && [misses]} {incr round} {
   foreach inst $frozen_cells {
     lassign [dict get $cells_start [$inst getName]] master location orient
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      dict set pinned [$inst getName] 1
       $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setOrient $orient
       $inst setLocation {*}$location
