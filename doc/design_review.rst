@@ -11,7 +11,7 @@ The fix of R3 was changed at 384 states after layout run r05, as its row says.
 
 Bench runs are named by their plusargs and layout runs by their record.
 The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states, and for rows D1 to D5 at the levels that each row names.
-For rows E1 to E5 the bench runs on the patched RTL and the layout runs of the ECO have not yet been made, and the outcome column says so.
+For rows E1 to E5 the bench runs on the patched RTL are those of run r26 at both ECO levels.
 
 .. list-table::
    :header-rows: 1

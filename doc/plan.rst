@@ -1238,9 +1238,10 @@ Antennas are checked after each routing, and the parasitics are extracted as sig
 Repair runs while the setup slack is below the flow's margin of zero, the hold slack is below zero, or a slew, capacitance or fanout limit is broken, for at most five rounds.
 Each round runs a design repair, a setup repair and a hold repair at the flow's hold margin of 8 ps.
 The setup repair makes only the moves named for it (sizing, buffering, pin swaps and threshold-voltage swaps) and moves no cell.
-It aims 30 ps above the flow's setup margin, because the routed slack of the new SRAM write enables came out 17 to 27 ps below the repair's estimate in the ECO builds of commit b44e21c, of which no run record was written.
+It aims 40 ps above the flow's setup margin, because the routed slack of the new paths came out 17 to 34 ps below the repair's estimate in the ECO builds that run record r28 describes.
 In the first round the start cells are untouched (``dont_touch``).
 Later rounds may resize them, and a resized start cell that the legalizer would have to move takes back its master and its place, with the new cells legalized around it.
+Such a cell stays untouched in the rounds after, because the repair would otherwise resize it again in every round.
 The nets whose pins or cells changed are routed again and extracted after each round.
 The change adds a few hundred cells to a block of tens of thousands, so area does not limit the repair.
 The stage lists the cells that the repair added or resized, and extracts and reports the final database.
