@@ -189,6 +189,13 @@ $(eval $(call eco_stage,eco_place,place,$(BUILD)/eco_cones.odb,$(BASE_BUILD)/sca
 $(eval $(call eco_stage,eco,route,$(BUILD)/eco_place.odb))
 $(eval $(call eco_stage,fill,fill,$(BUILD)/eco.odb))
 
+# worst setup and hold at both corners of the paths through the cells that the ECO added
+.PHONY: eco-paths
+eco-paths: $(BUILD)/eco.odb
+	RXE_BUILD=$(BUILD) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_SCAN_EN=0 \
+		$(PNR) eco/new_paths.tcl > $(LOGS)/eco_paths.log 2>&1 || { tail -20 $(LOGS)/eco_paths.log; exit 1; }
+	@grep "^eco paths" $(LOGS)/eco_paths.log
+
 # the cells that the ECO swept, as the except list of the frozen check in the level's sign-off configuration
 .PHONY: frozen-except
 frozen-except: $(BUILD)/eco_cones.odb
