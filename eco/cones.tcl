@@ -30,7 +30,9 @@ proc add_inst {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  # the database keeps brackets in names escaped, as the frozen cells have them, so that the DEF and the
+  # parasitics do not read them as bus bits
+  set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "eco: instance $name could not be made"
   }
@@ -45,7 +47,7 @@ proc output_net {inst pin} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "[string map {\\ {}} [$inst getName]]_$pin"]
+    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
     $iterm connect $net
   }
   return $net

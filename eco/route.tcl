@@ -106,7 +106,7 @@ foreach name [read_lines $build/eco_new.txt] {
 }
 set frozen_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [string map {\\ {}} [$inst getName]]]} {
     lappend frozen_cells $inst
   }
 }
