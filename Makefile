@@ -480,7 +480,8 @@ view-files: $(VIEWS)
 # the die of each level, fixed with its outline
 VIEW_DIE_UM_rxe := 332.64x168.48
 VIEW_DIE_UM_rxe512 := 371.52x187.92
-VIEW_DIE_UM := $(VIEW_DIE_UM_$(LEVEL))
+# an ECO level keeps the outline of its frozen level
+VIEW_DIE_UM := $(VIEW_DIE_UM_$(or $(ECO_BASE),$(LEVEL)))
 # limits from the views of runs r15 (rxe) and r19 (rxe512), all 1,255 ports with arcs at both corners: at most
 # 0.4 ps optimistic and 1.5 ps pessimistic, with each output arc looked up at the outside load plus the pin's
 # own capacitance and with the inputs of a gate that share one net timed one at a time, as sign-off times them
