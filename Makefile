@@ -306,8 +306,8 @@ SLVT_LIMIT_PCT := 32
 REPORT_LATENCY_MAX := 11
 FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
-CLOCK_GATE_MODEL := $(filter tb/models/ICG%,$(BENCH_FILES))
+MACRO_MODELS := $(filter $(TB_DIR)/models/fakeram%,$(BENCH_FILES))
+CLOCK_GATE_MODEL := $(filter $(TB_DIR)/models/ICG%,$(BENCH_FILES))
 OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views \
 	hold-margin abstract-trial
 .PHONY: own-checks $(OWN_CHECKS)
@@ -406,6 +406,24 @@ hold-margin: $(BUILD)/eco.odb $(BUILD)/$(LEVEL).spef
 	$(PYTHON) scripts/hold_margin.py --margin-ps $(HOLD_MARGIN_PS) \
 		$(foreach mode,$(VIEW_MODES),--mode $(mode) $(HOLD_WORK)/flow_$(mode).tsv $(HOLD_WORK)/flat_$(mode).tsv \
 			$(HOLD_REPORT)/timing/$(mode)/FF/sta.tsv)
+
+# every port's worst slack of the final layout with the hand-off spef against sign-off's extraction, setup at the
+# slow corner and hold at the fast one; needs a sign-off run of this layout in HOLD_REPORT
+PORT_SLACKS := $(BUILD)/port_slacks
+.PHONY: port-slack-gap
+port-slack-gap: $(BUILD)/fill.odb $(BUILD)/$(LEVEL).spef
+	@mkdir -p $(PORT_SLACKS)
+	@for corner in $(VIEW_CORNERS); do \
+		extracted=$(HOLD_REPORT)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+		test -s $$extracted || { echo "no sign-off parasitics $$extracted" >&2; exit 1; }; \
+		for reading in signoff:$$extracted handoff:$(BUILD)/$(LEVEL).spef; do \
+			name=$${reading%%:*}_$$corner; \
+			RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=fill RXE_SDC=$(SDC_FUNC) \
+				RXE_SPEF=$${reading#*:} RXE_CORNER=$$corner RXE_SCAN_EN=0 RXE_SLACKS=$(PORT_SLACKS)/$$name.tsv \
+				$(PNR) scripts/port_slacks.tcl > $(LOGS)/port_slacks_$$name.log 2>&1 || { tail -20 $(LOGS)/port_slacks_$$name.log; exit 1; }; \
+		done; \
+		$(PYTHON) scripts/port_slack_gap.py $(PORT_SLACKS)/signoff_$$corner.tsv $(PORT_SLACKS)/handoff_$$corner.tsv || exit 1; \
+	done
 
 # layout picture for the README, drawn by openroad from the final DEF with its legend added by ImageMagick
 # highlighting needs the GUI, so openroad starts it on an offscreen display
