@@ -31,3 +31,19 @@ rxe512,setup_slack_ns,0.072565
 rxe512,synth_cells,55909
 rxe512,timed_endpoints,55272
 rxe512,wire_length_um,1.51674e+06
+rxe_eco,bench_bytes_per_cycle,4
+rxe_eco,bench_feedthrough_latency_cycles,2
+rxe_eco,bench_report_latency_cycles,9
+rxe_eco,cell_area_um2,7741.05
+rxe_eco,core_area_um2,53897
+rxe_eco,die_area_um2,56043.2
+rxe_eco,excepted_endpoints,792
+rxe_eco,exceptions,14
+rxe_eco,hold_slack_ns,0.01224
+rxe_eco,max_delays_ns,1
+rxe_eco,period_ns,1
+rxe_eco,power_mw,101.019
+rxe_eco,setup_slack_ns,0.00767
+rxe_eco,synth_cells,43845
+rxe_eco,timed_endpoints,44470
+rxe_eco,wire_length_um,1.21668e+06
