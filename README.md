@@ -8,13 +8,59 @@ It is built at two sizes from one RTL and one flow: level `rxe` (top `rxe_top`) 
 
 ![Placed and routed layout of rxe512 in run r19, 371.52 x 187.92 um, with the cells coloured by unit: 16 symbol SRAMs in the middle band between the state-group channels, the ingress in the west strip, the context and report FIFO SRAMs in the south band](runs/r19_rxe512_layout.png)
 
-This is release 1.3, with release 1.4 in progress.
-Release 1.4 adds `FLOW_CLEAR` (0x024), the hold of an AHB-Lite transfer taken in the `hresetn` reset tail, and the ID 0x5258_4502, as an ECO on the frozen layouts of 1.3, at levels `rxe_eco` and `rxe512_eco`.
-Neither ECO level is signed off or has a sign-off configuration yet; what stands is listed under Open.
-Both levels are **signed off**: the release runs of sign-off, `signoff run signoff/rxe512.toml --release` (run r22) and `signoff run signoff/rxe.toml --release` (run r23), both at commit 890cfc2, ended SIGNOFF PASS with 29 checks passed each and nothing open.
+This is release 1.4 in progress, which adds a per-flow context clear as a functional ECO on the signed-off layouts of release 1.3.
+Release 1.3 (commit 4347201) stays buildable and signed off: `make` and `make LEVEL=rxe512` rebuild its databases byte for byte from the frozen RTL, bench, constraints and flow, and its tables are below.
+The ECO levels are `rxe_eco`, on the frozen layout of `rxe`, and `rxe512_eco`, on that of `rxe512`.
+`rxe_eco` passed its whole sign-off from a fresh clone (SIGNOFF PASS, run r30); its release run was still running when these figures were written, so it is not signed off yet.
+`rxe512_eco` has had no whole sign-off run, and is not signed off.
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
-## rxe512, 512 states
+## What the ECO changes
+
+- `FLOW_CLEAR` (0x024, write-only, flow in bits [5:0]) clears one flow's saved context, so that a SmartNIC can reuse a flow ID without the old connection's partial matches (see `doc/interface.rst`).
+- An AHB-Lite address phase in the `hresetn` reset tail is held with `hreadyout` low until the domain leaves reset, and then performed, where 1.3 ignored it with OKAY (review finding E4).
+- `ID` reads 0x5258_4502.
+- The RTL and bench change is `eco/flow_clear.patch`, which make applies to a copy under the build folder. The frozen files are untouched.
+- The ECO script (`eco/`) brings the changed registers' fan-in cones of the patched synthesis into the frozen routed database, sweeps the dead gates, places the new cells in gaps beside their neighbours with every start cell locked, stitches the six new flops into chains of their own clock, reroutes the touched nets, repairs in rounds, fills and writes the GDS. Pins, outline, placement of every start cell and the clock tree are frozen, and sign-off's `frozen` check holds them (plan, section ECO: per-flow context clear).
+
+## rxe_eco, 384 states with the ECO
+
+Figures come from the ECO layout built at commit 0e79559 in a fresh clone (run r30; the same layout figures as run r28, whose cells are marked in `runs/r28_rxe_eco_cells.png`) and its whole sign-off with `--record` at commit 43bb52e, run r30, unless the table says otherwise.
+
+| target | limit | measured | source | run, commit |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +7.7 ps | sign-off slack | r30, 43bb52e |
+| hold at the fast corner | >= 0 | +12.2 ps | sign-off slack | r30, 43bb52e |
+| frozen layout | ports, pins, pin order, outline, placement and clock tree of `rxe` unchanged | 7 of 7 items; 419 swept cells and the 6 new flops excepted | sign-off frozen | r30, 43bb52e |
+| cells moved | 0 | 0 | sign-off goals | r30, 43bb52e |
+| cells added, removed, resized | at most 700 added | 571 added (492 of the cones and new flops, 79 of the repair), 419 removed, 43 resized; 2,186 nets rerouted | sign-off frozen and goals | r30, 43bb52e |
+| equivalence with the patched synthesis and RTL | every register, output and macro input | 6 of 6 and 7 of 7 items | sign-off equiv, rtl | r30, 43bb52e |
+| throughput | 4 bytes per cycle net of allowed idles | 4.000 | sign-off bench | r30, 43bb52e |
+| byte to report latency | <= 11 cycles | 9 typical, 11 worst | sign-off bench and `make bench-latency` | r30, 43bb52e |
+| feedthrough latency | exactly 2 cycles | 2 | sign-off bench | r30, 43bb52e |
+| static IR drop | <= 3% per rail | 1.13% on the worse rail (7.916 mV), as at `rxe` | sign-off ir | r30, 43bb52e |
+| coverage | 90% lines and branches | 100% / 100% | sign-off coverage | r26, r30 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | sign-off mutants | r26, r30 |
+| netlist simulation | every run passes from reset | 24 of 24 | sign-off gatesim | r30, 43bb52e |
+| scan shift | 100 MHz | +50.4 ps setup at the slow corner (+197.1 ps at `rxe`) | sign-off slack | r30, 43bb52e |
+| port register skew, `clk` | <= 50 ps | 35.4 ps | sign-off clocks | r30, 43bb52e |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | sign-off | r30, 43bb52e |
+| LEF abstract | that of `rxe` | byte-identical to `rxe.lef` | comparison | r29 |
+| power on the workload | none set | 101.0 mW at the typical corner (100.9 mW at `rxe`) | sign-off power | r30, 43bb52e |
+
+## rxe512_eco, 512 states with the ECO
+
+Figures come from the ECO layout of run r28 (commit 3a65663), rebuilt at commit 0e79559 with new cell names only, in the flow's own timing; sign-off has judged only its bench, mutants, coverage (run r26) and its frozen layout (r28, on the earlier build).
+
+| target | limit | measured | source | run, commit |
+|---|---|---|---|---|
+| core clock, SS, 5% OCV | 1.0 GHz, setup slack >= 0 | +14.0 ps in the flow's timing, not sign-off's | ECO stage | r28, 3a65663 |
+| hold at the fast corner | >= 0 | +12.2 ps in the flow's timing | ECO stage | r28, 3a65663 |
+| bench, coverage, mutants | as `rxe512` | 4.000 bytes a cycle, 9 and 11 cycles, feedthrough 2, 100% / 100%, 29 of 30 and 20 of 20 | sign-off bench, coverage, mutants | r26 |
+| LEF abstract | that of `rxe512` | byte-identical to `rxe512.lef` | comparison | r29 |
+| whole sign-off | SIGNOFF PASS | not run | | |
+
+## Release 1.3: rxe512, 512 states
 
 Figures come from the layout of run r19 (RTL of c7b04c3 under the wrapper of commit 41c0181, layout flow of commit 1df0c37) and its whole sign-off with `--record`, run r21, at commit 81d8c73, unless the table says otherwise.
 
@@ -45,7 +91,7 @@ Its own checks passed on the same layout: the views check on all 1,255 ports wit
 The plan's known risks at 512 states, with their worst setup slack at the slow corner (run r19): chain links between groups +127.4 ps, byte address from the ingress to the symbol SRAMs +243.3 ps (+296.8 ps to the farthest), context restore +83.9 ps and save +354.8 ps, feedthrough +140.0 ps.
 M6 over the middle pair of a group is the busiest layer over the macros, at up to 36.0% of its tracks.
 
-## rxe, 384 states
+## Release 1.3: rxe, 384 states
 
 Figures come from the layout of run r15 (RTL frozen at c7b04c3, layout flow of commit 2091958) and its whole sign-off with `--record`, run r16, unless the table says otherwise.
 With the flow scripts of both levels the layout of `rxe` is byte for byte that of r15 (runs r20 and r24), so its recorded figures stand, and the release run r23 compared them again.
@@ -91,12 +137,15 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 ## Open
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
-- Landed: the interface, plan and review sections for `FLOW_CLEAR`, the reset-tail rule and E1 to E5; the model with its tests; the RTL and bench change as `eco/flow_clear.patch`, which make applies to a copy under the build folder; the design files of both ECO levels; and the ECO stages (`eco/`), run once on `rxe` to a routed and repaired database with 0 routing violations and +30.7 ps setup and +7.0 ps fast hold in the flow's own timing, then filled and streamed to GDS; and on `rxe512` to a routed and repaired database with 0 routing violations but a setup miss of -11.0 ps at the slow corner (run record r25, commits af8103b and 51106eb).
-- Open: `signoff/rxe_eco.toml` and `signoff/rxe512_eco.toml` with their `[frozen]` tables and goals; fill, GDS, sign-off (`--record`, then `--release`) and own checks of both ECO levels; every stage of `rxe512_eco`; CI's early checks of `rxe_eco`; the bench's first showing that the recycled-flow and reset-tail runs fail on the frozen RTL; mutants and coverage of the patched design; the LEF abstract comparison and the hand-off SPEF port slacks at both ECO levels; the IR cause section; a fresh-clone `make signoff` of each ECO level.
-- The patch changes the bench's ID constant and its reset-tail expectation, so the twelve runs of 1.3 do not pass unchanged on the patched RTL: the patched bench carries both changes.
-- The repair round of r25 resized 56 frozen cells; whether any moved, which the frozen placement forbids, was not read.
-- In the patched RTL the raw `hresetn` pin reaches the D input of `ahb.tail_pending`, not only the synchronizer, so the reset crossing needs its own entry and the frozen SDC's comment on the reset pins is no longer exact.
-- The frozen databases were rebuilt on a new machine, and their sums were not compared with those of the databases that the 1.3 release runs judged, which were not recorded.
+- The release run of `rxe_eco` (`signoff run signoff/rxe_eco.toml --release`, in the fresh clone of run r30) had not ended when these figures were written, so `rxe_eco` is not signed off; its whole run r30 passed.
+- `rxe512_eco` has had no whole sign-off run and no release run. Its layout meets the flow's timing (+14.0 ps setup, +12.2 ps hold, run r28), its frozen check passed on the earlier build of r28, and its bench, mutants and coverage pass (run r26). Its own checks ran on the earlier build (run r29), and its hand-off SPEF port slacks were not measured.
+- The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where sign-off reads +5.9 ps (run r29, on the earlier build of r28). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
+- The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps; the cause of the latter was not read.
+- The bench's three extra runs (`flowclear`, `backpressureclear`, `ahbtail`) are not in the design files, since the design check allows at most 12 runs; the twelve runs carry their steps, and the three ran by hand (run r26).
+- The patched bench expects the new ID, so every run of the patched bench fails on the frozen RTL on its first ID read; the bench's showing of the recycled-flow and reset-tail faults on the frozen RTL reads past that failure (run r26).
+- Sign-off's mutant draw did not reach the 0x024 decode, `cmd_kind[2]`, the forwarding compare into the restore, `context_empty` or the next state of `tail_pending`; every drawn mutant of the new logic was caught (run r26).
+- In the patched RTL the raw `hresetn` pin reaches `ahb.tail_pending` besides its synchronizer; the crossing is listed as scheme other with its reason, and sign-off does not verify it.
+- The first ECO builds of this release differed from the patched synthesis at every changed endpoint and held a combinational loop at `rxe512_eco`; sign-off's equivalence and netlist simulation found it, and run record r28 gives the cause and the fix.
 
 Release 1.3:
 
@@ -120,10 +169,12 @@ Known limitations:
 The test command is `make test`, which `.ci/run` calls.
 For `rxe` it runs `signoff run signoff/rxe.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its stage checks, the floorplan check, the equivalence check of the placed netlist against the RTL and the early sign-off on the placed DEF.
 For `rxe512` it synthesizes the derivative, runs the early sign-off on its synthesized netlist and the same function checks.
+For `rxe_eco` it applies the patch to a copy of the frozen sources and runs `signoff run signoff/rxe_eco.toml --only lock,design,bench`.
 It then runs the tests of the model and of the own checks.
-A fresh clone with an empty home folder passed `.ci/run` in 502 s.
+A fresh clone of commit 43bb52e with an empty home folder passed `.ci/run` in 563 s.
 
-Every target takes `LEVEL=rxe512` for the derivative, and builds `rxe` without it.
+Every target takes `LEVEL=rxe512` for the derivative, `LEVEL=rxe_eco` or `LEVEL=rxe512_eco` for an ECO level, and builds `rxe` without it.
+At an ECO level `make gds` first builds the frozen level to its final database, then the ECO stages on it.
 
 | command | result |
 |---|---|
@@ -142,6 +193,10 @@ Every target takes `LEVEL=rxe512` for the derivative, and builds `rxe` without i
 | `make hold-margin` | the flow's hold slack against the last sign-off run's, endpoint by endpoint, held to the hold margin |
 | `make abstract-trial` | a top that places and routes the block from its LEF abstract, outside CI |
 | `make picture` | a layout picture of the level |
+| `make eco-picture` | at an ECO level, the final layout with the ECO's cells marked |
+| `make eco-paths` | at an ECO level, the worst setup and hold at both corners through the cells that the ECO added |
+| `make frozen-except` | at an ECO level, the swept cells written into the except list of the sign-off configuration |
+| `make port-slack-gap` | every port's slack with the hand-off SPEF against the last sign-off run's extraction, by interface |
 
 A stage is redone when the content of its inputs or the thread count changes, so `build/` may be kept between checkouts.
 The flow needs the installed `signoff` command, the four tools listed in `tools/README.rst`, OpenROAD, Yosys and Verilator, the ASAP7 platform under `$FLOW_HOME`, and Python 3 with pytest.
@@ -151,7 +206,8 @@ The flow needs the installed `signoff` command, the four tools listed in `tools/
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and the derivative's wrapper |
-| `designs/` | the design file of the derivative (`design.json` at the root is that of `rxe`) |
+| `designs/` | the design files of the derivative and the ECO levels (`design.json` at the root is that of `rxe`) |
+| `eco/` | the RTL and bench patch of release 1.4 and the ECO script's stages |
 | `tb/` | the testbench, its scan and reset benches, and behavioural models of the SRAM macros and the clock-gate cell |
 | `model/`, `tests/` | reference model, rule compiler, case generator and their tests, and the tests of the own checks; `tests/cases/` holds generated inputs, among them the replay cases of both sizes, and the smallest case of the part-select fault |
 | `constraints/` | SDC for the func and shift modes, shared by both levels |
