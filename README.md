@@ -121,6 +121,13 @@ With the flow scripts of both levels the layout of `rxe` is byte for byte that o
 `rxe` is **signed off** again for release 1.3: its release run (run r23, commit 890cfc2) ended SIGNOFF PASS with the bench of 1.3, which checks the outputs from the edge at which the start-up reset acts.
 Its own checks passed on the same layout (`make own-checks` at commit a7af4fe): the RTL equivalence with the first freeze, scan shift, the four-state simulation after reset, VT share, layout figures, both latencies, the views check on all 1,255 ports with arcs, the hold margin (worst gap 7.5 ps against 8 ps) and the abstract trial.
 
+## Changes since release 1.3
+
+- The ECO levels `rxe_eco` and `rxe512_eco`, with their patch, design files, ECO stages, sign-off configurations and run records r25 to r30.
+- The integration notes give the cause of the lower static drop of `rxe512` (0.72% and 0.81% against 1.13% and 1.10%): at both levels the worst node lies at a row end past the last M2 to M9 via stack, fed from one side, and the shorter strap pitch of `rxe512` (11.087 against 13.180 um) shortens those rail ends and their current (run r27).
+- `make port-slack-gap` compares the port slacks of the hand-off SPEF with sign-off's extraction (run r29).
+- CI also runs the early checks of `rxe_eco`.
+
 ## Changes since release 1.2
 
 Release 1.2 is commit ad9ece3, which still builds as it was.
