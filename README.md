@@ -146,7 +146,7 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
 - The release run of `rxe_eco` (`signoff run signoff/rxe_eco.toml --release`, in the fresh clone of run r30) had not ended when these figures were written, so `rxe_eco` is not signed off; its whole run r30 passed.
 - `rxe512_eco` has had no whole sign-off run and no release run. Its layout meets the flow's timing (+14.0 ps setup, +12.2 ps hold, run r28), its frozen check passed on the earlier build of r28, and its bench, mutants and coverage pass (run r26). Its own checks ran on the earlier build (run r29), and its hand-off SPEF port slacks were not measured.
-- The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where sign-off reads +5.9 ps (run r29, on the earlier build of r28). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
+- The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where the same session with sign-off's extraction reads +8.1 ps and sign-off +7.7 ps (runs r29 and r30, with the same figures on both builds). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
 - The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps; the cause of the latter was not read.
 - The bench's three extra runs (`flowclear`, `backpressureclear`, `ahbtail`) are not in the design files, since the design check allows at most 12 runs; the twelve runs carry their steps, and the three ran by hand (run r26).
 - The patched bench expects the new ID, so every run of the patched bench fails on the frozen RTL on its first ID read; the bench's showing of the recycled-flow and reset-tail faults on the frozen RTL reads past that failure (run r26).
