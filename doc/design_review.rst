@@ -166,4 +166,4 @@ For rows E1 to E5 the bench runs on the patched RTL are those of run r26 at both
      - low
      - A new flop joins the nearest chain of its own clock domain.
      - the ECO placement stage, which stitches each new flop just ahead of the nearest flop of its own clock domain, and the scan shift simulation through every chain of the ECO layouts
-     - No bench run covers it. The scan shift simulation of the ECO layouts has not run yet.
+     - No bench run covers it. At ``rxe_eco`` the three ``hclk`` flops joined ``hclk`` chains and the three kind bits ``clk`` chains (run r28), and the scan shift simulation passed through all 16 chains, 14 on ``clk`` and 2 on ``hclk``, and sign-off timed the shift mode with +50.4 ps setup and +12.2 ps hold (run r30). At ``rxe512_eco`` the scan shift simulation passed on the earlier build of run r29 and has not run on the final one.
