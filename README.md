@@ -12,7 +12,7 @@ This is release 1.4 in progress, which adds a per-flow context clear as a functi
 Release 1.3 (commit 4347201) stays buildable and signed off: `make` and `make LEVEL=rxe512` rebuild its databases byte for byte from the frozen RTL, bench, constraints and flow, and its tables are below.
 The ECO levels are `rxe_eco`, on the frozen layout of `rxe`, and `rxe512_eco`, on that of `rxe512`.
 `rxe_eco` passed its whole sign-off from a fresh clone (SIGNOFF PASS, run r30); its release run was still running when these figures were written, so it is not signed off yet.
-`rxe512_eco` has had no whole sign-off run, and is not signed off.
+`rxe512_eco` has had no whole sign-off run, and is not signed off; sign-off's layout checks that the ECO bears on passed on it (run r32).
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
 ## What the ECO changes
@@ -50,15 +50,24 @@ Figures come from the ECO layout built at commit 0e79559 in a fresh clone (run r
 
 ## rxe512_eco, 512 states with the ECO
 
-Figures come from the ECO layout of run r28 (commit 3a65663), rebuilt at commit 0e79559 with new cell names only, in the flow's own timing; sign-off has judged only its bench, mutants, coverage (run r26) and its frozen layout (r28, on the earlier build).
+Figures come from the ECO layout built at commit 0e79559 in the fresh clone of run r30 and a run of sign-off's layout checks on it (`--only frozen,equiv,gatesim,parasitics,slack,power,ir,goals`, run r32), unless the table says otherwise.
+No whole sign-off ran on this level, so it is **not signed off**.
 
 | target | limit | measured | source | run, commit |
 |---|---|---|---|---|
-| core clock, SS, 5% OCV | 1.0 GHz, setup slack >= 0 | +14.0 ps in the flow's timing, not sign-off's | ECO stage | r28, 3a65663 |
-| hold at the fast corner | >= 0 | +12.2 ps in the flow's timing | ECO stage | r28, 3a65663 |
-| bench, coverage, mutants | as `rxe512` | 4.000 bytes a cycle, 9 and 11 cycles, feedthrough 2, 100% / 100%, 29 of 30 and 20 of 20 | sign-off bench, coverage, mutants | r26 |
-| LEF abstract | that of `rxe512` | byte-identical to `rxe512.lef` | comparison | r29 |
-| whole sign-off | SIGNOFF PASS | not run | | |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +14.0 ps | sign-off slack | r32, bdebf42 |
+| hold at the fast corner | >= 0 | +12.2 ps | sign-off slack | r32, bdebf42 |
+| scan shift | 100 MHz | +31.1 ps setup at the slow corner (+238.7 ps at `rxe512`) | sign-off slack | r32, bdebf42 |
+| frozen layout | ports, pins, pin order, outline, placement and clock tree of `rxe512` unchanged | 7 of 7 items; 425 swept cells and the 6 new flops excepted | sign-off frozen | r32, bdebf42 |
+| cells moved / added | 0 / at most 750 | 0 / 622 (495 of the cones and new flops, 127 of the repair), 425 removed, 42 resized, 2,089 nets rerouted | sign-off frozen and goals | r32, bdebf42 |
+| equivalence with the patched synthesis | every register, output and macro input | 6 of 6 items | sign-off equiv | r32, bdebf42 |
+| netlist simulation | every run passes from reset | 24 of 24 | sign-off gatesim | r32, bdebf42 |
+| static IR drop | <= 3% per rail | 0.80% on the worse rail (5.609 mV) | sign-off ir | r32, bdebf42 |
+| throughput, latency, feedthrough | 4 bytes a cycle, <= 11 cycles, exactly 2 | 4.000, 9 typical and 11 worst, 2 | sign-off bench | r26 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% / 100%; 29 of 30 and 20 of 20 | sign-off coverage, mutants | r26 |
+| LEF abstract | that of `rxe512` | byte-identical to `rxe512.lef` (earlier build) | comparison | r29 |
+| power on the workload | none set | 127.7 mW at the typical corner (127.6 mW at `rxe512`) | sign-off power | r32, bdebf42 |
+| DRC, LVS, routing, clocks, SDC, crossings | clean | not run on this layout | | |
 
 ## Release 1.3: rxe512, 512 states
 
@@ -145,7 +154,7 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
 - The release run of `rxe_eco` (`signoff run signoff/rxe_eco.toml --release`, in the fresh clone of run r30) had not ended when these figures were written, so `rxe_eco` is not signed off; its whole run r30 passed.
-- `rxe512_eco` has had no whole sign-off run and no release run. Its layout meets the flow's timing (+14.0 ps setup, +12.2 ps hold, run r28), its frozen check passed on the earlier build of r28, and its bench, mutants and coverage pass (run r26). Its own checks ran on the earlier build (run r29), and its hand-off SPEF port slacks were not measured.
+- `rxe512_eco` has had no whole sign-off run and no release run, so it is not signed off. Sign-off's frozen, equivalence, netlist simulation, parasitics, slack, power and IR checks passed on its final layout (run r32), and its bench, mutants and coverage pass (run r26); DRC, LVS, routing, clocks, SDC and crossings did not run on it, and its hand-off SPEF port slacks were not measured.
 - The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where the same session with sign-off's extraction reads +8.1 ps and sign-off +7.7 ps (runs r29 and r30, with the same figures on both builds). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
 - The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps; the cause of the latter was not read.
 - The bench's three extra runs (`flowclear`, `backpressureclear`, `ahbtail`) are not in the design files, since the design check allows at most 12 runs; the twelve runs carry their steps, and the three ran by hand (run r26).
