@@ -57,7 +57,8 @@ xprop               pass     0 unknown control outputs after reset
 vt-share            pass     0% SLVT, 46.66% LVT, 53.34% RVT of 71,323 cells
 bench-latency       pass     report latency worst 11 cycles, feedthrough 2 in all 12 runs
 hold-margin         pass     worst gap 4.42 ps against the margin of 8 ps
+layout-figures      pass     utilization 54.1%
+abstract-trial      pass     a top placed and routed the block from its LEF abstract with 0 violations
 ==================  =======  ===========================================================================
 
-The views check, layout figures and abstract trial did not run on this build; on the earlier build of run r28
-they passed (run r29).
+The views check did not run on this build; on the earlier build of run r28 it passed (run r29).
