@@ -43,6 +43,7 @@ r28  384 ECO      3a65663  ECO, GDS        +8.1      0           +12.2      -   
 r28  512 ECO      3a65663  ECO, GDS        +14.0     0           +12.2      -         0    -
 r29  both ECO     37d9db4  own checks      -         -           -          -         -    -
 r30  384 ECO      43bb52e  clean sign-off  +7.7      0           +12.2      0         0    7,741 cells
+r31  384 ECO      0d709fa  release run     +7.7      0           +12.2      0         0    7,741 cells
 r32  512 ECO      bdebf42  layout checks   +14.0     0           +12.2      -         -    -
 ===  ===========  =======  ==============  ========  ==========  =========  ========  ===  ===========
 

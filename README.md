@@ -11,7 +11,7 @@ It is built at two sizes from one RTL and one flow: level `rxe` (top `rxe_top`) 
 This is release 1.4 in progress, which adds a per-flow context clear as a functional ECO on the signed-off layouts of release 1.3.
 Release 1.3 (commit 4347201) stays buildable and signed off: `make` and `make LEVEL=rxe512` rebuild its databases byte for byte from the frozen RTL, bench, constraints and flow, and its tables are below.
 The ECO levels are `rxe_eco`, on the frozen layout of `rxe`, and `rxe512_eco`, on that of `rxe512`.
-`rxe_eco` passed its whole sign-off from a fresh clone (SIGNOFF PASS, run r30); its release run was still running when these figures were written, so it is not signed off yet.
+`rxe_eco` is **signed off**: its release run, `signoff run signoff/rxe_eco.toml --release` (run r31, commit 0d709fa), ended SIGNOFF PASS with 29 checks passed and nothing open, after its whole run with `--record` from a fresh clone (run r30) had passed too, with every own check.
 `rxe512_eco` has had no whole sign-off run, and is not signed off; sign-off's layout checks that the ECO bears on passed on it (run r32).
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
@@ -153,7 +153,7 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 ## Open
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
-- The release run of `rxe_eco` (`signoff run signoff/rxe_eco.toml --release`, in the fresh clone of run r30) had not ended when these figures were written, so `rxe_eco` is not signed off; its whole run r30 passed.
+- The first start of the release run of `rxe_eco` was stopped by the machine's out-of-memory killer with other jobs beside it; the second passed (run r31).
 - `rxe512_eco` has had no whole sign-off run and no release run, so it is not signed off. Sign-off's frozen, equivalence, netlist simulation, parasitics, slack, power and IR checks passed on its final layout (run r32), and its bench, mutants and coverage pass (run r26); DRC, LVS, routing, clocks, SDC and crossings did not run on it, and its hand-off SPEF port slacks were not measured.
 - The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where the same session with sign-off's extraction reads +8.1 ps and sign-off +7.7 ps (runs r29 and r30, with the same figures on both builds). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
 - The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps; the cause of the latter was not read.
@@ -187,7 +187,7 @@ For `rxe` it runs `signoff run signoff/rxe.toml --only lock,design,bench,coverag
 For `rxe512` it synthesizes the derivative, runs the early sign-off on its synthesized netlist and the same function checks.
 For `rxe_eco` it applies the patch to a copy of the frozen sources and runs `signoff run signoff/rxe_eco.toml --only lock,design,bench`.
 It then runs the tests of the model and of the own checks.
-A fresh clone of commit 43bb52e with an empty home folder passed `.ci/run` in 563 s.
+A fresh clone of commit d7a385f with an empty home folder passed `.ci/run` in 502 s.
 
 Every target takes `LEVEL=rxe512` for the derivative, `LEVEL=rxe_eco` or `LEVEL=rxe512_eco` for an ECO level, and builds `rxe` without it.
 At an ECO level `make gds` first builds the frozen level to its final database, then the ECO stages on it.
