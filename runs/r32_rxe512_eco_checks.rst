@@ -6,9 +6,7 @@ level ``rxe512`` to its final database (``fill.def`` sha256 ``11737efc8f225293``
 ECO stages on it, at commit 0e79559.
 The layout has the flow figures of run r28: +14.0 ps setup and +12.2 ps hold in the flow's own timing.
 
-No whole sign-off of this level ran in this release, since one run of ``rxe512`` took 72 minutes in release 1.3
-and the session's time went to the sign-off and release runs of ``rxe_eco``.
-A run of sign-off's checks on the layout at commit bdebf42, beside the release run of ``rxe_eco``, judged what the ECO
+A of sign-off's checks on the layout at commit bdebf42, beside the release run of ``rxe_eco``, judged what the ECO
 bears on::
 
     signoff run signoff/rxe512_eco.toml --only frozen,equiv,gatesim,parasitics,slack,power,ir,goals -j 4 \
@@ -62,3 +60,21 @@ abstract-trial      pass     a top placed and routed the block from its LEF abst
 ==================  =======  ===========================================================================
 
 The views check did not run on this build; on the earlier build of run r28 it passed (run r29).
+
+Whole sign-off with ``--record`` (run r33)
+-----------------------------------------
+
+``signoff run signoff/rxe512_eco.toml --record -j 12`` then ran in the clone at commit 573634b on the same
+layout, took 64 minutes and ended SIGNOFF PASS with 28 checks passed::
+
+    PASS  drc          3 of 3 items passed, 1555 s
+    PASS  ir           2 of 2 items passed, 1701 s
+    PASS  clocks       16 of 16 items passed, 3305 s
+    PASS  sdc          23 of 23 items passed, 3307 s
+    PASS  routing      6 of 6 items passed, 3816 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rxe512_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the checks above (setup +14.0 ps, hold +12.2 ps, 127.7 mW) and were written to
+``runs/signoff.csv``.
+The release run of ``rxe512_eco`` has not run.

@@ -31,6 +31,22 @@ rxe512,setup_slack_ns,0.072565
 rxe512,synth_cells,55909
 rxe512,timed_endpoints,55272
 rxe512,wire_length_um,1.51674e+06
+rxe512_eco,bench_bytes_per_cycle,4
+rxe512_eco,bench_feedthrough_latency_cycles,2
+rxe512_eco,bench_report_latency_cycles,9
+rxe512_eco,cell_area_um2,9926.31
+rxe512_eco,core_area_um2,67417.9
+rxe512_eco,die_area_um2,69816
+rxe512_eco,excepted_endpoints,792
+rxe512_eco,exceptions,14
+rxe512_eco,hold_slack_ns,0.012239
+rxe512_eco,max_delays_ns,1
+rxe512_eco,period_ns,1
+rxe512_eco,power_mw,127.706
+rxe512_eco,setup_slack_ns,0.013985
+rxe512_eco,synth_cells,55947
+rxe512_eco,timed_endpoints,55296
+rxe512_eco,wire_length_um,1.54929e+06
 rxe_eco,bench_bytes_per_cycle,4
 rxe_eco,bench_feedthrough_latency_cycles,2
 rxe_eco,bench_report_latency_cycles,9

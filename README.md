@@ -12,7 +12,7 @@ This is release 1.4 in progress, which adds a per-flow context clear as a functi
 Release 1.3 (commit 4347201) stays buildable and signed off: `make` and `make LEVEL=rxe512` rebuild its databases byte for byte from the frozen RTL, bench, constraints and flow, and its tables are below.
 The ECO levels are `rxe_eco`, on the frozen layout of `rxe`, and `rxe512_eco`, on that of `rxe512`.
 `rxe_eco` is **signed off**: its release run, `signoff run signoff/rxe_eco.toml --release` (run r31, commit 0d709fa), ended SIGNOFF PASS with 29 checks passed and nothing open, after its whole run with `--record` from a fresh clone (run r30) had passed too, with every own check.
-`rxe512_eco` has had no whole sign-off run, and is not signed off; sign-off's layout checks that the ECO bears on passed on it (run r32).
+`rxe512_eco` passed its whole sign-off with `--record` in the same fresh clone (SIGNOFF PASS, 28 checks, run r33, commit 573634b); its release run has not run, so it is not signed off.
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
 ## What the ECO changes
@@ -51,7 +51,7 @@ Figures come from the ECO layout built at commit 0e79559 in a fresh clone (run r
 ## rxe512_eco, 512 states with the ECO
 
 Figures come from the ECO layout built at commit 0e79559 in the fresh clone of run r30 and a run of sign-off's layout checks on it (`--only frozen,equiv,gatesim,parasitics,slack,power,ir,goals`, run r32), unless the table says otherwise.
-No whole sign-off ran on this level, so it is **not signed off**.
+Its whole sign-off with `--record` (run r33, commit 573634b) then passed every check, DRC, LVS, routing, clocks, SDC and crossings among them, with the same timing figures; its release run has not run, so it is **not signed off**.
 
 | target | limit | measured | source | run, commit |
 |---|---|---|---|---|
@@ -67,7 +67,8 @@ No whole sign-off ran on this level, so it is **not signed off**.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% / 100%; 29 of 30 and 20 of 20 | sign-off coverage, mutants | r26 |
 | LEF abstract | that of `rxe512` | byte-identical to `rxe512.lef` (earlier build) | comparison | r29 |
 | power on the workload | none set | 127.7 mW at the typical corner (127.6 mW at `rxe512`) | sign-off power | r32, bdebf42 |
-| DRC, LVS, routing, clocks, SDC, crossings | clean | not run on this layout | | |
+| DRC, LVS, routing, clocks, SDC, crossings | clean | passed | sign-off | r33, 573634b |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run not run | sign-off | r33, 573634b |
 
 ## Release 1.3: rxe512, 512 states
 
@@ -154,7 +155,7 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
 - The first start of the release run of `rxe_eco` was stopped by the machine's out-of-memory killer with other jobs beside it; the second passed (run r31).
-- `rxe512_eco` has had no whole sign-off run and no release run, so it is not signed off. Sign-off's frozen, equivalence, netlist simulation, parasitics, slack, power and IR checks passed on its final layout (run r32), and its bench, mutants and coverage pass (run r26); DRC, LVS, routing, clocks, SDC and crossings did not run on it, and its hand-off SPEF port slacks were not measured.
+- `rxe512_eco` has had no release run, so it is not signed off. Its whole sign-off with `--record` passed (run r33), and its own checks passed but for the views check, which did not run on the final build (run r32). Its hand-off SPEF port slacks were not measured.
 - The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where the same session with sign-off's extraction reads +8.1 ps and sign-off +7.7 ps (runs r29 and r30, with the same figures on both builds). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
 - The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps; the cause of the latter was not read.
 - The bench's three extra runs (`flowclear`, `backpressureclear`, `ahbtail`) are not in the design files, since the design check allows at most 12 runs; the twelve runs carry their steps, and the three ran by hand (run r26).
