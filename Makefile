@@ -407,6 +407,12 @@ hold-margin: $(BUILD)/eco.odb $(BUILD)/$(LEVEL).spef
 		$(foreach mode,$(VIEW_MODES),--mode $(mode) $(HOLD_WORK)/flow_$(mode).tsv $(HOLD_WORK)/flat_$(mode).tsv \
 			$(HOLD_REPORT)/timing/$(mode)/FF/sta.tsv)
 
+# the hand-off spef against sign-off's extraction of the same layout, net by net; needs a sign-off run of this
+# layout in HOLD_REPORT
+.PHONY: spef-compare
+spef-compare: $(BUILD)/$(LEVEL).spef
+	$(PYTHON) scripts/spef_compare.py $< $(HOLD_REPORT)/parasitics/SS.spef
+
 # every port's worst slack of the final layout with the hand-off spef against sign-off's extraction, setup at the
 # slow corner and hold at the fast one; needs a sign-off run of this layout in HOLD_REPORT
 PORT_SLACKS := $(BUILD)/port_slacks
@@ -452,7 +458,7 @@ VIEW_LAYOUT := $(BUILD)/$(LEVEL).v $(BUILD)/$(LEVEL)_power.v $(BUILD)/$(LEVEL).l
 VIEW_TIMING := $(VIEW_CORNERS:%=$(BUILD)/$(LEVEL)_%.lib)
 VIEW_SDC := $(VIEW_MODES:%=$(BUILD)/$(LEVEL)_%.sdc)
 VIEWS := $(BUILD)/$(LEVEL).gds $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SDC)
-VIEW_SCRIPTS := scripts/write_views.tcl scripts/write_mode_sdc.tcl flow/views.tcl flow/common.tcl
+VIEW_SCRIPTS := scripts/write_views.tcl scripts/write_mode_sdc.tcl flow/views.tcl flow/common.tcl flow/extract.tcl
 .PHONY: views view-files
 
 $(BUILD)/views.stamp: $(BUILD)/fill.odb FORCE

@@ -339,6 +339,8 @@ The slacks were read from the final DEF of run r15 with sign-off's extraction (r
 The parasitics are read before the constraints, so that the reference register of the port budgets is picked on the extracted wires, as in sign-off.
 The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+74.7 ps at the slow corner and +12.1 ps at the fast corner).
 With the hand-off SPEF the port slacks differ from these by at most 22.6 ps in setup (the AHB-Lite outputs) and 5.6 ps in hold (the report outputs).
+That hand-off SPEF came from the router's own extraction.
+Since release 1.4 the hand-off SPEF comes from OpenROAD's extraction of the final layout with the settings that sign-off uses (``flow/extract.tcl``, as the ECO stages extract), and for the final layout of ``rxe512_eco`` that extraction equals sign-off's parasitics net for net (run r34).
 No port path passes through an SRAM, and none of these figures rests on the SRAM models.
 
 .. list-table:: Port timing in the functional mode, run r15
@@ -496,6 +498,11 @@ The bound that holds it is the constraints' ``set_max_delay 1000 -ignore_clock_l
 In run r13 the same crossing set the figure, from ``ahb.request_address[5]`` to ``regs.cmd_data[24]``, with 645 ps of arrival against 773 ps in run r16.
 The register decode on the r16 path is mapped to RVT cells where that of r13 used LVT ones, and an INVx1 there drives 7.3 fF with a 112 ps slew.
 The flow's repair works only on negative slack and the crossing has over 190 ps, so its cells follow the placement and sizing of the rest.
+
+At ``rxe_eco`` the shift mode has +50.4 ps of setup slack at the slow corner (sign-off, run r30), on the same crossing, from ``ahb.request_address[9]`` to ``regs.cmd_data[14]``, with 884 ps of arrival against 773 ps at ``rxe``.
+The ECO re-synthesized the command register's write decode, since the new ``FLOW_CLEAR`` address joins it: from the decode onwards the path runs through four ECO cells (``regs.eco_5``, ``regs.eco_4``, ``regs.eco_3`` and ``regs.eco_44``, the data-select gate of the flop) and ``load_slew43952``, a buffer that the ECO's repair added, which drives 37 loads; the repair also gave the frozen buffer ahead of them, ``rebuffer10558``, a BUFx3 LVT cell in place of its BUFx5 RVT one.
+With every cell of the frozen layout locked, these cells stand in the gaps that were free, up to 63 um from the next cell on the path: ``regs.eco_44`` lies at x = 85 um and the flop that it feeds at x = 148 um, and the cells' positions along x, from the start flop at x = 182 um to the end flop, add up to about 190 um of travel (cell positions read from the final DEF that run r30 judged).
+The ECO's repair works only on negative slack, so it left the crossing at +50.4 ps; the constraints' 1,000 ps bound holds, and a top's shift timing does not see it, since the crossing lies inside the block.
 No capture mode is constrained and no test patterns exist.
 A shift simulation through all 16 chains of the r15 netlist passed (the project's scan shift check, ``make scan-shift``).
 
@@ -604,7 +611,7 @@ None of them is committed.
      - each written in a session that loads its corner alone, from the functional constraints without the driving cells and with ``scan_en`` held low, with the inputs of a gate that share one net timed one at a time, and with the constraints' derates on all arcs but the clock tree paths
    * - parasitics
      - ``rxe.spef``
-     - one SPEF for both corners, from the kit's single set of extraction rules, which its header names with their hash
+     - one SPEF for both corners, from OpenROAD's extraction of the final layout as sign-off extracts it, with the kit's single set of extraction rules, which its header names with their hash
    * - constraints
      - ``rxe_func.sdc``, ``rxe_shift.sdc``
      - the constraints of each mode written against the final clock tree, with the reference pins of the port budgets resolved

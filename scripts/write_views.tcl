@@ -62,12 +62,17 @@ puts "pin table $build/${level}_pins.csv: [llength $pins] pins"
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-# parasitics
+# parasitics, from OpenROAD's extraction of the final layout as sign-off extracts it;
+# the router's own extraction read the total capacitance of a net a tenth
+# higher at the median, and port setup up to 35 ps worse and port hold up to
+# 16 ps better than sign-off's extraction (port slack gap of rxe_eco)
 # the kit has one set of extraction rules for one process corner, so one spef
 # serves both timing views; its header names the rules and their hash
 set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $build/${level}_raw.spef
+write_def $build/${level}_extract.def
+exec env RXE_EXTRACT_DEF=$build/${level}_extract.def RXE_EXTRACT_SPEF=$build/${level}_raw.spef \
+  openroad -no_init -no_splash -exit -threads $threads flow/extract.tcl > $build/${level}_extract.log 2>@1
+file delete $build/${level}_extract.def
 set source [open $build/${level}_raw.spef]
 set spef [open $build/$level.spef w]
 puts $spef [gets $source]
