@@ -340,7 +340,7 @@ The parasitics are read before the constraints, so that the reference register o
 The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+74.7 ps at the slow corner and +12.1 ps at the fast corner).
 With the hand-off SPEF the port slacks differ from these by at most 22.6 ps in setup (the AHB-Lite outputs) and 5.6 ps in hold (the report outputs).
 That hand-off SPEF came from the router's own extraction.
-Since release 1.4 the hand-off SPEF comes from OpenROAD's extraction of the final layout with the settings that sign-off uses (``flow/extract.tcl``, as the ECO stages extract), and for the final layout of ``rxe512_eco`` that extraction equals sign-off's parasitics net for net (run r34).
+Since release 1.4 the hand-off SPEF comes from OpenROAD's extraction of the final layout with the settings that sign-off uses (``flow/extract.tcl``, as the ECO stages extract), and for the final layouts of ``rxe_eco`` and ``rxe512_eco`` it equals sign-off's parasitics net for net, so that every port's slack with the hand-off SPEF equals sign-off's at both corners (run r34).
 No port path passes through an SRAM, and none of these figures rests on the SRAM models.
 
 .. list-table:: Port timing in the functional mode, run r15
@@ -503,6 +503,8 @@ At ``rxe_eco`` the shift mode has +50.4 ps of setup slack at the slow corner (si
 The ECO re-synthesized the command register's write decode, since the new ``FLOW_CLEAR`` address joins it: from the decode onwards the path runs through four ECO cells (``regs.eco_5``, ``regs.eco_4``, ``regs.eco_3`` and ``regs.eco_44``, the data-select gate of the flop) and ``load_slew43952``, a buffer that the ECO's repair added, which drives 37 loads; the repair also gave the frozen buffer ahead of them, ``rebuffer10558``, a BUFx3 LVT cell in place of its BUFx5 RVT one.
 With every cell of the frozen layout locked, these cells stand in the gaps that were free, up to 63 um from the next cell on the path: ``regs.eco_44`` lies at x = 85 um and the flop that it feeds at x = 148 um, and the cells' positions along x, from the start flop at x = 182 um to the end flop, add up to about 190 um of travel (cell positions read from the final DEF that run r30 judged).
 The ECO's repair works only on negative slack, so it left the crossing at +50.4 ps; the constraints' 1,000 ps bound holds, and a top's shift timing does not see it, since the crossing lies inside the block.
+At ``rxe512_eco`` the figure is +31.1 ps (sign-off, run r33), on the crossing from ``rxe.ahb.request_address[5]`` to ``rxe.regs.cmd_data[37]``, with 910 ps of arrival.
+There the data-select gate of the flop, ``rxe.eco_376``, stands at x = 104 um, 82 um west of the flop at x = 185 um, and two buffers that the ECO's repair added, ``load_slew64521`` and ``load_slew64522`` with 35 and 45 loads, carry the decode to the new data-select gates behind a frozen buffer with 36 (cell positions read from the final DEF that run r33 judged).
 No capture mode is constrained and no test patterns exist.
 A shift simulation through all 16 chains of the r15 netlist passed (the project's scan shift check, ``make scan-shift``).
 
@@ -904,7 +906,7 @@ Sources of the figures
 figures                                                    source
 =========================================================  ==================================================================
 outline, pins, straps                                      read from the final DEF, LEF abstract and pin table of run r15
-insertion delays, port registers                           measured on the final DEF of run r15 with the hand-off SPEF
+insertion delays, port registers                           measured on the final DEF of run r15 with the hand-off SPEF of 1.3
 clock tree paths of the views against the arrivals         timing views of run r15, and the layout tool's timer on its final database
 port slacks, feedthrough stages                            measured on the final DEF of run r15 with sign-off's extraction of run r16
 port register clocks, hold buffers                         ``make port-clocks`` and ``make hold-buffers`` on the r15 layout

@@ -518,7 +518,7 @@ Its setup repair still mends the few endpoints that this estimate reads below ze
 The layout tool's own extractor is not used for the repair either: on the layout of run r11 it read the repeaters on the feedthrough's inputs about a quarter slower and the clock trunk a tenth faster than sign-off's, and so read hold on those ports up to 22 ps above sign-off.
 
 Hold repair aims at 8 ps of slack beyond the 8 ps hold uncertainty of the constraints.
-This margin must cover two other readings of the finished block: sign-off's, and that of a top that times the block flat with the hand-off SPEF, which the layout tool extracts.
+This margin must cover two other readings of the finished block: sign-off's, and that of a top that times the block flat with the hand-off SPEF, which the layout tool extracted up to release 1.3 and OpenROAD's extraction, as sign-off's, writes since release 1.4.
 ``make hold-margin`` compares the flow's hold slack after its last repair with each of them, endpoint by endpoint at the fast corner in each mode, over every endpoint under 50 ps in either reading.
 The clock pin's driver is common to both ends of every path inside the block, so a top's own clock tree changes none of these paths beyond what the hand-off SPEF does.
 Because the two readings are of the same paths, the margin is the larger of the two worst gaps, rounded up.

@@ -8,11 +8,12 @@ It is built at two sizes from one RTL and one flow: level `rxe` (top `rxe_top`) 
 
 ![Placed and routed layout of rxe512 in run r19, 371.52 x 187.92 um, with the cells coloured by unit: 16 symbol SRAMs in the middle band between the state-group channels, the ingress in the west strip, the context and report FIFO SRAMs in the south band](runs/r19_rxe512_layout.png)
 
-This is release 1.4 in progress, which adds a per-flow context clear as a functional ECO on the signed-off layouts of release 1.3.
+This is release 1.4, which adds a per-flow context clear as a functional ECO on the signed-off layouts of release 1.3.
 Release 1.3 (commit 4347201) stays buildable and signed off: `make` and `make LEVEL=rxe512` rebuild its databases byte for byte from the frozen RTL, bench, constraints and flow, and its tables are below.
 The ECO levels are `rxe_eco`, on the frozen layout of `rxe`, and `rxe512_eco`, on that of `rxe512`.
 `rxe_eco` is **signed off**: its release run, `signoff run signoff/rxe_eco.toml --release` (run r31, commit 0d709fa), ended SIGNOFF PASS with 29 checks passed and nothing open, after its whole run with `--record` from a fresh clone (run r30) had passed too, with every own check.
-`rxe512_eco` passed its whole sign-off with `--record` in the same fresh clone (SIGNOFF PASS, 28 checks, run r33, commit 573634b); its release run has not run, so it is not signed off.
+`rxe512_eco` is **signed off**: its release run (run r34, commit abe8be2) ended SIGNOFF PASS with 29 checks passed and nothing open, after its whole run with `--record` in the same fresh clone (run r33) had passed too, with every own check.
+The hand-off SPEF of every level now comes from the same OpenROAD extraction as sign-off's, and equals sign-off's parasitics net for net at both ECO levels (run r34, commit 3ad47c6).
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
 ## What the ECO changes
@@ -46,12 +47,14 @@ Figures come from the ECO layout built at commit 0e79559 in a fresh clone (run r
 | port register skew, `clk` | <= 50 ps | 35.4 ps | sign-off clocks | r30, 43bb52e |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | sign-off | r30, 43bb52e |
 | LEF abstract | that of `rxe` | byte-identical to `rxe.lef` | comparison | r29 |
+| hand-off views | every port's arcs at both corners within 1 ps optimism and 3 ps pessimism | 10,040 arcs, +0.4 / -1.5 ps at the widest; SPEF equal to sign-off's on all 58,487 nets, port slack gap 0.0 ps | `make views`, `make spef-compare`, `make port-slack-gap` | r34, 3ad47c6 |
+| release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 18 of 18 | sign-off `--release` | r31, 0d709fa |
 | power on the workload | none set | 101.0 mW at the typical corner (100.9 mW at `rxe`) | sign-off power | r30, 43bb52e |
 
 ## rxe512_eco, 512 states with the ECO
 
 Figures come from the ECO layout built at commit 0e79559 in the fresh clone of run r30 and a run of sign-off's layout checks on it (`--only frozen,equiv,gatesim,parasitics,slack,power,ir,goals`, run r32), unless the table says otherwise.
-Its whole sign-off with `--record` (run r33, commit 573634b) then passed every check, DRC, LVS, routing, clocks, SDC and crossings among them, with the same timing figures; its release run has not run, so it is **not signed off**.
+Its whole sign-off with `--record` (run r33, commit 573634b) then passed every check, DRC, LVS, routing, clocks, SDC and crossings among them, with the same timing figures, and its release run (run r34, commit abe8be2) ended SIGNOFF PASS with 29 checks and the record within its bounds, so it is **signed off**.
 
 | target | limit | measured | source | run, commit |
 |---|---|---|---|---|
@@ -65,10 +68,12 @@ Its whole sign-off with `--record` (run r33, commit 573634b) then passed every c
 | static IR drop | <= 3% per rail | 0.80% on the worse rail (5.609 mV) | sign-off ir | r32, bdebf42 |
 | throughput, latency, feedthrough | 4 bytes a cycle, <= 11 cycles, exactly 2 | 4.000, 9 typical and 11 worst, 2 | sign-off bench | r26 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% / 100%; 29 of 30 and 20 of 20 | sign-off coverage, mutants | r26 |
-| LEF abstract | that of `rxe512` | byte-identical to `rxe512.lef` (earlier build) | comparison | r29 |
+| LEF abstract | that of `rxe512` | byte-identical to `rxe512.lef` | comparison | r34 |
+| hand-off views | every port's arcs at both corners within 1 ps optimism and 3 ps pessimism | 10,040 arcs, +0.2 / -1.3 ps at the widest; SPEF equal to sign-off's on all 76,580 nets, port slack gap 0.0 ps | `make views`, `make spef-compare`, `make port-slack-gap` | r34, 3ad47c6 |
 | power on the workload | none set | 127.7 mW at the typical corner (127.6 mW at `rxe512`) | sign-off power | r32, bdebf42 |
 | DRC, LVS, routing, clocks, SDC, crossings | clean | passed | sign-off | r33, 573634b |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run not run | sign-off | r33, 573634b |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off | r33, 573634b |
+| release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 18 of 18 | sign-off `--release` | r34, abe8be2 |
 
 ## Release 1.3: rxe512, 512 states
 
@@ -136,6 +141,8 @@ Its own checks passed on the same layout (`make own-checks` at commit a7af4fe): 
 - The ECO levels `rxe_eco` and `rxe512_eco`, with their patch, design files, ECO stages, sign-off configurations and run records r25 to r30.
 - The integration notes give the cause of the lower static drop of `rxe512` (0.72% and 0.81% against 1.13% and 1.10%): at both levels the worst node lies at a row end past the last M2 to M9 via stack, fed from one side, and the shorter strap pitch of `rxe512` (11.087 against 13.180 um) shortens those rail ends and their current (run r27).
 - `make port-slack-gap` compares the port slacks of the hand-off SPEF with sign-off's extraction (run r29).
+- The hand-off SPEF comes from OpenROAD's extraction of the final layout, as sign-off's does, in place of the router's own, which read a net's total capacitance a tenth higher at the median and so port setup up to 34.8 ps lower and port hold up to 15.6 ps higher than sign-off. `make spef-compare` compares the hand-off SPEF with sign-off's net by net. With the new SPEF the views check passes at all four levels, and the port slacks of all four equal sign-off's (run r34).
+- The integration notes give the cause of the lower shift-mode setup of the ECO levels: the command register's new decode and data-select gates stand in the free gaps of the frozen layout, up to 82 um from their flops, on a crossing under its 1,000 ps bound (runs r30 and r33).
 - CI also runs the early checks of `rxe_eco`.
 
 ## Changes since release 1.2
@@ -154,10 +161,11 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 ## Open
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
+- The hand-off SPEF and timing views changed at commit d5dd994, after both release runs of 1.4. Sign-off reads neither, and the views check, the port slack gap and the hold margin ran again on the new ones at all four levels (run r34).
+- A fresh clone of commit 3ad47c6 with an empty home folder passed `.ci/run` in 518 s.
 - The first start of the release run of `rxe_eco` was stopped by the machine's out-of-memory killer with other jobs beside it; the second passed (run r31).
-- `rxe512_eco` has had no release run, so it is not signed off. Its whole sign-off with `--record` passed (run r33), and its own checks passed but for the views check, which did not run on the final build (run r32). Its hand-off SPEF port slacks were not measured.
-- The hand-off SPEF of `rxe_eco` reads port setup up to 34.8 ps below and port hold up to 15.6 ps above sign-off's extraction, and the whole block at -6.5 ps setup where the same session with sign-off's extraction reads +8.1 ps and sign-off +7.7 ps (runs r29 and r30, with the same figures on both builds). A top that times the block from the hand-off SPEF therefore sees a setup miss and optimistic hold at the ports. The cause of the gap between the two extractions was not found, and the figures of 1.3 (22.6 ps and 5.6 ps) were not reproduced by the new scripts, which read 38.6 ps and 16.7 ps at `rxe`.
-- The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps; the cause of the latter was not read.
+- The figures of 1.3 for the hand-off SPEF's port slack gap at `rxe` (22.6 ps setup, 5.6 ps hold) were not reproduced by the scripts of this release, which read 38.6 ps and 16.7 ps on that SPEF (run r29); with the hand-off SPEF of this release the gap is 0.0 ps at all four levels (run r34, against a slack-only sign-off run at `rxe` and `rxe512`).
+- The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps (+238.7 to +31.1 ps at `rxe512_eco`), on a crossing through the ECO's cells, placed in the frozen layout's free gaps; the ECO's repair works only on negative slack and left both.
 - The bench's three extra runs (`flowclear`, `backpressureclear`, `ahbtail`) are not in the design files, since the design check allows at most 12 runs; the twelve runs carry their steps, and the three ran by hand (run r26).
 - The patched bench expects the new ID, so every run of the patched bench fails on the frozen RTL on its first ID read; the bench's showing of the recycled-flow and reset-tail faults on the frozen RTL reads past that failure (run r26).
 - Sign-off's mutant draw did not reach the 0x024 decode, `cmd_kind[2]`, the forwarding compare into the restore, `context_empty` or the next state of `tail_pending`; every drawn mutant of the new logic was caught (run r26).
@@ -170,7 +178,7 @@ Release 1.3:
 - No `make signoff` of either level ran from a clean checkout in this release. A fresh clone of commit 2e7b055 with an empty build folder and home folder passed `.ci/run`, and then rebuilt both levels to GDS, whose netlists and DEFs of every stage are byte-identical to those that the release runs judged; its GDS files differ only in their date fields. No whole sign-off or own check ran in that clone.
 - Five mutants survive sign-off's check, within its bars, and no test answers them. At 384 states: the report FIFO's SRAM write enable stuck at 1, which the memory model makes equivalent, one reload of the AHB settle counter that changes only the wait-state count, which the interface leaves open, one that needs an AHB-Lite protocol violation, and bit 27 of the beat counter, which needs 2^27 beats (run record r16). At 512 states the draw differs: `!request` dropped from the request raise of `rxe_ahb` reloads the request registers only from values that an AHB-Lite master holds (run record r21).
 - The layout flow's own timer reads a gate with one net on two inputs as switching together, and sign-off one input at a time. The views are written with the latter, but the flow's repair still uses the former, and its effect on repair was not measured.
-- A top that times `rxe` flat from the hand-off SPEF reads inner hold up to 7.5 ps below the flow (run r15), within the hold margin of 8 ps by 0.5 ps; at `rxe512` the gap is 5.9 ps (run r21). The hand-off SPEF gives port slacks of `rxe` up to 22.6 ps (setup, AHB-Lite outputs) and 5.6 ps (hold, report outputs) away from sign-off's extraction, and this was not measured at `rxe512`.
+- A top that times `rxe` flat from the hand-off SPEF reads inner hold up to 7.5 ps below the flow (run r15), within the hold margin of 8 ps by 0.5 ps; at `rxe512` the gap is 5.9 ps (run r21). The hand-off SPEF gives port slacks of `rxe` up to 22.6 ps (setup, AHB-Lite outputs) and 5.6 ps (hold, report outputs) away from sign-off's extraction, and this was not measured at `rxe512`. Both came from the router's own extraction, which the hand-off SPEF of release 1.4 no longer uses; the views of 1.3's levels, written again with it, pass their check, their port slacks equal sign-off's, and the hold margin's worst gap is 5.35 ps at `rxe` and 0.72 ps at `rxe512` (run r34).
 - The `clk` port register skew follows the size that the tree builder gives the feedthrough's first-stage clock gate, which the flow does not set (35.7 ps at `rxe`, 26.3 ps at `rxe512`, limit 50 ps).
 - The pin placer places the pins within their regions by the netlist's connections, so a top takes the pin positions of each level from that level's pin table.
 
@@ -214,6 +222,7 @@ At an ECO level `make gds` first builds the frozen level to its final database, 
 | `make eco-paths` | at an ECO level, the worst setup and hold at both corners through the cells that the ECO added |
 | `make frozen-except` | at an ECO level, the swept cells written into the except list of the sign-off configuration |
 | `make port-slack-gap` | every port's slack with the hand-off SPEF against the last sign-off run's extraction, by interface |
+| `make spef-compare` | the hand-off SPEF against the last sign-off run's extraction, net by net |
 
 A stage is redone when the content of its inputs or the thread count changes, so `build/` may be kept between checkouts.
 The flow needs the installed `signoff` command, the four tools listed in `tools/README.rst`, OpenROAD, Yosys and Verilator, the ASAP7 platform under `$FLOW_HOME`, and Python 3 with pytest.
