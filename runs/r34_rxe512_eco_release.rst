@@ -41,8 +41,7 @@ Runs r29 and r30 read port setup up to 34.8 ps lower and port hold up to 15.6 ps
 ``rxe_eco`` than with sign-off's extraction, without a cause.
 The cause is the extractor.
 The hand-off SPEF was written by the router's own extraction, which is another program than sign-off's OpenROAD
-extraction, though both read the kit's one set of rules: its log counts "pieces of metal" where OpenROAD's counts RC
-segments and grounds coupling under 0.1 fF.
+extraction, though both read the kit's one set of rules; OpenROAD's grounds coupling under 0.1 fF.
 ``scripts/spef_compare.py``, run on the final layout of ``rxe512_eco`` (the clone's build, at commit abe8be2) with
 the old hand-off SPEF first and sign-off's ``parasitics/SS.spef`` of run r33 second, read::
 
