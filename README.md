@@ -162,7 +162,7 @@ Release 1.2 is commit ad9ece3, which still builds as it was.
 
 Release 1.4 (ECO levels `rxe_eco` and `rxe512_eco`):
 - The hand-off SPEF and timing views changed at commit d5dd994, after both release runs of 1.4. Sign-off reads neither, and the views check, the port slack gap and the hold margin ran again on the new ones at all four levels (run r34).
-- A fresh clone of commit 3ad47c6 with an empty home folder passed `.ci/run` in 518 s.
+- Fresh clones of commits 3ad47c6 and 6b32b63 with an empty home folder passed `.ci/run` in 518 s and 386 s.
 - The first start of the release run of `rxe_eco` was stopped by the machine's out-of-memory killer with other jobs beside it; the second passed (run r31).
 - The figures of 1.3 for the hand-off SPEF's port slack gap at `rxe` (22.6 ps setup, 5.6 ps hold) were not reproduced by the scripts of this release, which read 38.6 ps and 16.7 ps on that SPEF (run r29); with the hand-off SPEF of this release the gap is 0.0 ps at all four levels (run r34, against a slack-only sign-off run at `rxe` and `rxe512`).
 - The setup slack of `rxe_eco` is +7.7 ps, against +74.7 ps at `rxe`, on `context_store.restore_valid[2]` behind the new clear logic, and the scan shift setup fell from +197.1 ps to +50.4 ps (+238.7 to +31.1 ps at `rxe512_eco`), on a crossing through the ECO's cells, placed in the frozen layout's free gaps; the ECO's repair works only on negative slack and left both.
