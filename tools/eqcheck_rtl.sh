@@ -16,7 +16,15 @@ for file in $liberty $rtl; do
     fi
 done
 frozen_paths=()
+new_files=" ${RXE_EQ_NEW_FILES:-} "
 for file in $rtl; do
+    if [[ "$new_files" == *" $(basename "$file") "* ]]; then
+        if [ -f "$frozen/$(basename "$file")" ]; then
+            echo "rtl equivalence: $(basename "$file") is listed as new but the reference has it" >&2
+            exit 1
+        fi
+        continue
+    fi
     if [ ! -f "$frozen/$(basename "$file")" ]; then
         echo "rtl equivalence: the frozen rtl has no $(basename "$file")" >&2
         exit 1
