@@ -235,17 +235,26 @@ equivalence: $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth.v
 		> $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
 	@tail -1 $(LOGS)/equivalence.log
 
-# equivalence of the rtl with the rtl frozen with the outline, every output and register
-RTL_FROZEN := cd5e1dc
-RTL_FROZEN_DIR := build/rtl_frozen
-RTL_EQ_LIBERTY := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBERTY)
+# equivalence of the rtl with the patched rtl of release 1.4, every output and register. The revision in ID[7:0]
+# is the one intended difference, so the reference's ID constant is set to the new value first, and the edit must
+# change exactly one line; the revision's tie cells are the one new file
+RTL_REFERENCE := b4d652e
+RTL_REFERENCE_DIR := build/rtl_reference
+RTL_REFERENCE_ID := 32'h5258_4502
+RTL_CURRENT_ID := {24'h5258_45, 8'h03}
+RTL_NEW_FILES := rxe_revision.sv
+RTL_EQ_LIBERTY := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(MACRO_LIBERTY)
 .PHONY: rtl-equivalence
 rtl-equivalence:
-	rm -rf $(RTL_FROZEN_DIR)
-	mkdir -p $(RTL_FROZEN_DIR)
-	git archive $(RTL_FROZEN) rtl | tar -x -C $(RTL_FROZEN_DIR) --strip-components=1
+	rm -rf $(RTL_REFERENCE_DIR)
+	mkdir -p $(RTL_REFERENCE_DIR)
+	git archive $(RTL_REFERENCE) rtl | tar -x -C $(RTL_REFERENCE_DIR) --strip-components=1
+	test "$$(grep -c "$(RTL_REFERENCE_ID)" $(RTL_REFERENCE_DIR)/rxe_ahb.sv)" = 1
+	sed -i "s/$(RTL_REFERENCE_ID)/$(RTL_CURRENT_ID)/" $(RTL_REFERENCE_DIR)/rxe_ahb.sv
 	mkdir -p build/rtl_equivalence
-	RXE_TOP=rxe_top RXE_THREADS=$(THREADS) $(RTL_EQUIV) build/rtl_equivalence $(RTL_FROZEN_DIR) "$(RTL_EQ_LIBERTY)" \
+	RXE_TOP=rxe_top RXE_THREADS=$(THREADS) RXE_EQ_NEW_FILES="$(RTL_NEW_FILES)" \
+		$(RTL_EQUIV) build/rtl_equivalence $(RTL_REFERENCE_DIR) "$(RTL_EQ_LIBERTY)" \
 		"$(shell $(PYTHON) scripts/design.py files design.json)" \
 		> build/rtl_equivalence.log 2>&1 || { tail -20 build/rtl_equivalence.log; exit 1; }
 	@tail -1 build/rtl_equivalence.log
@@ -307,7 +316,7 @@ REPORT_LATENCY_MAX := 11
 FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_MODELS := $(filter $(TB_DIR)/models/fakeram%,$(BENCH_FILES))
-CLOCK_GATE_MODEL := $(filter $(TB_DIR)/models/ICG%,$(BENCH_FILES))
+CELL_MODELS := $(filter $(TB_DIR)/models/ICG% $(TB_DIR)/models/TIE%,$(BENCH_FILES))
 OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views \
 	hold-margin abstract-trial
 .PHONY: own-checks $(OWN_CHECKS)
@@ -322,7 +331,7 @@ scan-shift:
 
 xprop:
 	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop --define RXE_DUT=$(TOP) \
-		--files "$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(RTL) $(TB_DIR)/xprop_tb.sv"
+		--files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(TB_DIR)/xprop_tb.sv"
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(OWN_NETLIST) --slvt-limit-pct $(SLVT_LIMIT_PCT)
