@@ -1,7 +1,6 @@
 import enum
 
-ID_VALUE = 0x5258_4501
-ID_VALUE_FLOW_CLEAR = 0x5258_4502
+ID_VALUE = 0x5258_4503
 LEGAL_STATES = (384, 512, 640)
 GROUP_STATES = 128
 LANES = 4
@@ -85,13 +84,10 @@ class BeatResult:
 
 
 class Engine:
-    # flow_clear selects the register map of the ECO levels, with FLOW_CLEAR and its ID
-    def __init__(self, states=512, flow_clear=False):
+    def __init__(self, states=512):
         if states not in LEGAL_STATES:
             raise ValueError(f"STATES must be one of {LEGAL_STATES}, not {states}")
         self.states = states
-        self.flow_clear = flow_clear
-        self.identity = ID_VALUE_FLOW_CLEAR if flow_clear else ID_VALUE
         self.groups = states // GROUP_STATES
         self.config_words = states // 32
         self.mask = (1 << states) - 1
@@ -147,9 +143,7 @@ class Engine:
         return CONFIG_KINDS[base], word
 
     def _is_core(self, offset):
-        if offset in (ADDRESS_TABLE_CMD, ADDRESS_BEAT_COUNT, ADDRESS_REPORT_COUNT):
-            return True
-        if offset == ADDRESS_FLOW_CLEAR and self.flow_clear:
+        if offset in (ADDRESS_TABLE_CMD, ADDRESS_FLOW_CLEAR, ADDRESS_BEAT_COUNT, ADDRESS_REPORT_COUNT):
             return True
         return self._config_word(offset) is not None
 
@@ -166,7 +160,7 @@ class Engine:
             self.table_data[(offset - ADDRESS_TABLE_DATA) >> 2] = data
         elif offset == ADDRESS_TABLE_CMD:
             self._table_command(data & 0xFF, (data >> 8) & 0x7)
-        elif offset == ADDRESS_FLOW_CLEAR and self.flow_clear:
+        elif offset == ADDRESS_FLOW_CLEAR:
             self._clear_flow(data & FLOW_MASK)
         elif self._config_word(offset) is not None:
             kind, word = self._config_word(offset)
@@ -182,7 +176,7 @@ class Engine:
             return Response.ERROR, None
 
         if offset == ADDRESS_ID:
-            return Response.OKAY, self.identity
+            return Response.OKAY, ID_VALUE
         if offset == ADDRESS_STATES:
             return Response.OKAY, self.states
         if offset == ADDRESS_STATUS:

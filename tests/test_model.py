@@ -64,7 +64,7 @@ def rule_ab(engine, first=0):
 
 def test_register_map():
     engine = Engine(512)
-    assert engine.read(0x000) == (OKAY, 0x5258_4501)
+    assert engine.read(0x000) == (OKAY, 0x5258_4503)
     assert engine.read(0x004) == (OKAY, 512)
     assert engine.read(0x008) == (OKAY, 0)
     assert engine.read(0x00C) == (OKAY, 0)
@@ -245,7 +245,7 @@ def test_core_reset():
 
     engine.assert_core_reset()
     assert engine.read(0x008) == (OKAY, 1)
-    assert engine.read(0x000) == (OKAY, 0x5258_4501)
+    assert engine.read(0x000) == (OKAY, 0x5258_4503)
     assert engine.read(0x030) == (ERROR, None)
     assert engine.write(0x100, 1) is ERROR
     assert engine.write(0x020, 0x061) is ERROR
@@ -288,8 +288,8 @@ def rule_abc(engine):
     set_state(engine, 2, "c", end=True)
 
 
-def abc_engine(states=512, flow_clear=True):
-    engine = Engine(states, flow_clear=flow_clear)
+def abc_engine(states=512):
+    engine = Engine(states)
     for group in range(states // 128):
         for character in "abcx":
             load_row(engine, group, ord(character), 0)
@@ -297,11 +297,17 @@ def abc_engine(states=512, flow_clear=True):
     return engine
 
 
+# one register map at both levels: bits [7:0] of ID are the revision, and FLOW_CLEAR is a core register
 @pytest.mark.parametrize("states", [384, 512])
 def test_identity_by_level(states):
-    assert Engine(states).read(0x000) == (OKAY, 0x5258_4501)
-    assert Engine(states, flow_clear=True).read(0x000) == (OKAY, 0x5258_4502)
-    assert Engine(states, flow_clear=True).read(0x004) == (OKAY, states)
+    engine = Engine(states)
+    assert engine.read(0x000) == (OKAY, 0x5258_4503)
+    assert engine.read(0x000)[1] & 0xFF == 0x03
+    assert engine.read(0x004) == (OKAY, states)
+    assert engine.read(0x024) == (OKAY, 0)
+    engine.assert_core_reset()
+    assert engine.read(0x000) == (OKAY, 0x5258_4503)
+    assert engine.read(0x024) == (ERROR, None)
 
 
 def test_flow_clear_register():
@@ -315,7 +321,7 @@ def test_flow_clear_register():
     engine.assert_core_reset()
     assert engine.write(0x024, 5) is ERROR
     assert engine.read(0x024) == (ERROR, None)
-    assert engine.read(0x000) == (OKAY, 0x5258_4502)
+    assert engine.read(0x000) == (OKAY, 0x5258_4503)
     engine.release_core_reset()
 
     rule_abc(engine)
@@ -325,17 +331,19 @@ def test_flow_clear_register():
     assert engine.beat(word_of("cxxx"), flow=5, sop=True, eop=True).reports == []
 
 
-@pytest.mark.parametrize("flow_clear", [False, True])
-def test_recycled_flow(flow_clear):
-    engine = abc_engine(flow_clear=flow_clear)
+# without the clear, the new connection on flow 5 reports the rule begun in the old one
+@pytest.mark.parametrize("clear", [False, True])
+def test_recycled_flow(clear):
+    engine = abc_engine()
     engine.beat(word_of("xxab"), flow=5, sop=True, eop=True)
     engine.beat(word_of("xxab"), flow=6, sop=True, eop=True)
-    assert engine.write(0x024, 5) is OKAY
+    if clear:
+        assert engine.write(0x024, 5) is OKAY
     assert engine.read(0x024) == (OKAY, 0)
 
     result = engine.beat(word_of("cxxx"), flow=5, sop=True, eop=True)
     assert result.flow_change
-    assert result.reports == ([] if flow_clear else [ABC | (5 << 16)])
+    assert result.reports == ([] if clear else [ABC | (5 << 16)])
     assert engine.beat(word_of("cxxx"), flow=6, sop=True, eop=True).reports == [ABC | (6 << 16)]
 
 
@@ -399,11 +407,6 @@ def test_clear_costs_one_cycle():
     before = engine.allowed_cycles
     assert engine.write(0x024, 3) is OKAY
     assert engine.allowed_cycles - before == 1
-
-    frozen = abc_engine(flow_clear=False)
-    before = frozen.allowed_cycles
-    assert frozen.write(0x024, 3) is OKAY
-    assert frozen.allowed_cycles == before
 
 
 # throughput rule
