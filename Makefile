@@ -7,13 +7,9 @@ THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-# the level to build: rxe, or its derivative rxe512 at 512 states, or the ECO of either on its frozen layout
-# (rxe_eco, rxe512_eco)
+# the level to build: rxe, or its derivative rxe512 at 512 states
 LEVEL ?= rxe
 DESIGN_JSON := $(if $(filter rxe,$(LEVEL)),design.json,designs/$(LEVEL).json)
-ECO_BASE := $(patsubst %_eco,%,$(filter %_eco,$(LEVEL)))
-BASE_BUILD := build/$(ECO_BASE)
-ECO_PATCH := eco/flow_clear.patch
 design_field = $(shell $(PYTHON) scripts/design.py $(1) $(DESIGN_JSON))
 TOP := $(call design_field,top)
 BUILD := build/$(LEVEL)
@@ -58,13 +54,13 @@ SDC_FUNC := constraints/rxe_func.sdc
 SDC_SHIFT := constraints/rxe_shift.sdc
 
 # layout stages in order, each reading the database of the one before
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco fill
+STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place cts global_route detail_route eco fill
 FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl,$(wildcard flow/*.tcl))
 EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
 
 .PHONY: scan-hold-paths
-.PHONY: all test ci-layout ci-derivative ci-eco sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
+.PHONY: all test ci-layout ci-derivative sim synth $(STAGES) gds signoff-ci signoff-early equivalence signoff clean tools FORCE
 .DEFAULT_GOAL := all
 all: test
 
@@ -72,27 +68,6 @@ tools:
 	@for tool in $(TOOL_COMMANDS) signoff verilator yosys yosys-abc openroad sta; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
-
-# the sources of an ECO level: the frozen rtl and bench with the patch applied, in the build folder
-TB_DIR := $(if $(ECO_BASE),$(BUILD)/src/tb,tb)
-ifneq ($(ECO_BASE),)
-ECO_SOURCES := $(filter $(BUILD)/src/%,$(RTL) $(BENCH_FILES))
-$(BUILD)/src.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ rtl tb $(ECO_PATCH)
-
-$(BUILD)/src/applied: $(BUILD)/src.stamp
-	rm -rf $(BUILD)/src
-	mkdir -p $(BUILD)/src
-	cp -r rtl tb $(BUILD)/src/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(BUILD)/src < $(ECO_PATCH)
-	@touch $@
-
-$(ECO_SOURCES) $(TB_DIR)/xprop_tb.sv $(TB_DIR)/scan_clock_gates.sv: $(BUILD)/src/applied ;
-$(SIM_DIR)/bench.stamp $(BUILD)/synth.stamp: $(ECO_SOURCES)
-
-.PHONY: sources
-sources: $(BUILD)/src/applied
-endif
 
 # simulation
 $(SIM_DIR)/bench.stamp: FORCE
@@ -135,73 +110,18 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb
 endef
 
-ifeq ($(ECO_BASE),)
-$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth.v flow/pins/$(LEVEL).csv))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,spares,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/spares.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb))
 $(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
-else
-# an ECO level: the changed cones of the patched synthesis, brought into the frozen level's final database
-.PHONY: frozen-base eco_edits
-frozen-base:
-	$(MAKE) LEVEL=$(ECO_BASE) gds
-
-$(BUILD)/eco_edits.stamp: frozen-base $(BUILD)/synth.v FORCE
-	@$(PYTHON) scripts/stamp.py $@ eco/cones.py eco/netlist.tcl $(BASE_BUILD)/synth.v $(BUILD)/synth.v \
-		$(BASE_BUILD)/fill.def tools/tools.mk
-
-$(BUILD)/eco_edits.tcl: $(BUILD)/eco_edits.stamp
-	@mkdir -p $(LOGS)
-	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_ECO_START=$(BASE_BUILD)/fill.odb \
-		$(PNR) eco/netlist.tcl > $(LOGS)/eco_netlist.log 2>&1 || { tail -20 $(LOGS)/eco_netlist.log; exit 1; }
-	$(PYTHON) eco/cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v --layout $(BASE_BUILD)/fill.def \
-		--layout-netlist $(BUILD)/eco_frozen.v \
-		--lef $(LAYOUT_LEF) --liberty $(LAYOUT_LIBERTY) --edits $@ --report $(BUILD)/eco_cones.txt \
-		--work $(BUILD)/eco_proof --solver "$(LIBERTY_READER)"
-
-eco_edits: $(BUILD)/eco_edits.tcl
-
-# 1 stage, 2 script, 3 database or file it reads, 4 more inputs
-define eco_stage
-$(BUILD)/$(1).stamp: $(3) FORCE
-	@$$(PYTHON) scripts/stamp.py $$@ eco/$(2).tcl $$(FLOW_SHARED) $$(SDC_FUNC) tools/tools.mk $(3) $(4) \
-		--value "$$(PNR_VERSION) threads $$(THREADS)"
-
-$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
-	@mkdir -p $$(LOGS)
-	RXE_BUILD=$$(BUILD) RXE_LEVEL=$$(LEVEL) RXE_TOP=$$(TOP) RXE_THREADS=$$(THREADS) RXE_SDC=$$(SDC_FUNC) \
-		RXE_ECO_START=$$(BASE_BUILD)/fill.odb RXE_ECO_EDITS=$$(BUILD)/eco_edits.tcl \
-		RXE_ECO_CHAINS=$$(BASE_BUILD)/scan_chains.txt \
-		$$(PNR) eco/$(2).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -30 $$(LOGS)/$(1).log; rm -f $$@; exit 1; }
-
-$(1): $(BUILD)/$(1).odb
-endef
-
-$(eval $(call eco_stage,eco_cones,cones,$(BUILD)/eco_edits.tcl,$(BASE_BUILD)/fill.odb))
-$(eval $(call eco_stage,eco_place,place,$(BUILD)/eco_cones.odb,$(BASE_BUILD)/scan_chains.txt))
-$(eval $(call eco_stage,eco,route,$(BUILD)/eco_place.odb))
-$(eval $(call eco_stage,fill,fill,$(BUILD)/eco.odb))
-
-# worst setup and hold at both corners of the paths through the cells that the ECO added
-.PHONY: eco-paths
-eco-paths: $(BUILD)/eco.odb
-	RXE_BUILD=$(BUILD) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_SCAN_EN=0 \
-		$(PNR) eco/new_paths.tcl > $(LOGS)/eco_paths.log 2>&1 || { tail -20 $(LOGS)/eco_paths.log; exit 1; }
-	@grep "^eco paths" $(LOGS)/eco_paths.log
-
-# the cells that the ECO swept, as the except list of the frozen check in the level's sign-off configuration
-.PHONY: frozen-except
-frozen-except: $(BUILD)/eco_cones.odb
-	$(PYTHON) eco/frozen_except.py $(CONFIG) $(BUILD)/eco_swept.txt
-endif
-
 $(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/merge_gds.py $(BUILD)/fill.def
 
@@ -217,7 +137,7 @@ $(BUILD)/%.check.stamp: $(BUILD)/%.odb FORCE
 
 $(BUILD)/%.checked: $(BUILD)/%.check.stamp
 	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=$* RXE_LIBERTY="$(LAYOUT_LIBERTY)" \
-		RXE_LEGAL=$(if $(filter floorplan pdn scan_swap global_place scan_stitch,$*),0,1) \
+		RXE_LEGAL=$(if $(filter floorplan pdn scan_swap global_place spares scan_stitch,$*),0,1) \
 		$(PNR_CHECK) scripts/check_stage.tcl > $(LOGS)/check_$*.log 2>&1 || { grep -h "FAULT\|ERROR" $(LOGS)/check_$*.log | head -30; exit 1; }
 	@tail -1 $(LOGS)/check_$*.log
 	@touch $@
@@ -290,13 +210,8 @@ ci-derivative:
 	signoff run signoff/rxe512.toml --early build/rxe512/synth.v
 	$(MAKE) LEVEL=rxe512 signoff-ci
 
-# the ECO of rxe: the patch applied to a copy of the frozen sources, and its bench
-ci-eco:
-	$(MAKE) LEVEL=rxe_eco sources
-	signoff run signoff/rxe_eco.toml --only lock,design,bench --out build/signoff/ci-rxe_eco
-
 test: tools
-	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative ci-eco
+	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative
 	$(PYTHON) -m pytest -q tests
 
 clean:
@@ -315,23 +230,21 @@ SLVT_LIMIT_PCT := 32
 REPORT_LATENCY_MAX := 11
 FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-MACRO_MODELS := $(filter $(TB_DIR)/models/fakeram%,$(BENCH_FILES))
-CELL_MODELS := $(filter $(TB_DIR)/models/ICG% $(TB_DIR)/models/TIE%,$(BENCH_FILES))
+MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
+CELL_MODELS := $(filter tb/models/ICG% tb/models/TIE%,$(BENCH_FILES))
 OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views \
 	hold-margin abstract-trial
 .PHONY: own-checks $(OWN_CHECKS)
 
-scan-shift xprop: $(if $(ECO_BASE),$(BUILD)/src/applied)
-
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
-		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) $(TB_DIR)/scan_clock_gates.sv" \
+		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) tb/scan_clock_gates.sv" \
 		--simulator "$(SIM_BUILD)" --liberty-reader "$(LIBERTY_READER)" --work $(OWN)/scan_shift --jobs $(OWN_THREADS) \
 		--top $(TOP)
 
 xprop:
 	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop --define RXE_DUT=$(TOP) \
-		--files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(TB_DIR)/xprop_tb.sv"
+		--files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) tb/xprop_tb.sv"
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(OWN_NETLIST) --slvt-limit-pct $(SLVT_LIMIT_PCT)
@@ -451,14 +364,15 @@ $(PICTURE): $(BUILD)/fill.odb flow/picture.tcl
 .PHONY: picture
 picture: $(PICTURE)
 
-# the cells that an ECO added or resized, marked on its final layout
-ECO_PICTURE ?= $(BUILD)/eco_cells.png
-.PHONY: eco-picture
-eco-picture: $(BUILD)/fill.odb eco/picture.tcl
-	@mkdir -p $(LOGS) $(dir $(ECO_PICTURE))
-	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE=$(abspath $(ECO_PICTURE)) \
-		openroad -gui -exit -no_init -no_splash eco/picture.tcl > $(LOGS)/eco_picture.log 2>&1 || { tail -20 $(LOGS)/eco_picture.log; exit 1; }
-	@grep "^eco picture" $(LOGS)/eco_picture.log
+# the spare groups by band and the revision tie cells, marked on the final layout
+SPARE_PICTURE ?= $(BUILD)/spares.png
+.PHONY: spare-picture
+spare-picture: $(BUILD)/fill.odb scripts/spare_picture.tcl
+	@mkdir -p $(LOGS) $(dir $(SPARE_PICTURE))
+	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE=$(abspath $(SPARE_PICTURE)) \
+		openroad -gui -exit -no_init -no_splash scripts/spare_picture.tcl > $(LOGS)/spare_picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/spare_picture.log; exit 1; }
+	@grep "^spare picture" $(LOGS)/spare_picture.log
 
 # hand-off views of the final layout
 VIEW_CORNERS := slow fast
@@ -513,8 +427,7 @@ view-files: $(VIEWS)
 # the die of each level, fixed with its outline
 VIEW_DIE_UM_rxe := 332.64x168.48
 VIEW_DIE_UM_rxe512 := 371.52x187.92
-# an ECO level keeps the outline of its frozen level
-VIEW_DIE_UM := $(VIEW_DIE_UM_$(or $(ECO_BASE),$(LEVEL)))
+VIEW_DIE_UM := $(VIEW_DIE_UM_$(LEVEL))
 # limits from the views of runs r15 (rxe) and r19 (rxe512), all 1,255 ports with arcs at both corners: at most
 # 0.4 ps optimistic and 1.5 ps pessimistic, with each output arc looked up at the outside load plus the pin's
 # own capacitance and with the inputs of a gate that share one net timed one at a time, as sign-off times them
