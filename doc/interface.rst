@@ -5,7 +5,6 @@ Marbachi-RXE scans the payload bytes of one flow group against a set of rules an
 This document gives what is seen at the ports and through the registers of ``rxe_top``, and of ``rxe512_top``, which wraps it.
 The parameter ``STATES`` sets the number of NFA states.
 The RTL takes 384, 512 or 640, and the block is built at 384 states as level ``rxe`` and at 512 states as level ``rxe512`` (section Levels).
-The levels ``rxe_eco`` and ``rxe512_eco`` are those two layouts changed by a functional ECO, which adds the register ``FLOW_CLEAR`` and the hold of a transfer in the reset tail of the AHB-Lite port.
 
 Ports
 -----
@@ -251,7 +250,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - RO
      - hclk
      - see below
-     - identifies the block and its register map, ``0x5258_4501`` at ``rxe`` and ``rxe512`` and ``0x5258_4502`` at ``rxe_eco`` and ``rxe512_eco``
+     - ``0x5258_4503``, the block, its register map and the revision (see below)
    * - 0x004
      - ``STATES``
      - RO
@@ -281,7 +280,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - WO
      - core
      - 
-     - ``rxe_eco`` and ``rxe512_eco`` only; bits [5:0] flow ``f``; drops the saved context of ``f`` (section Flow clear); bits [31:6] are ignored; reads as zero
+     - bits [5:0] flow ``f``; drops the saved context of ``f`` (section Flow clear); bits [31:6] are ignored; reads as zero
    * - 0x030
      - ``BEAT_COUNT``
      - RO
@@ -313,9 +312,10 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - 0
      - ``end`` bits, as ``START``
 
+Bits [31:8] of ``ID`` identify the block and its register map.
+Bits [7:0] are the revision of the layout, ``0x03`` for the layouts built from this RTL, and a later change made in metal alone may change them, so software that checks the register map compares bits [31:8] only.
 A ``TABLE_CMD`` write with ``g`` >= ``STATES``/128 has no effect and costs no idle cycle.
-A read of ``TABLE_CMD`` is a core access that returns zero, and so is a read of ``FLOW_CLEAR`` at the levels that have it.
-At ``rxe`` and ``rxe512``, 0x024 is an unlisted address.
+A read of ``TABLE_CMD`` is a core access that returns zero, and so is a read of ``FLOW_CLEAR``.
 Writes to ``ID``, ``STATES``, ``STATUS``, ``BEAT_COUNT`` and ``REPORT_COUNT`` are ignored.
 ``START``, ``SELF`` and ``END`` words at ``w`` >= ``STATES``/32 are unlisted addresses.
 The symbol tables keep their contents through both resets and are undefined at power-up, so software loads every row that it uses.
@@ -391,28 +391,58 @@ While the core domain is in reset ``in_ready`` and ``rep_valid`` are low.
 The symbol tables keep their contents, except that a posted table write not yet applied may or may not take effect, and the feedthrough keeps running.
 After the reset the engine is outside a packet and no flow is current.
 
+``hresetn`` is the bus reset of AHB-Lite.
+Every master drives IDLE on ``htrans`` while it is low, and starts a transfer only on an ``hclk`` edge after it has risen.
+No address phase is therefore on the bus at the edge that first samples the pin high, and the first address phase after an AHB reset is sampled on the second edge after the rise at the earliest.
+
 An AHB reset resets the ``hclk`` side only, and traffic on ``clk`` continues.
 A core access in flight when it asserts may or may not take effect.
-While the ``hclk`` domain is in reset with ``hresetn`` low, ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored (a read returns zero).
-At ``rxe_eco`` and ``rxe512_eco``, a transfer whose address phase is sampled in the reset tail is held.
-``hreadyout`` is low in its data phase until the domain has left reset, and the access is then performed as if its address phase had been sampled on the fourth edge after ``hresetn`` rises.
-A local access sampled on the first, second or third edge of the tail therefore completes with three, two or one wait states, and a core access waits as any core access after an AHB reset does (see below).
-If ``hresetn`` falls again while a transfer is held, the transfer is dropped with no effect, and ``hreadyout`` is high from the second edge after the fall at the latest.
-At ``rxe`` and ``rxe512`` such a transfer is ignored with OKAY, as during the reset, so a write in the reset tail is lost.
-A transfer whose address phase is sampled on the fourth edge after ``hresetn`` rises, or later, is handled at every level.
-A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the domain enters reset.
+A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the fourth edge after the fall, at which the registers of the ``hclk`` domain take their reset values, and completes with OKAY on the fifth.
+From the fourth edge until the pin rises, ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero.
 After the reset, the first core access waits until the handshake from before the reset has finished.
 It also waits, as any core access does, until a write that the core accepted before the reset has been applied, since the ``hclk`` side reads that from the core.
+
+A transfer whose address phase is sampled in the reset tail is held.
+``hreadyout`` is low in its data phase until the domain has left reset, ``hresp`` is OKAY, and the access is then performed as if its address phase had been sampled on the fourth edge after ``hresetn`` rises.
+A local access sampled on the second or third edge of the tail therefore completes with two or one wait states, and a core access waits as any core access after an AHB reset does.
+A transfer whose address phase is sampled on the fourth edge after ``hresetn`` rises, or later, is handled as any other.
+
+If ``hresetn`` falls again while a transfer of the reset tail is held, the master is in reset again and takes no part in what follows.
+The outcome at the port depends on the first edge that samples the pin low.
+
+* On the second or third edge after the rise the domain is still in reset, and the held transfer is dropped with no effect. ``hreadyout`` is high and ``hresp`` OKAY from that edge on, so the transfer completes with OKAY on the next edge, and a read returns zero.
+* On the fourth edge after the rise the domain has left reset, on the third, and the transfer is performed as one sampled on the fourth edge, which the new reset then finds in flight. A local access completes with OKAY on the fifth edge, and a write takes the ``hwdata`` driven on that edge. An access that ends with ERROR completes on the sixth edge. A core access cannot raise its request before the domain is in reset again, so it has no effect. It keeps ``hreadyout`` low until the fourth edge after the fall and completes with OKAY on the fifth.
+
+A fall close to the third edge after the rise may be sampled first by that edge or by the next, with either outcome, and ``hreadyout`` can be unknown in the cycle after the third edge.
+A fall close to the second edge drops the transfer either way, with ``hreadyout`` high from the second or the third edge.
 
 An access in the first cycle after either domain leaves reset is handled as any other.
 A local access completes at once.
 A core access waits, or ends with ERROR while the ``hclk`` side still sees the core domain in reset, which it does for up to three ``hclk`` cycles after the core domain has left reset.
 A beat offered in the first cycle after the core domain leaves reset is accepted within two cycles.
 
+Transfers beyond the master rule
+--------------------------------
+
+A master that breaks the rule of ``hresetn`` gets the outcomes below.
+They are stated so that a testbench can check them, and software must not rely on them.
+
+A transfer whose address phase is sampled while ``hresetn`` is low, on the fourth edge after the fall or later, is ignored.
+It completes with OKAY and no wait state, has no effect, and a read returns zero.
+
+On the first, second and third edges after the fall the domain is not yet in reset, and a transfer sampled there is handled as any other until the fourth edge.
+A local write takes effect and a local read returns its data.
+A core access that still waits at the fourth edge completes with OKAY on the fifth, a read returns zero, and the access may or may not have taken effect.
+One sampled on the third edge has no effect, because its request cannot rise before the reset.
+An ERROR response whose first cycle follows the third edge completes with OKAY in its second cycle.
+
+A transfer sampled on the first edge after ``hresetn`` rises was driven while the pin was low.
+When that edge is the fourth after the fall or later, the transfer is held as on the second and third edges of the tail, and a local access completes with three wait states.
+When it is the third edge after the fall, which a low time of two cycles gives, the transfer is handled as on the first three edges after the fall.
+If the pin rises so close to the edge that it may be sampled low there, a transfer sampled on that edge is either held or ignored, and ``hreadyout`` can be unknown in the cycle after the edge.
+
 Order of requests that meet
 ---------------------------
-
-Rows that name ``FLOW_CLEAR`` or the reset tail hold at ``rxe_eco`` and ``rxe512_eco``.
 
 ==============================================================  =====================================================================================================================================================================================
 requests                                                        outcome
@@ -442,16 +472,16 @@ two ``FLOW_CLEAR`` writes under report back-pressure            the first is tak
 ``FLOW_CLEAR`` while the core domain is in reset                ERROR, no effect
 ``FLOW_CLEAR`` in the first cycle after a core reset            waits, or ends with ERROR while the ``hclk`` side still sees the core domain in reset; every flow restores all zeros either way
 ``FLOW_CLEAR`` in the first cycle after an AHB reset            waits until the handshake from before the reset has finished and earlier writes have been applied, then is applied
-transfer in the reset tail after ``hresetn`` rises              held with ``hreadyout`` low until the ``hclk`` domain leaves reset, then performed; ignored with OKAY at ``rxe`` and ``rxe512``
-``hresetn`` falls while a transfer of the reset tail is held    the transfer is dropped with no effect; ``hreadyout`` is high from the second edge after the fall at the latest
+transfer in the reset tail after ``hresetn`` rises              held with ``hreadyout`` low until the ``hclk`` domain leaves reset, then performed
+transfer sampled while ``hresetn`` is low                       beyond the master rule; handled as usual on the first three edges after the fall, then ignored with OKAY and no wait state
+``hresetn`` falls while a transfer of the reset tail is held    dropped with no effect when the second or third edge after the rise samples the pin low; performed, and then in flight at the new reset, when the fourth does
 ==============================================================  =====================================================================================================================================================================================
 
 Levels
 ------
 
-The four levels have the same ports and clocks.
-``rxe`` and ``rxe512`` differ in ``STATES`` and in what follows from it.
-``rxe_eco`` has the top module and the size of ``rxe``, and ``rxe512_eco`` those of ``rxe512``.
+The two levels have the same ports, clocks, resets, register map and ``ID``.
+They differ in ``STATES`` and in what follows from it.
 
 ==============================================  ============  ==============
 item                                            ``rxe``       ``rxe512``
@@ -464,14 +494,4 @@ words ``w`` of ``START``, ``SELF`` and ``END``  0 to 11 (12)  0 to 15 (16)
 context store, bits a flow                      384           512
 ==============================================  ============  ==============
 
-The ECO levels differ from the levels that they change only in the items below.
-
-=================================================  ===========================  ==============================
-item                                               ``rxe`` and ``rxe512``       ``rxe_eco`` and ``rxe512_eco``
-=================================================  ===========================  ==============================
-``ID`` register                                    ``0x5258_4501``              ``0x5258_4502``
-``FLOW_CLEAR`` at 0x024                            unlisted address             core register
-transfer sampled in the reset tail of ``hresetn``  ignored with OKAY            held, then performed
-=================================================  ===========================  ==============================
-
-Software and testbenches read ``ID`` to learn whether ``FLOW_CLEAR`` is present and ``STATES`` to learn the size.
+Software and testbenches read ``STATES`` to learn the size.
