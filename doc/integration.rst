@@ -6,6 +6,10 @@ Each instance is the hardened block ``rxe`` (top module ``rxe_top``), laid out f
 It runs its datapath on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 500 MHz, and it carries two register stages of the 512-bit packet datapath between the parser and the DMA block.
 What is seen at the ports and registers is specified in "Marbachi-RXE interface", and the floorplan and clock structure are derived in "Marbachi-RXE design plan".
 
+Release 1.5 lays out both levels afresh from RTL that carries the per-flow clear of release 1.4 (``FLOW_CLEAR``), the hold of a transfer in the reset tail of the AHB-Lite port and a revision in ``ID``, and it adds spare cells.
+Each level keeps the outline, macro placement, power grid, pin positions and clock structure of its release 1.3 layout (section Replacing release 1.3 or 1.4).
+The layout figures below are those of the release 1.3 layouts, from the runs named with them, and no run of release 1.5 has replaced them yet.
+
 Figures marked run r15 come from the final layout of run r15, which the layout flow of commit 2091958 built from the RTL of commit c7b04c3, as the run record "r15 layout of the RTL frozen at c7b04c3" describes.
 Sign-off figures come from run r16, the whole sign-off of the r15 layout, and are marked so.
 Clock and port figures were measured again on the final layout of run r15, and each section says how.
@@ -15,7 +19,8 @@ Hold repair aims at 8 ps of margin in place of 20 ps, the eco stage times the ro
 Since commit 2091958 the eco stage also reads the extracted wires before its constraints, so that it picks the port reference on them.
 The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and the r09 layout 4,988 (run records "r11 and r12 hold buffers taken out at their causes" and "r15 layout of the RTL frozen at c7b04c3").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
-The block is signed off: the release run of sign-off on the r15 layout for release 1.3, run r23, ended SIGNOFF PASS with nothing open, as run r17 of release 1.2 had, and the derivative's release run r22 did the same for ``rxe512``.
+Release 1.3 was signed off: the release run of sign-off on the r15 layout, run r23, ended SIGNOFF PASS with nothing open, as run r17 of release 1.2 had, and the derivative's release run r22 did the same for ``rxe512``.
+Release 1.5 is not signed off.
 The whole sign-off of run r16 before it failed one check, the netlist simulation, because from one random power-up state the bench took a report word before the start-up reset had taken effect; the bench takes none since commit 92ee855, and run r17 passed all 24 netlist runs.
 
 Outline and pins
@@ -340,7 +345,8 @@ The parasitics are read before the constraints, so that the reference register o
 The worst setup and hold slacks of the whole block in those sessions equal sign-off's (+74.7 ps at the slow corner and +12.1 ps at the fast corner).
 With the hand-off SPEF the port slacks differ from these by at most 22.6 ps in setup (the AHB-Lite outputs) and 5.6 ps in hold (the report outputs).
 That hand-off SPEF came from the router's own extraction.
-Since release 1.4 the hand-off SPEF comes from OpenROAD's extraction of the final layout with the settings that sign-off uses (``flow/extract.tcl``, as the ECO stages extract), and for the final layouts of ``rxe_eco`` and ``rxe512_eco`` it equals sign-off's parasitics net for net, so that every port's slack with the hand-off SPEF equals sign-off's at both corners (run r34).
+Since release 1.4 the hand-off SPEF comes from OpenROAD's extraction of the final layout with the settings that sign-off uses (``flow/extract.tcl``).
+On the final layouts of release 1.4 it equalled sign-off's parasitics net for net, so that every port's slack with the hand-off SPEF equalled sign-off's at both corners (run r34).
 No port path passes through an SRAM, and none of these figures rests on the SRAM models.
 
 .. list-table:: Port timing in the functional mode, run r15
@@ -449,6 +455,16 @@ Resets
 A domain's clock must run while its reset is low, because the registers behind it reset synchronously.
 Each reset can be applied alone.
 
+``hresetn`` is the bus reset of AHB-Lite, and the block relies on the rule that AHB-Lite sets for it.
+Every master drives IDLE while ``hresetn`` is low and starts a transfer only on an ``hclk`` edge after it has risen.
+The top must therefore hold every master that can address the block in reset while the block's ``hresetn`` is low, for example by driving both from one reset.
+A master left running while the pin is low breaks the rule, and a write of it that is sampled once the ``hclk`` domain is in reset is ignored with OKAY and lost ("Marbachi-RXE interface", section Transfers beyond the master rule).
+
+The release of ``hresetn`` stays asynchronous, as in releases 1.3 and 1.4, so a top needs no change for it.
+Besides its synchronizer the pin reaches one flop, ``ahb.tail_pending``, which marks a transfer held in the reset tail.
+Under the master rule no address phase is on the bus when the pin rises, so that flop's next state does not depend on the pin at the rise, and the constraints bound the path by the same maximum delay of 1,000 ps as the synchronizer's, with no hold requirement.
+A top keeps the bounded delay on ``hresetn`` that it had for releases 1.3 and 1.4, and needs no new constraint or exception for the pin.
+
 .. list-table::
    :header-rows: 1
 
@@ -463,7 +479,7 @@ Each reset can be applied alone.
    * - ``hresetn``
      - two ``hclk`` cycles
      - from the third ``hclk`` edge after the fall
-     - a transfer whose address phase is sampled on the fourth ``hclk`` edge after the rise or later is handled, a local register access completes at once, and the first core access waits until the handshake from before the reset has finished
+     - a transfer sampled on the second or third ``hclk`` edge after the rise is held until the domain leaves reset and then performed, one sampled on the fourth edge or later is handled at once, and the first core access waits until the handshake from before the reset has finished
 
 A core reset alone clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
 ``in_ready`` and ``rep_valid`` are low while it lasts.
@@ -499,12 +515,9 @@ In run r13 the same crossing set the figure, from ``ahb.request_address[5]`` to 
 The register decode on the r16 path is mapped to RVT cells where that of r13 used LVT ones, and an INVx1 there drives 7.3 fF with a 112 ps slew.
 The flow's repair works only on negative slack and the crossing has over 190 ps, so its cells follow the placement and sizing of the rest.
 
-At ``rxe_eco`` the shift mode has +50.4 ps of setup slack at the slow corner (sign-off, run r30), on the same crossing, from ``ahb.request_address[9]`` to ``regs.cmd_data[14]``, with 884 ps of arrival against 773 ps at ``rxe``.
-The ECO re-synthesized the command register's write decode, since the new ``FLOW_CLEAR`` address joins it: from the decode onwards the path runs through four ECO cells (``regs.eco_5``, ``regs.eco_4``, ``regs.eco_3`` and ``regs.eco_44``, the data-select gate of the flop) and ``load_slew43952``, a buffer that the ECO's repair added, which drives 37 loads; the repair also gave the frozen buffer ahead of them, ``rebuffer10558``, a BUFx3 LVT cell in place of its BUFx5 RVT one.
-With every cell of the frozen layout locked, these cells stand in the gaps that were free, up to 63 um from the next cell on the path: ``regs.eco_44`` lies at x = 85 um and the flop that it feeds at x = 148 um, and the cells' positions along x, from the start flop at x = 182 um to the end flop, add up to about 190 um of travel (cell positions read from the final DEF that run r30 judged).
-The ECO's repair works only on negative slack, so it left the crossing at +50.4 ps; the constraints' 1,000 ps bound holds, and a top's shift timing does not see it, since the crossing lies inside the block.
-At ``rxe512_eco`` the figure is +31.1 ps (sign-off, run r33), on the crossing from ``rxe.ahb.request_address[5]`` to ``rxe.regs.cmd_data[37]``, with 910 ps of arrival.
-There the data-select gate of the flop, ``rxe.eco_376``, stands at x = 104 um, 82 um west of the flop at x = 185 um, and two buffers that the ECO's repair added, ``load_slew64521`` and ``load_slew64522`` with 35 and 45 loads, carry the decode to the new data-select gates behind a frozen buffer with 36 (cell positions read from the final DEF that run r33 judged).
+In release 1.4 the per-flow clear was an ECO on the frozen layouts, and the same crossing set the shift mode's setup slack at +50.4 ps at 384 states (sign-off, run r30) and +31.1 ps at 512 states (sign-off, run r33), with 884 ps and 910 ps of arrival.
+The ECO had re-synthesized the command register's write decode, which the ``FLOW_CLEAR`` address joins, and with every cell of the frozen layout locked it placed those cells in the gaps that were free, up to 63 um and 82 um from the flops that they feed, behind buffers that its repair added.
+Release 1.5 places and times that decode with the rest of the logic.
 No capture mode is constrained and no test patterns exist.
 A shift simulation through all 16 chains of the r15 netlist passed (the project's scan shift check, ``make scan-shift``).
 
@@ -572,7 +585,7 @@ Each instance is an AHB-Lite slave that decodes ``haddr[11:0]``, and the fabric'
 The register map and access rules are given in "Marbachi-RXE interface", sections Registers and Local and core accesses.
 After power-up the rule tables are loaded as follows.
 
-#. Hold ``rst_n`` and ``hresetn`` low for at least two cycles of their running clocks, and release them.
+#. Hold ``rst_n`` and ``hresetn`` low for at least two cycles of their running clocks, with the AHB-Lite masters in reset while ``hresetn`` is low, and release them.
 #. Poll ``STATUS`` until ``CORE_RESET`` reads 0, because a core access ends with ERROR while the core domain is in reset.
 #. For each group ``g`` from 0 to ``STATES``/128 - 1 (0 to 2) that holds rules, and each byte value ``b`` from 0 to 255, write the row to ``TABLE_DATA0`` to ``TABLE_DATA3`` and then ``b | g << 8`` to ``TABLE_CMD``. Each row of such a group is loaded, because the symbol tables are undefined at power-up and any byte value can arrive.
 #. Write the ``END[w]`` and ``SELF[w]`` words, and the ``START[w]`` words last, for ``w`` from 0 to ``STATES``/32 - 1 (0 to 11). No rule can then match before its chain is complete, because a state becomes active only through a ``start`` bit or an active state below it.
@@ -585,6 +598,8 @@ Writes made during traffic take effect between two beats.
 The flow context store needs no programming.
 On a flow change the engine saves the state vector of the old flow and restores that of the new one, and a flow not saved since the last core reset starts from all zeros.
 Writes to the rules leave the saved vectors as they are.
+Before a flow ID is given to a new connection, software writes it to ``FLOW_CLEAR``, so that the new connection starts from all zeros and no match begun in the old connection is reported in the new one.
+A clear that ends with ERROR, as any core write can under long report back-pressure, is repeated.
 To restart every flow from zeros under a new rule set, apply a core reset, which drops the traffic in flight, keeps the symbol tables and clears the ``start``, ``self`` and ``end`` bits with the flow valid bits, and then write the ``END``, ``SELF`` and ``START`` words again.
 
 Views
@@ -919,6 +934,24 @@ resets, programming                                        "Marbachi-RXE interfa
 
 The typical corner was not measured apart from sign-off's figures, and no timing view exists for it.
 Port slacks were measured in the functional mode only, and the shift mode rests on sign-off's worst figures.
+
+Replacing release 1.3 or 1.4
+----------------------------
+
+Each level of release 1.5 replaces its layout of release 1.3 or 1.4 in a top without change.
+The die outline, the signal and supply pins with their sides, layers and positions, and the ports of every view are those of release 1.3 at the same level, since the pins are placed from the pin tables of release 1.3 and the LEF abstract keeps its pins and outline.
+Release 1.4 changed neither at its levels ``rxe_eco`` and ``rxe512_eco``, so the same holds against them.
+The netlist, GDS, timing views, parasitics and constraints are written from the new layout, so a top reads them again, and their figures come from the runs of release 1.5.
+
+Against release 1.3 the function changes in three points, and against release 1.4 only in ``ID``.
+
+=================================================  =================  ====================  ====================
+item                                               release 1.3        release 1.4           release 1.5
+=================================================  =================  ====================  ====================
+``ID`` register                                    ``0x5258_4501``    ``0x5258_4502``       ``0x5258_4503``
+``FLOW_CLEAR`` at 0x024                            unlisted address   core register         core register
+transfer sampled in the reset tail of ``hresetn``  ignored with OKAY  held, then performed  held, then performed
+=================================================  =================  ====================  ====================
 
 The derivative rxe512
 ---------------------
