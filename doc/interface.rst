@@ -413,8 +413,10 @@ The outcome at the port depends on the first edge that samples the pin low.
 * On the second or third edge after the rise the domain is still in reset, and the held transfer is dropped with no effect. ``hreadyout`` is high and ``hresp`` OKAY from that edge on, so the transfer completes with OKAY on the next edge, and a read returns zero.
 * On the fourth edge after the rise the domain has left reset, on the third, and the transfer is performed as one sampled on the fourth edge, which the new reset then finds in flight. A local access completes with OKAY on the fifth edge, and a write takes the ``hwdata`` driven on that edge. An access that ends with ERROR completes on the sixth edge. A core access cannot raise its request before the domain is in reset again, so it has no effect. It keeps ``hreadyout`` low until the fourth edge after the fall and completes with OKAY on the fifth.
 
-A fall close to the third edge after the rise may be sampled first by that edge or by the next, with either outcome, and ``hreadyout`` can be unknown in the cycle after the third edge.
-A fall close to the second edge drops the transfer either way, with ``hreadyout`` high from the second or the third edge.
+A fall close to the second edge drops the transfer either way, with ``hreadyout`` high from the second or the third edge, and ``hreadyout`` can be unknown in the cycle after the second edge.
+A fall close to the third edge after the rise may be sampled first by that edge or by the next, so the held transfer is either dropped or performed.
+``hreadyout``, ``hresp`` and ``hrdata`` are then undefined from the third edge after the rise to the fourth edge after the fall, and a held write to a local register may or may not take effect.
+A held core access has no effect in either case.
 
 An access in the first cycle after either domain leaves reset is handled as any other.
 A local access completes at once.
