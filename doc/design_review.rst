@@ -6,12 +6,16 @@ The reviews worked on the plan at 512 states, and the figures in the failing cas
 Each row gives a case that failed on the plan as written, and the fix that the design plan now carries.
 Findings R1 to R8 come from the first review and cases 1 to 6 from the second, all of which held for the plan.
 A third review, of the derivative ``rxe512`` at 512 states, worked from the requirements, the plan and the derivative's limits, and gave rows D1 to D5.
-A fourth review, of the ECO of release 1.4 (design plan, section ECO: per-flow context clear), worked from the requirements and the plan, and gave rows E1 to E5, which hold for the levels ``rxe_eco`` and ``rxe512_eco``.
+A fourth review, of the ECO of release 1.4 (design plan, section ECO: per-flow context clear), worked from the requirements and the plan, and gave rows E1 to E5.
+They hold for ``rxe`` and ``rxe512``, since release 1.5 takes that change into the RTL of both levels.
+A fifth review, of the second base of release 1.5 with its spare cells (design plan, section Second base (release 1.5)), worked from the requirements and the plan, and gave rows S1 to S5.
+The plan's first draft of that base made the release of ``hresetn`` synchronous to ``hclk``, and gave the north band a third of about 1% of the placed cells as spares, with spare flops unclocked and off the chains.
 The fix of R3 was changed at 384 states after layout run r05, as its row says.
 
 Bench runs are named by their plusargs and layout runs by their record.
 The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states, and for rows D1 to D5 at the levels that each row names.
-For rows E1 to E5 the bench runs on the patched RTL are those of run r26 at both ECO levels.
+For rows E1 to E5 the outcomes are those of release 1.4, from the bench runs of run r26 on the patched RTL at its levels ``rxe_eco`` and ``rxe512_eco`` and from the layout runs that each row names.
+At ``rxe`` and ``rxe512`` these rows, and rows S1 to S5, are covered by the bench runs and the layout run records of release 1.5, which have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +162,42 @@ For rows E1 to E5 the bench runs on the patched RTL are those of run r26 at both
    * - E4
      - ``hresetn`` rises and the master starts a write in the next cycle, while the ``hclk`` domain is still in reset behind its synchronizer. The frozen slave ignores the transfer with OKAY, so the write is lost without an error and the port accepts a transfer while the logic behind it is in reset.
      - serious
-     - Fixed in the same ECO. An address phase seen in the reset tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed. ``rxe`` and ``rxe512`` keep the frozen behaviour.
-     - ``+test=ahbreset``: a write and a read whose address phase falls on each edge from the rise of the pin to the release of the domain, each performed and read back, a transfer held in the tail and dropped when ``hresetn`` falls again, and the standalone run ``ahbtail``
+     - Fixed in the ECO of release 1.4, and from release 1.5 in the RTL of both levels. An address phase seen in the reset tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed.
+     - ``+test=ahbreset`` at ``rxe`` and ``rxe512``: a write and a read whose address phase falls on each edge of the tail, the first edge named as beyond the master rule, each performed and read back, a transfer held in the tail and dropped when ``hresetn`` falls again, and the standalone run ``ahbtail``
      - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check, where the write sampled on the first tail edge is held for 3 wait states, and in ``ahbtail`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: in ``ahbtail`` that write ends with OKAY and no wait state and reads back 0 instead of ``c0de0001``. The step of the dropped transfer (commit a64a472) was seen to fail on a copy of the patched RTL with ``hresetn`` taken out of ``ahb.tail_pending``. Mutants 25, 96 and 109 at ``rxe_eco`` and 101 at ``rxe512_eco``, in the held transfer and ``hreadyout``, are caught by ``corereset``, ``replay`` and ``random``. No mutant fell on the next state of ``ahb.tail_pending``.
    * - E5
      - A new flop of the register port lies in the north band, where the ``hclk`` registers of ``rxe_ahb`` and the ``clk`` registers of ``rxe_regs`` stand side by side, so the nearest scan chain may be of the other clock, and the shift step from it is not timed.
      - low
-     - A new flop joins the nearest chain of its own clock domain.
-     - the ECO placement stage, which stitches each new flop just ahead of the nearest flop of its own clock domain, and the scan shift simulation through every chain of the ECO layouts
+     - A new flop joins a chain of its own clock domain. In release 1.4 the ECO placement stage stitched each new flop just ahead of the nearest flop of its own clock domain. From release 1.5 the flops are in the RTL, and the scan stitch builds every chain within one clock domain.
+     - the scan stitch of ``rxe`` and ``rxe512``, the scan shift simulation through every chain of their layouts, and sign-off's shift mode
      - No bench run covers it. At ``rxe_eco`` the three ``hclk`` flops joined ``hclk`` chains and the three kind bits ``clk`` chains (run r28), and the scan shift simulation passed through all 16 chains, 14 on ``clk`` and 2 on ``hclk``, and sign-off timed the shift mode with +50.4 ps setup and +12.2 ps hold (run r30). At ``rxe512_eco`` the scan shift simulation passed on the earlier build of run r29 and has not run on the final one.
+   * - S1
+     - The draft's failing case for its synchronous release was a reset of ``hclk`` alone with the master still issuing transfers. Such a master loses the writes sampled while the domain is in reset, which are ignored with OKAY, whatever the tail does, so a synchronous release would not make the case safe. AHB-Lite forbids that master, because ``hresetn`` is the bus reset: masters drive IDLE while it is low and start a transfer only on an edge after it has risen. At the pin's rise no address phase is then on the bus, and the next state of ``ahb.tail_pending`` is 0 whatever the pin does.
+     - serious
+     - The release stays asynchronous. "Marbachi-RXE interface" and the integration notes state the master rule and the outcome of a transfer that breaks it, ignored with OKAY from the fourth edge after the fall. The comments of the constraints and the crossing reason of both levels name the path from ``hresetn`` to ``ahb.tail_pending``.
+     - the bench's mid-traffic AHB resets under the rule in ``+test=ahbreset`` and ``+test=random``, its trials that drive writes while ``hresetn`` is low and its access on the first tail edge, kept and named in the run's log as beyond the master rule, and sign-off's crossings check with the listed entry of the tail path
+     - The bench follows the rule and names the trials beyond it from commit a0351e8, and the constraints and both crossing entries name the path from commit 5ecdad7. No covering run of release 1.5 has been made.
+   * - S2
+     - The integration notes of releases 1.3 and 1.4 let a top release ``hresetn`` at any time, and the views time the pin under a bounded delay only. A synchronous release in release 1.5 would need a timed arc from the pin to ``hclk``, and a top that swaps in the block would keep its bounded delay or a false path on the pin, which hides that arc.
+     - medium
+     - Fixed with S1. The release stays asynchronous, so the integration notes of 1.3 and 1.4 hold, and a top needs no change and no new exception for the pin.
+     - the integration notes (section Resets), and the views check on every port of ``rxe`` and ``rxe512``
+     - The integration notes say so from commit 31ba33c. The views check does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under the maximum delay alone, and it has not run on a layout of release 1.5.
+   * - S3
+     - Spare cells created after global placement are in the database that CI checks. A spare flop with its clock tied low is an unclocked register pin to the stage checks, a scan flop outside every chain to the floorplan check, and a flop of no clock to the scan stitch, which then stops.
+     - medium
+     - Each spare flop is clocked from the nearest ungated leaf of its band's clock, left free of ``dont_touch`` so that the tree builder takes it, has its D input tied, and is stitched into a chain of that clock. Every spare carries the name prefix ``spare_``, and the layout checks count spares apart from the design's cells.
+     - the stage checks and the floorplan check at detailed placement, the scan shift simulation through every chain, and sign-off's clocks check, at ``rxe`` and ``rxe512``
+     - The spare stage clocks and stitches the spare flops from commit f0e398f. No covering run of release 1.5 has been made.
+   * - S4
+     - The draft gave the north band a third of about 1% of the placed cells as spares, with two buffers in a group, although the 1.4 change put 80% of its cells there. That is about 15 buffers in the north band, against the 79 and 127 repair cells, mostly buffers, that the 1.4 change needed.
+     - medium
+     - About 2% of the placed cells at each level are spares, half of them in the north band, with buffers and hold delay cells in every group. The plan states the largest change that the pool serves in metal alone.
+     - the table of spares by kind and band in the layout run records of release 1.5, against the capacity that the plan states
+     - No covering run of release 1.5 has been made.
+   * - S5
+     - A transfer held in the reset tail leaves ``ahb.tail_pending`` at 1, and an asynchronous fall of ``hresetn`` inside the setup window of the next edge can leave the flop metastable for one cycle, with ``hreadyout`` behind it through one gate.
+     - low
+     - No change in logic. The master is in reset again and ignores ``hreadyout``. For a fall near the second edge after the rise, ``resume`` is held at 0 by the domain's reset, and the next edge clears the flop with the pin low. For a fall near the third edge the domain has left reset in the cycle in which the flop may be unsettled, so ``resume`` is not held at 0 and can reach ``state``, ``phase_local_read``, ``phase_local_write`` and ``core_reset_event`` at the fourth edge. The held transfer is then dropped or performed, a held local write may or may not take effect, and a held core access has no effect, because its request cannot rise before the domain is in reset again. "Marbachi-RXE interface" (section Resets) states these outcomes, which its rule for an access in flight at a reset already allows.
+     - the crossing reason, and the bench's runs of a fall on each edge of the tail with a transfer held (``+test=ahbreset`` and ``ahbtail``, a transfer held from tail edges 1 to 3 with the pin low again from each later edge up to edge 4)
+     - The bench steps exist from commit a0351e8 and check the dropped transfers. With the pin low again from edge 4, where the transfer is performed, the bench prints whether each write took effect and does not yet hold it to the interface. The crossing reason states that ``resume`` is held at 0, which holds for a fall near the second edge only. A simulation cannot show the unsettled flop. No covering run of release 1.5 has been made.
