@@ -13,7 +13,7 @@ A chunk is the 128 states of one group at one lane, so there are ``CHUNKS = 4*GR
 The block is built with ``STATES`` = 384, so ``GROUPS`` = 3 and ``CHUNKS`` = 12, and figures below are for that size.
 Estimates made before the first synthesis were for 512 states and are marked so.
 The derivative ``rxe512`` is the same RTL at 512 states, built by the same flow, and section Derivative rxe512 gives what differs at that size.
-Release 1.4 changes both signed-off layouts by a functional ECO into the levels ``rxe_eco`` and ``rxe512_eco`` (section ECO: per-flow context clear).
+Release 1.4 changed both signed-off layouts by a functional ECO into the levels ``rxe_eco`` and ``rxe512_eco`` (section ECO: per-flow context clear), and release 1.5 takes that change into the RTL of both levels (section Second base (release 1.5)).
 
 Data flow
 ---------
@@ -974,7 +974,7 @@ Telling the levels apart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A top tells the levels apart by their names and by the ``STATES`` register, which reads 384 at ``rxe`` and 512 at ``rxe512``.
-The ``ID`` register is the same at both, and reads ``0x5258_4502`` at their ECO levels ``rxe_eco`` and ``rxe512_eco``.
+The ``ID`` register is the same at both, ``0x5258_4503`` from release 1.5.
 The ports and their edges are the same, and the position of each pin is given in the pin table of its level.
 
 .. list-table::
@@ -1001,7 +1001,7 @@ ECO: per-flow context clear
 
 Release 1.4 adds a per-flow clear of the context store and a fix of the AHB-Lite port's reset tail, as a functional ECO on the signed-off layouts of release 1.3.
 The level ``rxe_eco`` is the layout of ``rxe`` with the change, and ``rxe512_eco`` that of ``rxe512``.
-``rxe`` and ``rxe512`` stay as frozen in release 1.3 and have neither change.
+In release 1.4, ``rxe`` and ``rxe512`` stay as frozen in release 1.3 and have neither change.
 
 Without the clear, the context store is emptied only by a core reset, which also clears the configuration and every other flow.
 The SmartNIC gives a flow ID to a new connection when an old one closes, so the new connection restores the old one's state.
@@ -1264,7 +1264,7 @@ The cone count of the present script differs from these, because more stand-ins 
 Because pins and outline are frozen, the LEF abstract of each ECO level is that of its frozen level.
 
 Release 1.3 stays buildable.
-Its RTL, bench, constraints, flow scripts and design files are held unchanged, so that ``make`` and ``make LEVEL=rxe512`` rebuild its databases.
+In release 1.4 its RTL, bench, constraints, flow scripts and design files are held unchanged, so that ``make`` and ``make LEVEL=rxe512`` rebuild its databases, and from release 1.5 it builds from its commit 4347201.
 The ECO's RTL and bench change is a patch in ``eco/`` that make applies to a copy under ``build/``, and the ECO levels are built from that copy.
 
 .. list-table::
@@ -1288,3 +1288,138 @@ The ECO's RTL and bench change is a patch in ``eco/`` that make applies to a cop
    * - make
      - ``make LEVEL=rxe_eco``
      - ``make LEVEL=rxe512_eco``
+
+Second base (release 1.5)
+-------------------------
+
+Release 1.5 is the second base of the block.
+It takes the per-flow clear and the hold of a transfer in the AHB-Lite reset tail of release 1.4 into the RTL and the bench of both levels, and lays out ``rxe`` and ``rxe512`` afresh, with spare cells and a revision in ``ID`` that a change in metal alone can set.
+Release 1.4 carried the change in cells that its ECO placed in the free gaps of the 1.3 layouts, and neither layout had spare cells, so a later change would again have touched the base layers.
+Each level keeps the outline, macro placement, power grid, pin positions and clock structure of release 1.3, and its sign-off limits are unchanged.
+What is seen at the ports and registers is that of release 1.4 but for ``ID``, which reads ``0x5258_4503``, as "Marbachi-RXE interface" gives it.
+The ECO levels ``rxe_eco`` and ``rxe512_eco`` and the patch of release 1.4 leave the tree, and releases 1.3 and 1.4 build from their commits 4347201 and 250e4a5.
+
+RTL change by unit
+~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.5 differs from that of release 1.3 in the units below, and it equals the patched RTL of release 1.4 but for the revision.
+
+In the AHB side of the register port (``rxe_ahb``, on ``hclk``), word 0x009 (``FLOW_CLEAR``) joins the core registers in the address decode.
+Three flops without reset keep an address phase that is sampled in the reset tail: ``ahb.tail_pending`` marks it, and ``ahb.phase_format_error`` and ``ahb.phase_core_target`` hold its decode beside the existing address and direction.
+``hreadyout`` is low while ``tail_pending`` is set, and on the first edge out of reset the held phase is taken as if it had been sampled there.
+The raw ``hresetn`` pin enters the unit for ``tail_pending`` alone, and its synchronizer is unchanged.
+``ID`` bits [7:0] come from ``rxe_revision``, one kit tie cell per bit (``TIEHIx1_ASAP7_75t_L`` on bits 0 and 1 and ``TIELOx1_ASAP7_75t_L`` on bits 2 to 7 for revision ``0x03``), which synthesis keeps.
+
+In the core side of the register port (``rxe_regs``, on ``clk``), a write to word 0x009 on the rising request loads the command register as kind 4, the clear, with the flow in its row field.
+The command kind grows to three bits (``regs.cmd_kind[2]``), because the table and the three configuration kinds take the four values of two bits, and the crossing gains no signal.
+
+In the ingress (``rxe_ingress``, on ``clk``), the third kind bit follows the command through FS and LK (``ingress.fs_kind[2]`` and ``ingress.lk_kind[2]``).
+A clear takes the path of a table row, which brings its flow to the context store in the low byte of the command.
+The symbol SRAMs are written for kind 0 alone, and the configuration write leaves out kind 4.
+While a clear waits in FS, its flow is compared with the current flow, and when they are equal the restore path is set empty as the clear enters LK.
+As the clear leaves UP it clears the flow's valid bit, and the clock gate of the state register advances for it, so a clear of the current flow loads the state vector with zeros between two beats.
+Under report back-pressure the restore selects are held while the clear waits in LK.
+
+In the context store (``rxe_context``, on ``clk``), a 6-to-64 decode clears the valid bit of the flow.
+A restore that registers its valid bit in LK on the edge at which the clear of the same flow leaves UP takes the bit as 0, which is the forwarding of review finding E1.
+
+The top (``rxe_top``) carries the three-bit command kind and the clear between the units and takes ``hresetn`` to ``rxe_ahb``.
+The state groups, the symbol lookup, the report path and the feedthrough are unchanged.
+
+Synthesis with the flow's synthesis script gives the cells and flops below, for release 1.3 from the sources of commit 4347201 and for release 1.5 from those of commit 0300bbf, which hold the RTL of commit 4fe77af.
+The release 1.3 figures equal those of the ECO section.
+
+.. list-table:: Cells and flops by unit at ``rxe``
+   :header-rows: 1
+
+   * - unit
+     - release 1.3, cells / flops
+     - release 1.5, cells / flops
+     - difference
+   * - report
+     - 28,596 / 6,146
+     - 28,575 / 6,146
+     - -21 / 0
+   * - groups
+     - 8,735 / 1,536
+     - 8,774 / 1,536
+     - +39 / 0
+   * - feedthrough
+     - 2,054 / 1,026
+     - 2,054 / 1,026
+     - 0 / 0
+   * - regs
+     - 1,528 / 259
+     - 1,535 / 260
+     - +7 / +1
+   * - ingress
+     - 1,342 / 407
+     - 1,361 / 409
+     - +19 / +2
+   * - ahb
+     - 862 / 238
+     - 910 / 241
+     - +48 / +3
+   * - context_store
+     - 321 / 76
+     - 427 / 76
+     - +106 / 0
+   * - top, resets, symbol
+     - 325 / 11
+     - 326 / 11
+     - +1 / 0
+   * - total
+     - 43,763 / 9,699
+     - 43,962 / 9,705
+     - +199 / +6
+
+.. list-table:: Cells and flops by unit at ``rxe512``
+   :header-rows: 1
+
+   * - unit
+     - release 1.3, cells / flops
+     - release 1.5, cells / flops
+     - difference
+   * - report
+     - 37,690 / 7,984
+     - 37,531 / 7,984
+     - -159 / 0
+   * - groups
+     - 11,596 / 2,048
+     - 11,669 / 2,048
+     - +73 / 0
+   * - feedthrough
+     - 2,054 / 1,026
+     - 2,054 / 1,026
+     - 0 / 0
+   * - regs
+     - 1,770 / 259
+     - 1,871 / 260
+     - +101 / +1
+   * - ingress
+     - 1,382 / 411
+     - 1,315 / 413
+     - -67 / +2
+   * - ahb
+     - 901 / 238
+     - 911 / 241
+     - +10 / +3
+   * - context_store
+     - 331 / 78
+     - 431 / 78
+     - +100 / 0
+   * - top, resets, symbol
+     - 204 / 11
+     - 202 / 11
+     - -2 / 0
+   * - total
+     - 55,928 / 12,055
+     - 55,984 / 12,061
+     - +56 / +6
+
+The change adds 6 flops at both levels, 3 in ``ahb``, 1 in ``regs`` and 2 in the ingress.
+The new flops are ``ahb.tail_pending``, ``ahb.phase_format_error`` and ``ahb.phase_core_target`` on ``hclk``, and ``regs.cmd_kind[2]``, ``ingress.fs_kind[2]`` and ``ingress.lk_kind[2]`` on ``clk``.
+The eight tie cells of the revision are counted in ``ahb`` at both levels.
+The context store grows by about the same at both sizes (106 and 100 cells), for the clear of the valid bits and the forwarding compare.
+The report path and the state groups have no change in function, yet differ by -21 and +39 cells at ``rxe`` and by -159 and +73 cells at ``rxe512``, and the ingress shrinks by 67 cells at ``rxe512``, because synthesis maps logic whose function did not change in another way once the design around it changes.
+The totals, 199 cells more at ``rxe`` and 56 more at ``rxe512``, therefore do not measure the change.
