@@ -200,4 +200,4 @@ At ``rxe`` and ``rxe512`` these rows, and rows S1 to S5, are covered by the benc
      - low
      - No change in logic. The master is in reset again and ignores ``hreadyout``. For a fall near the second edge after the rise, ``resume`` is held at 0 by the domain's reset, and the next edge clears the flop with the pin low. For a fall near the third edge the domain has left reset in the cycle in which the flop may be unsettled, so ``resume`` is not held at 0 and can reach ``state``, ``phase_local_read``, ``phase_local_write`` and ``core_reset_event`` at the fourth edge. The held transfer is then dropped or performed, a held local write may or may not take effect, and a held core access has no effect, because its request cannot rise before the domain is in reset again. "Marbachi-RXE interface" (section Resets) states these outcomes, which its rule for an access in flight at a reset already allows.
      - the crossing reason, and the bench's runs of a fall on each edge of the tail with a transfer held (``+test=ahbreset`` and ``ahbtail``, a transfer held from tail edges 1 to 3 with the pin low again from each later edge up to edge 4)
-     - The bench steps exist from commit a0351e8 and check the dropped transfers. With the pin low again from edge 4, where the transfer is performed, the bench prints whether each write took effect and does not yet hold it to the interface. The crossing reason states that ``resume`` is held at 0, which holds for a fall near the second edge only. A simulation cannot show the unsettled flop. No covering run of release 1.5 has been made.
+     - The bench steps exist from commit a0351e8 and, from commit c5bb672, hold each case to the interface, the transfer performed with the pin low again from edge 4 included. The crossing reason states that ``resume`` is held at 0, which holds for a fall near the second edge only. A simulation cannot show the unsettled flop. No covering run of release 1.5 has been made.
