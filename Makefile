@@ -81,6 +81,27 @@ $(SIM_DIR)/$(BENCH_TOP): $(SIM_DIR)/bench.stamp
 sim: $(SIM_DIR)/$(BENCH_TOP)
 	$(PYTHON) scripts/run_bench.py $< $(SIM_DIR) $(DESIGN_JSON)
 
+# bench runs beyond the twelve of the design file, which is as many as sign-off takes, each judged by its last line
+# as sign-off judges a run
+BENCH_EXTRA := flowclear backpressureclear ahbtail
+BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+.PHONY: bench-extra
+bench-extra: $(SIM_DIR)/$(BENCH_TOP)
+	@failed=""; \
+	for run in $(BENCH_EXTRA); do \
+		log=$(SIM_DIR)/extra_$$run.log; \
+		code=0; \
+		timeout 120 $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
+		last=$$(grep -v "^- " $$log | grep . | tail -1 || true); \
+		if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "PASS  +test=$$run $$(sed -n "s/^FIGURE //p" $$log | tr "\n" " ")"; \
+		else \
+			echo "FAIL  +test=$$run, exit $$code, last line: $$last"; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench runs failed:$$failed"; exit 1; fi
+
 # synthesis
 $(BUILD)/synth.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SYNTH_LIBERTY) $(SYNTH_LEF) \
@@ -212,6 +233,7 @@ ci-derivative:
 
 test: tools
 	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative
+	$(MAKE) LEVEL=rxe bench-extra
 	$(PYTHON) -m pytest -q tests
 
 clean:
