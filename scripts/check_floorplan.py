@@ -13,6 +13,10 @@ TOLERANCE = 5
 UNIT_SHARE = 0.9
 READ_BAND_FILL = 0.6
 ENCODER_REACH = 0.25
+SPARE_SHARE = (0.015, 0.025)
+SPARE_NORTH_SHARE = 0.4
+REVISION_BITS = 8
+REVISION_REACH = 5.0
 
 
 class CheckError(Exception):
@@ -201,7 +205,73 @@ class Checker:
         if self.stage != "floorplan":
             self.check_chains()
             self.check_units()
+            self.check_spares()
         return self.faults
+
+    def check_spares(self):
+        """Spare groups counted apart from the design's cells, each gate input on its group's tie-low cell, and a tie
+        cell of the other kind beside each revision tie cell."""
+        placed = 0
+        spares = {}
+        for name, item in self.design["components"].items():
+            if item["master"] in MASTERS.values() or item["master"].startswith(("TAPCELL", "FILLER")):
+                continue
+            placed += 1
+            group = re.match(r"^spare_([a-z]+)_(\d+)_", name)
+            if group:
+                spares.setdefault(group.groups(), []).append(name)
+        total = sum(len(members) for members in spares.values())
+        if not total:
+            self.fault("no spare cells")
+            return
+        share = total / placed
+        north = sum(len(members) for (band, _), members in spares.items() if band == "north") / total
+        self.figures["spare_cells"] = total
+        self.figures["spare_groups"] = len(spares)
+        self.figures["spare_share_pct"] = f"{100 * share:.2f}"
+        self.figures["design_cells"] = placed - total
+        for band in sorted({band for band, _ in spares}):
+            self.figures[f"spare_groups_{band}"] = sum(1 for key in spares if key[0] == band)
+        if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+            self.fault(f"spares are {100 * share:.2f}% of the placed cells, expected {100 * SPARE_SHARE[0]:.1f} "
+                       f"to {100 * SPARE_SHARE[1]:.1f}%")
+        if north < SPARE_NORTH_SHARE:
+            self.fault(f"the north band holds {100 * north:.1f}% of the spares, expected {100 * SPARE_NORTH_SHARE:.0f}% or more")
+        net_of = {}
+        for net, terms in self.design["nets"].items():
+            for component, pin in terms:
+                net_of[(component, pin)] = net
+        for (band, index), members in spares.items():
+            low = f"spare_{band}_{index}_tie_low"
+            tied = net_of.get((low, "L"))
+            if low not in members or tied is None:
+                self.fault(f"spare group {band} {index} has no tie-low cell driving a net")
+                continue
+            for name in members:
+                master = self.design["components"][name]["master"]
+                if master.startswith(("TIE", "SDF")):
+                    continue
+                inputs = [pin for component, pin in self.design["nets"].get(tied, []) if component == name]
+                if not inputs:
+                    self.fault(f"spare gate {name} has no input on its group's tie-low cell")
+        revision = [name for name in self.design["components"] if re.search(r"u_revision\.bits", plain(name))]
+        partners = [name for name in self.design["components"] if name.startswith("spare_revision_")]
+        self.figures["revision_ties"] = f"{len(revision)} with {len(partners)} beside them"
+        if len(revision) != REVISION_BITS or len(partners) != REVISION_BITS:
+            self.fault(f"{len(revision)} revision tie cells and {len(partners)} beside them, expected {REVISION_BITS} each")
+            return
+        for name in revision:
+            bit = re.search(r"bits\[(\d+)\]", plain(name)).group(1)
+            partner = f"spare_revision_{bit}"
+            if partner not in self.design["components"]:
+                self.fault(f"revision bit {bit} has no tie cell beside it")
+                continue
+            kinds = {self.design["components"][name]["master"][:5], self.design["components"][partner]["master"][:5]}
+            if kinds != {"TIEHI", "TIELO"}:
+                self.fault(f"revision bit {bit} and the cell beside it are not a tie-high and a tie-low cell")
+            a, b = self.box(name), self.box(partner)
+            if abs(a[0] - b[0]) + abs(a[1] - b[1]) > REVISION_REACH:
+                self.fault(f"the tie cell beside revision bit {bit} is more than {REVISION_REACH} um away")
 
     def check_units(self):
         """Each state group's logic in its own two channels, with room in the rows beside the read pins, and its
@@ -637,6 +707,15 @@ def mutations(design, chains, checker):
             if plain(name).startswith("feedthrough.") and item["x"] is not None:
                 item["x"], item["y"] = x, y
         yield "read band fill", crowded, chains
+    untied = copy.deepcopy(design)
+    for net, terms in untied["nets"].items():
+        kept = [term for term in terms if not (term[0].startswith("spare_") and term[0].endswith("_nand2_0"))]
+        untied["nets"][net] = kept
+    yield "spare input", untied, chains
+    stripped = copy.deepcopy(design)
+    for name in [name for name in stripped["components"] if name.startswith("spare_revision_")][:1]:
+        del stripped["components"][name]
+    yield "revision tie", stripped, chains
     if chains:
         broken = [list(chain) for chain in chains]
         broken[0][3] = list(chains[0][3])
@@ -672,7 +751,8 @@ def main():
             print(f"check_floorplan: {name} {value}")
         if arguments.self_test:
             for label, changed, changed_chains in mutations(design, chains, checker):
-                if arguments.stage == "floorplan" and label in ("chain order", "unit place", "read band fill"):
+                if arguments.stage == "floorplan" and label in ("chain order", "unit place", "read band fill",
+                                                                 "spare input", "revision tie"):
                     continue
                 caught = Checker(changed, settings, sizes, outputs, changed_chains, arguments.stage).run()
                 fresh = [fault for fault in caught if fault not in faults]
