@@ -34,17 +34,17 @@ stage = "layout"
 reason = "the scan chains are stitched after global placement, so only the layout has them"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pins and enter their domains through two-flop synchronizers"
-
-[[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["ahb.tail_pending*"]
 modes = ["func"]
 reason = "the raw hresetn pin is data for ahb.tail_pending, which marks an address phase held in the reset tail and holds hreadyout low through one gate. hresetn is the AHB-Lite bus reset, so every master drives IDLE while it is low and starts a transfer only on an edge after it has risen: at the pin's rise no address phase is on the bus and the flop's next state is 0 whatever the pin does, and at its fall with a transfer held the flop may go metastable, so that the held transfer may or may not take effect, as for any access in flight when a reset asserts, while the master, in reset, ignores the bus, and the domain's reset clears the flop within four edges of the fall. The path needs no timing beyond the constraints' 1,000 ps bound from the pin (design review findings E4, S1 and S5)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and enter their domains through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
