@@ -56,7 +56,8 @@ of transfer   from edge
 ============  =========  =========================================================================================================
 
 With the pin low from edge 4, the held TABLE_DATA2 write takes effect at both levels, as the interface gives it.
-The reason of the crossing entry from ``hresetn`` into ``ahb.tail_pending`` in the sign-off configurations, that ``resume`` is held at 0 by the domain's reset, therefore holds for a fall first sampled on the second or third edge of the tail, and not for one first sampled on the fourth.
+The first reason of the crossing entry from ``hresetn`` into ``ahb.tail_pending`` (commit 5ecdad7), that ``resume`` is held at 0 by the domain's reset, therefore held only for a fall first sampled on the second or third edge of the tail.
+The reason of commit 6e7e626 gives the held transfer as one that may or may not take effect.
 
 The new checks were seen to fail on scratch copies of the RTL, which were not committed.
 With ``hresetn`` taken out of the next state of ``ahb.tail_pending``, ``ahbtail`` failed on ``hreadyout`` low after the first edge from the fall.
@@ -215,7 +216,7 @@ Not run or not checked
 ----------------------
 
 The interface leaves the wait of a core access without a bound, so survivor 94 has no test.
-A fall of ``hresetn`` close to an edge was simulated only on either side of it, never inside a setup window, so an unknown ``hreadyout`` after the third edge of the tail is not seen.
+A fall of ``hresetn`` was simulated only between edges, never inside a setup window, so the undefined responses that the interface gives for a fall close to the second or third edge of the tail are not seen.
 A low time of two cycles with an address phase on the first edge after the rise (section Transfers beyond the master rule) has no trial.
 The data of a held read that the pin low from edge 4 cuts is not compared, since the interface gives only its response.
 The last state bit of the context is not observed by the walk, which moves each bit one state up.
