@@ -54,7 +54,7 @@ SDC_FUNC := constraints/rxe_func.sdc
 SDC_SHIFT := constraints/rxe_shift.sdc
 
 # layout stages in order, each reading the database of the one before
-STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place cts global_route detail_route eco fill
+STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place cts global_route detail_route eco eco_close fill
 FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl,$(wildcard flow/*.tcl))
 EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
@@ -142,7 +142,8 @@ $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb))
-$(eval $(call layout_stage,fill,$(BUILD)/eco.odb))
+$(eval $(call layout_stage,eco_close,$(BUILD)/eco.odb flow/eco.tcl))
+$(eval $(call layout_stage,fill,$(BUILD)/eco_close.odb))
 $(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/merge_gds.py $(BUILD)/fill.def
 
@@ -294,14 +295,14 @@ own-checks:
 # scan-input hold paths of the final layout at the fast corner, by how each chain link shares its clock
 scan-hold-paths:
 	@test -f $(BUILD)/fill.odb || { echo "no final layout: run make gds first"; exit 1; }
-	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/eco.spef \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/eco_close.spef \
 		RXE_PATHS=$(BUILD)/scan_hold_paths.tsv $(PNR) scripts/scan_hold_paths.tcl > $(LOGS)/scan_hold_paths.log 2>&1
 	@grep -A 9 "^scan hold paths" $(LOGS)/scan_hold_paths.log
 
 # the final layout's hold buffers by the paths that they delay
 .PHONY: hold-buffers
-hold-buffers: $(BUILD)/eco.odb
-	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
+hold-buffers: $(BUILD)/eco_close.odb
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
 		$(PNR) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
 	@grep "^hold buffers" $(LOGS)/hold_buffers.log
 
@@ -309,9 +310,9 @@ hold-buffers: $(BUILD)/eco.odb
 # address, the context bus and the feedthrough, and the track use of the routed wires in the bands, over the middle
 # pair of each group and over the pairs between groups
 .PHONY: risk-paths
-risk-paths: $(BUILD)/eco.odb $(BUILD)/fill.def
-	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) \
-		RXE_SPEF=$(BUILD)/eco.spef $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths.log 2>&1 \
+risk-paths: $(BUILD)/eco_close.odb $(BUILD)/fill.def
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=$(SDC_FUNC) \
+		RXE_SPEF=$(BUILD)/eco_close.spef $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths.log 2>&1 \
 		|| { tail -20 $(LOGS)/risk_paths.log; exit 1; }
 	@grep "^risk " $(LOGS)/risk_paths.log | grep -v "^risk box"
 	@for nets in "ft_|feedthrough" "context_sram.sram (rd_out|wd_in)"; do \
@@ -321,9 +322,9 @@ risk-paths: $(BUILD)/eco.odb $(BUILD)/fill.def
 
 # clock arrival at the port registers against the port reference, one corner a session
 .PHONY: port-clocks
-port-clocks: $(BUILD)/eco.odb
+port-clocks: $(BUILD)/eco_close.odb
 	@for corner in $(VIEW_CORNERS); do \
-		RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/eco.spef \
+		RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/eco_close.spef \
 			RXE_CORNER=$$corner $(PNR) scripts/port_clocks.tcl > $(LOGS)/port_clocks_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/port_clocks_$$corner.log; exit 1; }; \
 		grep "^port clocks" $(LOGS)/port_clocks_$$corner.log; \
@@ -336,14 +337,14 @@ HOLD_REPORT ?= build/signoff/$(LEVEL)
 HOLD_WORK := $(BUILD)/hold_margin
 HOLD_MARGIN_PS = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/common.tcl)
 .PHONY: hold-margin
-hold-margin: $(BUILD)/eco.odb $(BUILD)/$(LEVEL).spef
+hold-margin: $(BUILD)/eco_close.odb $(BUILD)/$(LEVEL).spef
 	@mkdir -p $(HOLD_WORK)
 	@for mode in $(VIEW_MODES); do \
 		held=$$(test $$mode = func && echo RXE_SCAN_EN=0 || true); \
-		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
-			RXE_SPEF=$(BUILD)/eco.spef RXE_SLACKS=$(HOLD_WORK)/flow_$$mode.tsv \
+		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=constraints/rxe_$$mode.sdc \
+			RXE_SPEF=$(BUILD)/eco_close.spef RXE_SLACKS=$(HOLD_WORK)/flow_$$mode.tsv \
 			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flow_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flow_$$mode.log; exit 1; }; \
-		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco RXE_SDC=constraints/rxe_$$mode.sdc \
+		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=constraints/rxe_$$mode.sdc \
 			RXE_SPEF=$(BUILD)/$(LEVEL).spef RXE_CORNER=fast RXE_NO_DRIVERS=1 RXE_SLACKS=$(HOLD_WORK)/flat_$$mode.tsv \
 			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flat_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flat_$$mode.log; exit 1; }; \
 	done
