@@ -90,9 +90,9 @@ Units
      - clk
      - two register stages on the 512-bit bus
    * - wrappers
-     - ``rxe_sram_256x128``, ``rxe_sram_64x256``, ``rxe_sram_256x64``, ``rxe_clock_gate``, ``rxe_sync``, ``rxe_reset_sync``
+     - ``rxe_sram_256x128``, ``rxe_sram_64x256``, ``rxe_sram_256x64``, ``rxe_clock_gate``, ``rxe_sync``, ``rxe_reset_sync``, ``rxe_revision``
      -
-     - macros, ICG cells and synchronizers
+     - macros, ICG cells, synchronizers and the revision's tie cells
 
 Pipeline
 --------
@@ -274,7 +274,7 @@ Clocks
      - 2.0 ns in ``func``, 10 ns in ``shift``
      - asynchronous to ``clk``
 
-The only crossings are the request, acknowledge, ``busy`` and reset status synchronizers and the qualified data beside them.
+The crossings are the request, acknowledge, ``busy`` and reset status synchronizers and the qualified data beside them, and from release 1.5 on the raw ``hresetn`` pin into ``ahb.tail_pending``, which needs no timing under the AHB-Lite rule that ``hresetn`` is the bus reset (section Second base).
 
 The core clock enters at the middle of the west edge, at the height of the macro band.
 A root buffer beside the pin drives a trunk up the west strip to the north edge of the macro band, and along that edge to one buffer over each group.
@@ -709,7 +709,8 @@ The levels differ in the size parameter, the configuration and the names below, 
 
 The limits of ``rxe512`` are those of ``rxe`` in clocks, modes, port budgets, uncertainty, IR drop, routing layers and macro power.
 Its planned size of 56,000 cells comes from the 512-state trial of run r01 (56,042 cells).
-The RTL of ``rxe`` stays as frozen at commit c7b04c3, so release 1.2 still builds as it was, and the derivative adds only the wrapper.
+For release 1.3 the RTL of ``rxe`` stayed as frozen at commit c7b04c3, so release 1.2 still builds as it was, and the derivative added only the wrapper.
+Release 1.5 changes the RTL of both levels alike (section Second base).
 
 Macros at 512 states
 ~~~~~~~~~~~~~~~~~~~~
