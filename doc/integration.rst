@@ -578,6 +578,55 @@ The 26% more power of ``rxe512`` is mostly SRAM power, which reaches the macros 
 The VSS worst point of ``rxe512`` is the root buffer of ``clk`` in the west strip, which has one VSS stack at both levels, and the same buffer drops 5.54 mV at ``rxe``.
 A drop that scales with the square of the strap pitch and with the power density predicts a ratio of 1.40 to 1.50 between the levels, where 1.57 on VDD and 1.37 on VSS were measured, and it misses because it places the worst point midway between two stacks.
 
+Spare cells and revision
+------------------------
+
+Each level carries spare cells, so that a later change can be made in metal alone.
+They stand in groups of 17 cells, which are added after global placement and legalized with the rest of the logic.
+Every spare's instance name begins with ``spare_``, followed by its band and group number and its kind (``spare_north_07_nand2_1``), and the layout checks count spares apart from the design's cells.
+
+==================  ===========================  ==========
+kind                cell                         per group
+==================  ===========================  ==========
+2-input NAND        ``NAND2x1_ASAP7_75t_L``      2
+2-input NOR         ``NOR2x1_ASAP7_75t_L``       2
+2-input XOR         ``XOR2x1_ASAP7_75t_L``       1
+inverter            ``INVx2_ASAP7_75t_L``        2
+AOI22, OAI22        ``AOI22x1``, ``OAI22x1``     1 each
+buffer              ``BUFx2``, ``BUFx4`` (LVT)   1 each
+hold delay          ``BUFx2_ASAP7_75t_R``        2
+scan flop           ``SDFHx1_ASAP7_75t_R``       2
+tie-high, tie-low   ``TIEHIx1``, ``TIELOx1``     1 each
+==================  ===========================  ==========
+
+The hold delay cell is the buffer that the flow's hold repair uses.
+Repair may resize a spare flop, as it may any flop, so a few spare flops are of another drive.
+
+=========  ===================================================  ==========  ==========
+band       groups over                                          ``rxe``     ``rxe512``
+=========  ===================================================  ==========  ==========
+north      the AHB-Lite slave, the registers and command path   30          41
+west       the ingress and flow switch                          7           10
+context    the context store's logic and valid bits             5           7
+south      the report encoder and FIFO                          12          16
+channel    the middle of each state-group channel, one each     6           8
+all        groups                                               60          82
+all        cells                                                1,020       1,394
+=========  ===================================================  ==========  ==========
+
+A spare gate's inputs are tied to its group's tie-low cell, on the net ``spare_BAND_NN_low``, and its output is open.
+Spare gates and tie cells are marked do-not-touch, so that repair and sweeping keep them.
+A spare flop is an ordinary scan flop of its band's clock: the tree clocks it from a leaf near it, its D is on the group's tie-low net, its scan enable on ``scan_en``, and it lies on a chain of that clock.
+The north band's groups hold one flop of ``clk`` and one of ``hclk``, and the other groups two of ``clk``.
+
+A change takes a spare gate by moving its inputs from the tie-low net to the nets of the change, connecting its output to the loads, and routing the touched nets again.
+It takes a spare flop by moving its D from the tie-low net to the new logic, while its clock, scan enable and chain stay as they are.
+The base layers are unchanged, so such a change keeps the outline, pins, placement and clock tree.
+
+``ID`` bits [7:0] are the revision, which is 0x03 in this base.
+Each bit comes from one kit tie cell in the AHB-Lite slave (``ahb.u_revision.bits[N].high.tie`` or ``.low.tie``, below ``rxe`` in ``rxe512``), and a tie cell of the other kind, ``spare_revision_N``, stands within 5 um of it.
+A change in metal alone sets a new revision by moving each changed bit's net from its tie cell to the one beside it.
+
 Programming
 -----------
 

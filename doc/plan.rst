@@ -1424,3 +1424,58 @@ The eight tie cells of the revision are counted in ``ahb`` at both levels.
 The context store grows by about the same at both sizes (106 and 100 cells), for the clear of the valid bits and the forwarding compare.
 The report path and the state groups have no change in function, yet differ by -21 and +39 cells at ``rxe`` and by -159 and +73 cells at ``rxe512``, and the ingress shrinks by 67 cells at ``rxe512``, because synthesis maps logic whose function did not change in another way once the design around it changes.
 The totals, 199 cells more at ``rxe`` and 56 more at ``rxe512``, therefore do not measure the change.
+
+Spare cells
+~~~~~~~~~~~
+
+A stage after global placement adds groups of spare cells, which detailed placement then legalizes with the rest.
+Each group holds the kinds that small fixes take: two 2-input NANDs, two 2-input NORs, one 2-input XOR, two inverters, one AOI22 and one OAI22, one buffer of each of two strengths, two hold delay cells, two scan flops and one tie cell of each kind, 17 cells in all.
+The hold delay cell is ``BUFx2_ASAP7_75t_R``, which the flow's hold repair uses, and the flop is ``SDFHx1_ASAP7_75t_R``, the flow's scan flop with its scan-input multiplexer, as scan replacement builds it.
+The cells are listed in "Marbachi-RXE integration notes", section Spare cells and revision.
+
+The pool is 2% of the placed cells at global placement, rounded to whole groups: 60 groups (1,020 cells) at ``rxe`` and 82 groups (1,394 cells) at ``rxe512``.
+Half of the groups go to the north band over the AHB-Lite slave, the registers and the command path, because the change of release 1.4 put 80% of its cells there.
+Each state-group channel gets one group at its middle, where a fix of the update or hit logic would land, and which adds about 0.3% to a channel's fill.
+The rest is shared out 30%, 20% and 50% between the ingress in the west strip, the context store with its valid bits, and the report unit in the south band, by the units that a flow or report change would touch.
+Within a band each group stands at the centre of an equal run of the unit's cells along a Hilbert curve, so that the groups follow where the unit's logic is dense.
+
+=========  ==========  ==========
+band       ``rxe``     ``rxe512``
+=========  ==========  ==========
+north      30          41
+channels   6           8
+west       7           10
+context    5           7
+south      12          16
+=========  ==========  ==========
+
+Every spare cell's name begins with ``spare_``, followed by the band, the group number and the kind.
+Gate inputs are tied to the group's own tie-low cell and outputs are left open, and the gates and tie cells are marked do-not-touch, so that repair, resizing and sweeping leave them.
+Spare flops are not marked.
+Each is joined to the ungated clock net of its band's clock before the tree is built, so that the tree builder clocks it from a leaf near it, its D is on the group's tie-low net and its scan enable on ``scan_en``, and the scan stitch puts it on a chain of its clock like any flop.
+A north group holds one flop of ``clk`` and one of ``hclk``, since the register port has both domains, and every other group two flops of ``clk``.
+A flop taken by a later change is therefore already in the tree and on a chain, and full scan holds.
+
+The largest change that the pool serves in metal alone lies in one band, and the north band holds the most.
+
+=====================================  ==========  ==========
+north band, spare cells                ``rxe``     ``rxe512``
+=====================================  ==========  ==========
+2-input NAND, 2-input NOR              60 each     82 each
+2-input XOR                            30          41
+inverter                               60          82
+AOI22, OAI22                           30 each     41 each
+buffer (two strengths)                 60          82
+hold delay cell                        60          82
+flop of ``clk``, flop of ``hclk``      30 each     41 each
+=====================================  ==========  ==========
+
+The change of release 1.4, about 490 cells of synthesized cones with six flops and another 79 to 127 cells of repair, is several times larger in gates and of other kinds (complex AND-OR gates and multiplexers), so a change of that size is not promised as metal-only.
+A change of a few tens of gates and buffers with a handful of flops in one band, such as a decode fix or a status bit, is.
+
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+``ID`` bits [7:0] come from ``rxe_revision``, which holds one kit tie cell per bit, and synthesis and layout keep them.
+Global placement puts them beside the read multiplexer of ``hrdata`` in the register port, in the north band, and the spare stage places a tie cell of the other kind, ``spare_revision_N``, at each of them, which legalization puts within a few sites.
+A change in metal alone sets a new revision by moving a bit's net to the tie cell beside it.
