@@ -325,6 +325,8 @@ Sign-off measures each port register's distance from the mean of all 9,457 ``clk
 Between the two layouts it came 9.8 ps earlier and the mean 3.2 ps later.
 Below the first stage's clock gate the tree builder made a faster branch for the r15 netlist: it sized the gate to ICGx8DC, where it chose ICGx5 for r12, which is 7.5 ps faster, and its branch and leaf buffers are 5.7 ps faster.
 The flow changes between the two layouts touch no step of the tree, and a rerun of the clock tree stage of each layout from its placed database gave each layout's gate again, so the new netlist and its placement, not the flow, moved the figure.
+From release 1.5 on the flow sets both feedthrough clock gates to ``ICGx5_ASAP7_75t_L`` after the tree is built, the size that the builder chose for the first stage in runs r13 and r21, so the skew no longer follows the builder's choice.
+The ``clk`` port register skew at the slow corner is then 24.7 ps at ``rxe`` (run r38), set by ``feedthrough.second_data[299]`` 24.7 ps ahead of the mean of 348.1 ps.
 
 The port budgets count from the mean register arrival of their clock and hold as written when an instance's registers are clocked at the same time as the neighbour's.
 The top's tree must therefore reach each instance's ``clk`` pin about 326 ps (slow corner) or 204 ps (fast corner) ahead of the neighbours' registers, and its ``hclk`` pin about 64 ps or 40 ps ahead (run r15).
@@ -497,18 +499,20 @@ No chain ends on a synchronizer's first stage.
 ``scan_in`` and ``scan_out`` have no function in the RTL and are connected only in the layout netlist.
 
 =============  =======  ================  ======================
-chains         clock    flops, run r15    shift time at 100 MHz
+chains         clock    flops, run r38    shift time at 100 MHz
 =============  =======  ================  ======================
-0 to 6         clk      676               6.76 us
-7 to 13        clk      675               6.75 us
-14 and 15      hclk     121               1.21 us
+0 and 1        clk      683               6.83 us
+2 to 13        clk      682               6.82 us
+14             hclk     138               1.38 us
+15             hclk     137               1.37 us
 =============  =======  ================  ======================
 
-The chains hold 9,457 flops on ``clk`` and 242 on ``hclk``, 9,699 in all, as the chain list of run r15 gives them.
+At ``rxe`` the chains hold 9,550 flops on ``clk`` and 275 on ``hclk``, 9,825 in all, of which 120 are spare flops, as the chain list of run r38 gives them.
+At ``rxe512`` they hold 852 or 853 flops on each ``clk`` chain and 143 on each ``hclk`` chain, 164 of them spare flops (run r37).
 ``scan_en`` high selects the shift mode and opens every clock gate through its test enable.
-It reaches the 9,699 flops and 79 clock gates through a tree of 615 buffers and inverters (run r15, against 813 in run r12 and 562 in run r09), and it must be held low in functional operation.
+It reaches every flop and clock gate through a buffer tree (615 buffers and inverters for the 9,699 flops of run r15), and it must be held low in functional operation.
 In shift both clocks run at 100 MHz from the tester, still with no phase relation, and all ports have a budget of 4,000 ps (40% of the period).
-The shift mode has +197.1 ps of setup slack at the slow corner and +12.1 ps of hold slack at the fast corner (sign-off, run r16).
+The shift mode has +204.7 ps of setup slack at the slow corner and +11.3 ps of hold slack at the fast corner at ``rxe`` (sign-off, run r38), against +197.1 ps and +12.1 ps in release 1.3 (run r16).
 The setup figure, 127 ps below that of run r13, is on the crossing from ``ahb.request_address[3]`` (``hclk``) to ``regs.cmd_data[12]`` (``clk``).
 The bound that holds it is the constraints' ``set_max_delay 1000 -ignore_clock_latency`` between the two clocks, which holds in the shift mode too, so the path has 1,000 ps less the flop's setup time, and not the 10 ns shift period.
 In run r13 the same crossing set the figure, from ``ahb.request_address[5]`` to ``regs.cmd_data[24]``, with 645 ps of arrival against 773 ps in run r16.
@@ -519,7 +523,7 @@ In release 1.4 the per-flow clear was an ECO on the frozen layouts, and the same
 The ECO had re-synthesized the command register's write decode, which the ``FLOW_CLEAR`` address joins, and with every cell of the frozen layout locked it placed those cells in the gaps that were free, up to 63 um and 82 um from the flops that they feed, behind buffers that its repair added.
 Release 1.5 places and times that decode with the rest of the logic.
 No capture mode is constrained and no test patterns exist.
-A shift simulation through all 16 chains of the r15 netlist passed (the project's scan shift check, ``make scan-shift``).
+A shift simulation through all 16 chains of the hand-off netlist passed at both levels, spare flops included (the project's scan shift check, ``make scan-shift``, runs r37 and r38).
 
 Power
 -----
