@@ -15,7 +15,7 @@ The fix of R3 was changed at 384 states after layout run r05, as its row says.
 Bench runs are named by their plusargs and layout runs by their record.
 The outcome column gives the result of the covering runs where they have been made, for the bench on the RTL of commit cd5e1dc and for the layout in run r05 at 384 states, and for rows D1 to D5 at the levels that each row names.
 For rows E1 to E5 the outcomes are those of release 1.4, from the bench runs of run r26 on the patched RTL at its levels ``rxe_eco`` and ``rxe512_eco`` and from the layout runs that each row names.
-At ``rxe`` and ``rxe512`` these rows, and rows S1 to S5, are covered by the bench runs and the layout run records of release 1.5, which have not been made yet.
+At ``rxe`` and ``rxe512`` these rows, and rows S1 to S5, are covered by the bench runs of run r35 on the RTL of release 1.5, the layout runs r36 and r37, and the whole sign-off runs r38 and r39.
 
 .. list-table::
    :header-rows: 1
@@ -146,58 +146,58 @@ At ``rxe`` and ``rxe512`` these rows, and rows S1 to S5, are covered by the benc
      - serious
      - The clear is forwarded into the valid read at LK, so the restore takes the bit as 0. No beat is held for it.
      - ``+test=flowswitch``: a clear followed on the next beat, and on each of the next three beats, by an SOP of the cleared flow with "ab" saved before the clear, checked against the model, and the standalone run ``flowclear``; the model tests of the flow clear (commit 608dcc2)
-     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check and in ``flowclear`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: besides the ``ID`` that it expects of the ECO, ``flowclear`` reports "abc" (state 102) on the cleared flow 40. Mutants 26 at ``rxe_eco`` and 27 at ``rxe512_eco``, in ``context_clear``, are caught by ``flowswitch``, and line and branch coverage is 100% at both. No mutant fell on the forwarding compare into the restore's valid bit. The model tests were not run again with r26.
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check and in ``flowclear`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: besides the ``ID`` that it expects of the ECO, ``flowclear`` reports "abc" (state 102) on the cleared flow 40. Mutants 26 at ``rxe_eco`` and 27 at ``rxe512_eco``, in ``context_clear``, are caught by ``flowswitch``, and line and branch coverage is 100% at both. No mutant fell on the forwarding compare into the restore's valid bit. The model tests were not run again with r26. On the RTL of release 1.5 ``flowswitch`` and ``flowclear`` pass at ``rxe`` and ``rxe512``, mutant 26 in ``context_clear`` is caught again at ``rxe``, and the model tests pass (run r35).
    * - E2
      - With the SOP of E1 held by an interlock instead, a one-beat packet of ``f``, a clear of ``f`` and an SOP of another flow on adjacent slots put the second flow change three edges late, 12 edges from its byte to its report, against the limit of 11.
      - serious
      - Fixed with E1. Because the clear is forwarded, no beat is held for it, and it costs only its own idle cycle.
      - ``+test=flowswitch`` with clears among adjacent flow changes, worst first-word latency at most 11 edges
-     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL (run r26). The step times 289 first words, the worst at 11 edges, and passes the rate check. The bench figures at both levels are those of release 1.3: 9 edges in the workload, 11 in the worst run, 4.000 bytes a cycle.
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL (run r26). The step times 289 first words, the worst at 11 edges, and passes the rate check. The bench figures at both levels are those of release 1.3: 9 edges in the workload, 11 in the worst run, 4.000 bytes a cycle. On the RTL of release 1.5 the same figures hold at ``rxe`` and ``rxe512`` (run r35).
    * - E3
      - ``rep_ready`` is held low. The first ``FLOW_CLEAR`` is taken and waits in the pipeline, and a second one waits with ``hreadyout`` low.
      - medium
      - No change. The wait is bounded as for every core write: after 256 ``hclk`` cycles the access ends with ERROR and no effect, and software repeats it, so the bus is not held for longer. A pending mask of 64 flows would end the wait at once, but it needs a new ordering rule between the mask and the restores, which is too large a change for an ECO.
      - ``+test=backpressure``: two clears under back-pressure, the second ending with ERROR after 256 ``hclk`` cycles and applied when repeated, and the standalone run ``backpressureclear``
-     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check and in ``backpressureclear`` run by hand, after that run was mended to load the rules of its report stream (run r26, commit 170e473). Mutants 17 and 98 at ``rxe_eco`` and 14 at ``rxe512_eco``, in the hold of the context store's restore selects, are caught by ``replay``.
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check and in ``backpressureclear`` run by hand, after that run was mended to load the rules of its report stream (run r26, commit 170e473). Mutants 17 and 98 at ``rxe_eco`` and 14 at ``rxe512_eco``, in the hold of the context store's restore selects, are caught by ``replay``. On the RTL of release 1.5 ``backpressure`` and ``backpressureclear`` pass at ``rxe`` and ``rxe512`` (run r35).
    * - E4
      - ``hresetn`` rises and the master starts a write in the next cycle, while the ``hclk`` domain is still in reset behind its synchronizer. The frozen slave ignores the transfer with OKAY, so the write is lost without an error and the port accepts a transfer while the logic behind it is in reset.
      - serious
      - Fixed in the ECO of release 1.4, and from release 1.5 in the RTL of both levels. An address phase seen in the reset tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed.
      - ``+test=ahbreset`` at ``rxe`` and ``rxe512``: a write and a read whose address phase falls on each edge of the tail, the first edge named as beyond the master rule, each performed and read back, a transfer held in the tail and dropped when ``hresetn`` falls again, and the standalone run ``ahbtail``
-     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check, where the write sampled on the first tail edge is held for 3 wait states, and in ``ahbtail`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: in ``ahbtail`` that write ends with OKAY and no wait state and reads back 0 instead of ``c0de0001``. The step of the dropped transfer (commit a64a472) was seen to fail on a copy of the patched RTL with ``hresetn`` taken out of ``ahb.tail_pending``. Mutants 25, 96 and 109 at ``rxe_eco`` and 101 at ``rxe512_eco``, in the held transfer and ``hreadyout``, are caught by ``corereset``, ``replay`` and ``random``. No mutant fell on the next state of ``ahb.tail_pending``.
+     - Passes at ``rxe_eco`` and ``rxe512_eco`` on the patched RTL, in sign-off's bench check, where the write sampled on the first tail edge is held for 3 wait states, and in ``ahbtail`` run by hand (run r26). The patched bench on the frozen RTL shows the fault: in ``ahbtail`` that write ends with OKAY and no wait state and reads back 0 instead of ``c0de0001``. The step of the dropped transfer (commit a64a472) was seen to fail on a copy of the patched RTL with ``hresetn`` taken out of ``ahb.tail_pending``. Mutants 25, 96 and 109 at ``rxe_eco`` and 101 at ``rxe512_eco``, in the held transfer and ``hreadyout``, are caught by ``corereset``, ``replay`` and ``random``. No mutant fell on the next state of ``ahb.tail_pending``. On the RTL of release 1.5 ``ahbreset`` and ``ahbtail`` pass at ``rxe`` and ``rxe512``, and mutants 25, 96 and 109 at ``rxe`` and 101 at ``rxe512`` are caught again; the next state of ``ahb.tail_pending`` was not drawn with seeds 1 and 2 either (run r35).
    * - E5
      - A new flop of the register port lies in the north band, where the ``hclk`` registers of ``rxe_ahb`` and the ``clk`` registers of ``rxe_regs`` stand side by side, so the nearest scan chain may be of the other clock, and the shift step from it is not timed.
      - low
      - A new flop joins a chain of its own clock domain. In release 1.4 the ECO placement stage stitched each new flop just ahead of the nearest flop of its own clock domain. From release 1.5 the flops are in the RTL, and the scan stitch builds every chain within one clock domain.
      - the scan stitch of ``rxe`` and ``rxe512``, the scan shift simulation through every chain of their layouts, and sign-off's shift mode
-     - No bench run covers it. At ``rxe_eco`` the three ``hclk`` flops joined ``hclk`` chains and the three kind bits ``clk`` chains (run r28), and the scan shift simulation passed through all 16 chains, 14 on ``clk`` and 2 on ``hclk``, and sign-off timed the shift mode with +50.4 ps setup and +12.2 ps hold (run r30). At ``rxe512_eco`` the scan shift simulation passed on the earlier build of run r29 and has not run on the final one.
+     - No bench run covers it. At ``rxe_eco`` the three ``hclk`` flops joined ``hclk`` chains and the three kind bits ``clk`` chains (run r28), and the scan shift simulation passed through all 16 chains, 14 on ``clk`` and 2 on ``hclk``, and sign-off timed the shift mode with +50.4 ps setup and +12.2 ps hold (run r30). At ``rxe512_eco`` the scan shift simulation passed on the earlier build of run r29 and has not run on the final one. In release 1.5 the scan stitch builds every chain within one clock domain at both levels, the scan shift simulation passes through all 16 chains (runs r37 and r38), and sign-off times the shift mode at ``rxe`` with +204.7 ps setup and +11.3 ps hold (run r38).
    * - S1
      - The draft's failing case for its synchronous release was a reset of ``hclk`` alone with the master still issuing transfers. Such a master loses the writes sampled while the domain is in reset, which are ignored with OKAY, whatever the tail does, so a synchronous release would not make the case safe. AHB-Lite forbids that master, because ``hresetn`` is the bus reset: masters drive IDLE while it is low and start a transfer only on an edge after it has risen. At the pin's rise no address phase is then on the bus, and the next state of ``ahb.tail_pending`` is 0 whatever the pin does.
      - serious
      - The release stays asynchronous. "Marbachi-RXE interface" and the integration notes state the master rule and the outcome of a transfer that breaks it, ignored with OKAY from the fourth edge after the fall. The comments of the constraints and the crossing reason of both levels name the path from ``hresetn`` to ``ahb.tail_pending``.
      - the bench's mid-traffic AHB resets under the rule in ``+test=ahbreset`` and ``+test=random``, its trials that drive writes while ``hresetn`` is low and its access on the first tail edge, kept and named in the run's log as beyond the master rule, and sign-off's crossings check with the listed entry of the tail path
-     - The bench follows the rule and names the trials beyond it from commit a0351e8, and the constraints and both crossing entries name the path from commit 5ecdad7. No covering run of release 1.5 has been made.
+     - The bench follows the rule and names the trials beyond it from commit a0351e8, and the constraints and both crossing entries name the path from commit 5ecdad7. ``ahbreset`` and ``random`` pass at both levels (run r35), and sign-off's crossings check passes with 6 of 6 items at ``rxe`` (run r38) and ``rxe512`` (run r37), the tail path listed and not verified.
    * - S2
      - The integration notes of releases 1.3 and 1.4 let a top release ``hresetn`` at any time, and the views time the pin under a bounded delay only. A synchronous release in release 1.5 would need a timed arc from the pin to ``hclk``, and a top that swaps in the block would keep its bounded delay or a false path on the pin, which hides that arc.
      - medium
      - Fixed with S1. The release stays asynchronous, so the integration notes of 1.3 and 1.4 hold, and a top needs no change and no new exception for the pin.
      - the integration notes (section Resets), and the views check on every port of ``rxe`` and ``rxe512``
-     - The integration notes say so from commit 31ba33c. The views check does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under the maximum delay alone, and it has not run on a layout of release 1.5.
+     - The integration notes say so from commit 31ba33c. The views check passed on all 10,040 arcs of the views of ``rxe`` (run r38). It does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under the maximum delay alone.
    * - S3
      - Spare cells created after global placement are in the database that CI checks. A spare flop with its clock tied low is an unclocked register pin to the stage checks, a scan flop outside every chain to the floorplan check, and a flop of no clock to the scan stitch, which then stops.
      - medium
      - Each spare flop is clocked from the nearest ungated leaf of its band's clock, left free of ``dont_touch`` so that the tree builder takes it, has its D input tied, and is stitched into a chain of that clock. Every spare carries the name prefix ``spare_``, and the layout checks count spares apart from the design's cells.
      - the stage checks and the floorplan check at detailed placement, the scan shift simulation through every chain, and sign-off's clocks check, at ``rxe`` and ``rxe512``
-     - The spare stage clocks and stitches the spare flops from commit f0e398f. No covering run of release 1.5 has been made.
+     - The spare stage clocks and stitches the spare flops from commit f0e398f. The stage checks and the floorplan check pass at detailed placement at both levels, the floorplan check counting 1,020 and 1,394 spares apart from the design's cells (runs r36 and r37, and CI at commit 2924c9e). The scan shift simulation passes through all 16 chains at both levels with the 120 and 164 spare flops on them (runs r37 and r38), and sign-off's clocks check passes at ``rxe`` (run r38).
    * - S4
      - The draft gave the north band a third of about 1% of the placed cells as spares, with two buffers in a group, although the 1.4 change put 80% of its cells there. That is about 15 buffers in the north band, against the 79 and 127 repair cells, mostly buffers, that the 1.4 change needed.
      - medium
      - About 2% of the placed cells at each level are spares, half of them in the north band, with buffers and hold delay cells in every group. The plan states the largest change that the pool serves in metal alone.
      - the table of spares by kind and band in the layout run records of release 1.5, against the capacity that the plan states
-     - No covering run of release 1.5 has been made.
+     - 60 groups at ``rxe`` and 82 at ``rxe512``, 1.91% and 2.00% of the placed cells, half of them in the north band, every group with two hold delay cells and a buffer of each of two strengths, and every spare gate and tie cell kept by repair (runs r36 and r37).
    * - S5
      - A transfer held in the reset tail leaves ``ahb.tail_pending`` at 1, and an asynchronous fall of ``hresetn`` inside the setup window of the next edge can leave the flop metastable for one cycle, with ``hreadyout`` behind it through one gate.
      - low
      - No change in logic. The master is in reset again and ignores ``hreadyout``. For a fall near the second edge after the rise, ``resume`` is held at 0 by the domain's reset, and the next edge clears the flop with the pin low. For a fall near the third edge the domain has left reset in the cycle in which the flop may be unsettled, so ``resume`` is not held at 0 and can reach ``state``, ``phase_local_read``, ``phase_local_write`` and ``core_reset_event`` at the fourth edge. The held transfer is then dropped or performed, a held local write may or may not take effect, and a held core access has no effect, because its request cannot rise before the domain is in reset again. "Marbachi-RXE interface" (section Resets) states these outcomes, which its rule for an access in flight at a reset already allows.
      - the crossing reason, and the bench's runs of a fall on each edge of the tail with a transfer held (``+test=ahbreset`` and ``ahbtail``, a transfer held from tail edges 1 to 3 with the pin low again from each later edge up to edge 4)
-     - The bench steps exist from commit a0351e8 and, from commit c5bb672, hold each case to the interface, the transfer performed with the pin low again from edge 4 included. The crossing reason states that ``resume`` is held at 0, which holds for a fall near the second edge only. A simulation cannot show the unsettled flop. No covering run of release 1.5 has been made.
+     - The bench steps exist from commit a0351e8 and, from commit c5bb672, hold each case to the interface, the transfer performed with the pin low again from edge 4 included. The crossing reason first stated that ``resume`` is held at 0, which holds for a fall near the second edge only, and from commit 6e7e626 it gives the held transfer as one that may or may not take effect. ``ahbreset`` and ``ahbtail`` pass at both levels (run r35). A simulation cannot show the unsettled flop.
