@@ -1479,3 +1479,4 @@ Revision tie cells
 ``ID`` bits [7:0] come from ``rxe_revision``, which holds one kit tie cell per bit, and synthesis and layout keep them.
 Global placement puts them beside the read multiplexer of ``hrdata`` in the register port, in the north band, and the spare stage places a tie cell of the other kind, ``spare_revision_N``, at each of them, which legalization puts within a few sites.
 A change in metal alone sets a new revision by moving a bit's net to the tie cell beside it.
+In the layouts of runs r36 and r37 the sixteen cells stand within x = 162.9 to 168.7 um and y = 147.7 to 152.8 um at ``rxe``, and x = 182.4 to 195.4 um and y = 173.9 to 179.0 um at ``rxe512``, in the register port under the north pins, each pair within a few sites of each other.
