@@ -14,20 +14,20 @@ The run wrote the level's rows of ``runs/signoff.csv``, which commit 28806a0 hol
 Figures
 -------
 
-==========================================  =============  =============  ========================
-figure                                      r39            1.3 (r21)      1.4 (r32, r33)
-==========================================  =============  =============  ========================
-setup, func, slow corner                    +3.2 ps        +72.6 ps       +14.0 ps
-setup, func, fast corner                    +233.4 ps      -              -
-hold, func, fast corner                     +10.1 ps       +12.2 ps       +12.2 ps
-hold, func, slow corner                     +31.3 ps       -              -
-setup, shift, slow corner                   +238.6 ps      +238.7 ps      +31.1 ps
-``clk`` port register skew, slow corner     29.8 ps        26.3 ps        -
-static IR drop, VDD / VSS                   0.65% / 0.89%  0.72% / 0.81%  0.80% on the worse rail
-power on the workload, typical              128.3 mW       127.6 mW       127.7 mW
-cells, synthesized / placed                 55,784 / 71,577  55,738 / 71,126  -
-mutants, all / control                      29/30, 20/20   29/30, 20/20   29/30, 20/20
-==========================================  =============  =============  ========================
+=======================================  ===============  ===============  =======================
+figure                                   r39              1.3 (r21)        1.4 (r32, r33)
+=======================================  ===============  ===============  =======================
+setup, func, slow corner                 +3.2 ps          +72.6 ps         +14.0 ps
+setup, func, fast corner                 +233.4 ps        -                -
+hold, func, fast corner                  +10.1 ps         +12.2 ps         +12.2 ps
+hold, func, slow corner                  +31.3 ps         -                -
+setup, shift, slow corner                +238.6 ps        +238.7 ps        +31.1 ps
+``clk`` port register skew, slow corner  29.8 ps          26.3 ps          -
+static IR drop, VDD / VSS                0.65% / 0.89%    0.72% / 0.81%    0.80% on the worse rail
+power on the workload, typical           128.3 mW         127.6 mW         127.7 mW
+cells, synthesized / placed              55,784 / 71,577  55,738 / 71,126  -
+mutants, all / control                   29/30, 20/20     29/30, 20/20     29/30, 20/20
+=======================================  ===============  ===============  =======================
 
 The dashes are figures that those runs' records do not give.
 The setup slack is that of the layout record r37, which gives its cause: the report unit's rank counts, prefix adders and the symbol read into chunk 12's hit register, placed differently by global placement from the same logic.
