@@ -8,7 +8,7 @@ What is seen at the ports and registers is specified in "Marbachi-RXE interface"
 
 Release 1.5 lays out both levels afresh from RTL that carries the per-flow clear of release 1.4 (``FLOW_CLEAR``), the hold of a transfer in the reset tail of the AHB-Lite port and a revision in ``ID``, and it adds spare cells.
 Each level keeps the outline, macro placement, power grid, pin positions and clock structure of its release 1.3 layout (section Replacing release 1.3 or 1.4).
-The layout figures below are those of the release 1.3 layouts, from the runs named with them, and no run of release 1.5 has replaced them yet.
+The layout figures below are those of the release 1.3 layouts, from the runs named with them, except where a section gives those of release 1.5 (runs r36 to r40).
 
 Figures marked run r15 come from the final layout of run r15, which the layout flow of commit 2091958 built from the RTL of commit c7b04c3, as the run record "r15 layout of the RTL frozen at c7b04c3" describes.
 Sign-off figures come from run r16, the whole sign-off of the r15 layout, and are marked so.
@@ -20,7 +20,7 @@ Since commit 2091958 the eco stage also reads the extracted wires before its con
 The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and the r09 layout 4,988 (run records "r11 and r12 hold buffers taken out at their causes" and "r15 layout of the RTL frozen at c7b04c3").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
 Release 1.3 was signed off: the release run of sign-off on the r15 layout, run r23, ended SIGNOFF PASS with nothing open, as run r17 of release 1.2 had, and the derivative's release run r22 did the same for ``rxe512``.
-Release 1.5 is not signed off.
+At release 1.5 ``rxe`` is signed off by its release run r40, and ``rxe512`` passed its whole run r39 (README, for its release run).
 The whole sign-off of run r16 before it failed one check, the netlist simulation, because from one random power-up state the bench took a report word before the start-up reset had taken effect; the bench takes none since commit 92ee855, and run r17 passed all 24 netlist runs.
 
 Outline and pins
@@ -995,6 +995,7 @@ Each level of release 1.5 replaces its layout of release 1.3 or 1.4 in a top wit
 The die outline, the signal and supply pins with their sides, layers and positions, and the ports of every view are those of release 1.3 at the same level, since the pins are placed from the pin tables of release 1.3 and the LEF abstract keeps its pins and outline.
 Release 1.4 changed neither at its levels ``rxe_eco`` and ``rxe512_eco``, so the same holds against them.
 The netlist, GDS, timing views, parasitics and constraints are written from the new layout, so a top reads them again, and their figures come from the runs of release 1.5.
+The LEF abstract and the hand-off pin list of each level are byte-identical to those of its 1.3 layout (runs r37 and r38, by ``cmp``).
 
 Against release 1.3 the function changes in three points, and against release 1.4 only in ``ID``.
 
