@@ -20,7 +20,7 @@ Since commit 2091958 the eco stage also reads the extracted wires before its con
 The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and the r09 layout 4,988 (run records "r11 and r12 hold buffers taken out at their causes" and "r15 layout of the RTL frozen at c7b04c3").
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
 Release 1.3 was signed off: the release run of sign-off on the r15 layout, run r23, ended SIGNOFF PASS with nothing open, as run r17 of release 1.2 had, and the derivative's release run r22 did the same for ``rxe512``.
-At release 1.5 ``rxe`` is signed off by its release run r40, and ``rxe512`` passed its whole run r39 (README, for its release run).
+At release 1.5 ``rxe`` and ``rxe512`` are signed off by their release runs r40 and r41.
 The whole sign-off of run r16 before it failed one check, the netlist simulation, because from one random power-up state the bench took a report word before the start-up reset had taken effect; the bench takes none since commit 92ee855, and run r17 passed all 24 netlist runs.
 
 Outline and pins

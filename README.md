@@ -11,7 +11,7 @@ It is built at two sizes from one RTL and one flow: level `rxe` (top `rxe_top`) 
 This is release 1.5, the block's second base.
 The per-flow clear and the reset-tail hold of release 1.4 are now in the RTL, both levels are laid out afresh with spare cells and a revision field in tie cells, and each level keeps the outline, pins and abstract of its 1.3 layout, so that a top takes it in place of 1.3 or 1.4 without change.
 `rxe` is **signed off**: its release run, `signoff run signoff/rxe.toml --release` (run r40, commit 28806a0), ended SIGNOFF PASS with 28 checks passed and nothing open, after its whole run with `make signoff` and `--record` from a fresh clone with an empty build folder (run r38, commit 2924c9e) had passed too, with every own check.
-`rxe512` passed its whole run with `make signoff` and `--record` in the same clone (run r39, commit 2924c9e), with every own check, and its release run (run r41) had not ended at this commit, so it is not yet signed off.
+`rxe512` is **signed off**: its release run (run r41, commit 28806a0) ended SIGNOFF PASS with 28 checks passed and nothing open, after its whole run with `make signoff` and `--record` in the same clone (run r39, commit 2924c9e) had passed too, with every own check.
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
 ## What changed since release 1.4
@@ -86,7 +86,7 @@ The 1.3 figures are those of runs r19 to r22 and the 1.4 figures those of `rxe51
 | netlist simulation | every run passes from reset | 24 of 24 | 24 of 24 | sign-off gatesim | r39, 2924c9e |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router violations | clean | sign-off | r39, 2924c9e |
 | power on the workload | none set | 128.3 mW at the typical corner | 127.6 / 127.7 mW | sign-off power | r39, 2924c9e |
-| release run | SIGNOFF PASS | not ended at this commit | - | sign-off `--release` | r41 |
+| release run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 18 of 18 | - | sign-off `--release` | r41, 28806a0 |
 
 ## Open
 
