@@ -21,7 +21,6 @@ The r15 layout carries 368 hold buffers, where the r12 layout carried 462 and th
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
 Release 1.3 was signed off: the release run of sign-off on the r15 layout, run r23, ended SIGNOFF PASS with nothing open, as run r17 of release 1.2 had, and the derivative's release run r22 did the same for ``rxe512``.
 At release 1.5 ``rxe`` and ``rxe512`` are signed off by their release runs r40 and r41.
-The whole sign-off of run r16 before it failed one check, the netlist simulation, because from one random power-up state the bench took a report word before the start-up reset had taken effect; the bench takes none since commit 92ee855, and run r17 passed all 24 netlist runs.
 
 Outline and pins
 ----------------
@@ -456,6 +455,7 @@ Resets
 ``rst_n`` and ``hresetn`` are asynchronous at the pins and enter their domains through two-flop synchronizers, so the top may assert and release them at any time.
 A domain's clock must run while its reset is low, because the registers behind it reset synchronously.
 Each reset can be applied alone.
+At power-up ``hclk`` must run with ``hresetn`` low for at least four cycles before ``rst_n`` rises, so that a core request raised by the random power-up state of the ``hclk`` side is cleared while the core domain is still in reset.
 
 ``hresetn`` is the bus reset of AHB-Lite, and the block relies on the rule that AHB-Lite sets for it.
 Every master drives IDLE while ``hresetn`` is low and starts a transfer only on an ``hclk`` edge after it has risen.
@@ -485,6 +485,7 @@ A top keeps the bounded delay on ``hresetn`` that it had for releases 1.3 and 1.
 
 A core reset alone clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
 ``in_ready`` and ``rep_valid`` are low while it lasts.
+At power-up they are undefined on the first three ``clk`` edges while ``rst_n`` is low, because the core reset is a register that holds a random value until then, so the parser and the DMA block must keep ``in_valid`` and ``rep_ready`` low on those edges, which a neighbour held in reset by the same ``rst_n`` does.
 The symbol tables, the ``hclk`` side and the feedthrough carry on.
 An AHB reset alone clears the request and response state of the ``hclk`` side, and traffic on ``clk`` continues.
 The exact edges, and the outcome of an access in flight when a reset asserts, are given in "Marbachi-RXE interface", sections Resets and Local and core accesses.
@@ -652,6 +653,7 @@ The flow context store needs no programming.
 On a flow change the engine saves the state vector of the old flow and restores that of the new one, and a flow not saved since the last core reset starts from all zeros.
 Writes to the rules leave the saved vectors as they are.
 Before a flow ID is given to a new connection, software writes it to ``FLOW_CLEAR``, so that the new connection starts from all zeros and no match begun in the old connection is reported in the new one.
+The write is issued after the last beat of the old connection has been accepted, and the first beat of the new connection is offered after the write has completed, because a beat accepted before the transfer started comes before the clear, a beat accepted after it completed comes after it, and a beat accepted while it waited may fall on either side.
 A clear that ends with ERROR, as any core write can under long report back-pressure, is repeated.
 To restart every flow from zeros under a new rule set, apply a core reset, which drops the traffic in flight, keeps the symbol tables and clears the ``start``, ``self`` and ``end`` bits with the flow valid bits, and then write the ``END``, ``SELF`` and ``START`` words again.
 

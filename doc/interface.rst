@@ -34,7 +34,7 @@ Every input is sampled on the rising edge of its clock.
      - in
      - 1
      -
-     - AHB-Lite clock, 500 MHz, asynchronous to ``clk``
+     - AHB-Lite clock, 500 MHz only, asynchronous to ``clk`` at any phase and drift
    * - ``hresetn``
      - in
      - 1
@@ -44,7 +44,7 @@ Every input is sampled on the rising edge of its clock.
      - in
      - 1
      - clk
-     - a beat is offered
+     - a beat is offered; a beat that has not been taken may be withdrawn or changed
    * - ``in_ready``
      - out
      - 1
@@ -79,7 +79,7 @@ Every input is sampled on the rising edge of its clock.
      - out
      - 1
      - clk
-     - a report word is offered
+     - a report word is offered; ``rep_valid`` and ``rep_data`` hold until the word is taken, unless a core reset drops it (section Resets)
    * - ``rep_ready``
      - in
      - 1
@@ -160,7 +160,7 @@ Packets and flows
 A packet starts with a beat that has ``in_sop`` high and ends with a beat that has ``in_eop`` high.
 One beat may have both.
 Beats are processed only inside a packet.
-After a core reset and after an EOP beat the engine is outside a packet, and beats offered without ``in_sop`` are accepted and discarded.
+After a core reset and after an EOP beat the engine is outside a packet, and beats offered without ``in_sop`` are accepted at the rate of beats inside a packet and discarded.
 They change no state, give no report and are not counted in ``BEAT_COUNT``.
 
 An SOP beat starts a packet, and its ``in_flow`` becomes the current flow.
@@ -200,7 +200,7 @@ A beat that ends no rule gives no word.
 Throughput and latency
 ----------------------
 
-Within a packet the engine takes one beat per cycle while ``rep_ready`` is high, apart from these idle cycles, in which ``in_ready`` may be low:
+Within a packet, and from an EOP beat to the next SOP beat, the engine takes one beat per cycle while ``rep_ready`` is high, apart from these idle cycles, in which ``in_ready`` may be low:
 
 * at most two for each flow change (the design takes none for a lone flow change and one between two flow changes on adjacent beats);
 * ``ceil(n/2) - 1`` for each beat that ends ``n`` > 2 rules, since two reports leave per cycle;
@@ -234,7 +234,7 @@ The AHB-Lite slave decodes ``haddr[11:0]`` when ``hsel`` is high.
 Every access is a 32-bit word (``hsize`` = 2) at an aligned address.
 An access with another ``hsize`` or with ``haddr[1:0]`` not zero ends with an ERROR response and has no effect.
 ``htrans`` IDLE and BUSY are ignored, and ``hburst``, ``hprot`` and ``hmastlock`` are not used.
-Addresses that the table does not list read as zero and ignore writes, with an OKAY response.
+Addresses that the table does not list read as zero and ignore writes, with an OKAY response and no wait state, also while the core domain is in reset or an earlier core write has not been applied.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - RO
      - hclk
      - see below
-     - bit 0 ``CORE_RESET``: the core domain is in reset; bit 1 ``WRITE_PENDING``: a core write has been accepted and not yet applied
+     - bit 0 ``CORE_RESET``: the reset of the core domain as the ``hclk`` side sees it, up to three ``hclk`` cycles late at either edge; bit 1 ``WRITE_PENDING``: a core write has been accepted and not yet applied
    * - 0x010 to 0x01C
      - ``TABLE_DATA0`` to ``TABLE_DATA3``
      - RW
@@ -274,7 +274,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - WO
      - core
      - 
-     - bits [7:0] byte value ``b``, bits [10:8] group ``g``; writes ``TABLE_DATA0`` to ``TABLE_DATA3`` as row ``b`` of group ``g``; reads as zero
+     - bits [7:0] byte value ``b``, bits [10:8] group ``g``, bits [31:11] are ignored; writes ``TABLE_DATA0`` to ``TABLE_DATA3`` as row ``b`` of group ``g``; reads as zero
    * - 0x024
      - ``FLOW_CLEAR``
      - WO
@@ -327,6 +327,9 @@ Local and core accesses
 
 Accesses to registers of the ``hclk`` domain complete with no wait state.
 An access to a register of the core domain crosses to ``clk`` by a request and acknowledge handshake, and ``hreadyout`` is low while it waits, typically 5 to 9 ``hclk`` cycles.
+Away from resets and the reset tail, a core access waits at least 5 cycles.
+It waits at most 10 when every earlier core write has been applied by its address phase, or when the pipeline has moved on every ``clk`` cycle since the last of them was accepted, which holds while ``rep_ready`` is high with no report word queued and no beat ends more than two rules.
+Otherwise the wait is bounded only by the limit of 256 cycles below.
 
 A core write is posted: it completes when the core has accepted it, and it is applied later.
 A table, configuration or ``FLOW_CLEAR`` write travels down the pipeline in the place of one beat.
@@ -378,12 +381,16 @@ Resets
 Each must be low for at least two cycles of its own clock.
 Every register that has a reset is reset synchronously.
 
-Count the rising edges of a domain's clock from the first one after its pin changes.
+Count the rising edges of a domain's clock from the first one after its pin changes, and at power-up from the first one.
 The core domain is in reset from the third edge after ``rst_n`` falls: its registers take their reset values on the fourth, and ``in_ready`` and ``rep_valid`` are low from the third.
 It leaves reset on the eleventh edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it, and its registers act normally from the twelfth.
 The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and it leaves reset on the third edge after ``hresetn`` rises, so that its registers act normally from the fourth.
 In this document a domain is in reset between those edges.
 The first, second and third edges after ``hresetn`` rises, at which the pin is high and the domain still in reset, are the reset tail.
+
+At power-up the reset of the core domain is a register behind its synchronizer, and it holds a random value until the third ``clk`` edge, as do the registers behind ``in_ready`` and ``rep_valid``.
+While ``rst_n`` is low from power-up, ``in_ready`` and ``rep_valid`` are therefore undefined on the first three ``clk`` edges, so that a beat can be accepted and a report word of random contents offered on them, and both are low from the third edge on.
+A host that is out of reset at power-up must keep ``in_valid`` and ``rep_ready`` low on the first three ``clk`` edges.
 
 A core reset clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
 A beat accepted on the first three edges after ``rst_n`` falls may be dropped.
@@ -397,7 +404,9 @@ No address phase is therefore on the bus at the edge that first samples the pin 
 
 An AHB reset resets the ``hclk`` side only, and traffic on ``clk`` continues.
 A core access in flight when it asserts may or may not take effect.
-A core access that is waiting when ``hresetn`` falls keeps ``hreadyout`` low until the fourth edge after the fall, at which the registers of the ``hclk`` domain take their reset values, and completes with OKAY on the fifth.
+The ``hclk`` domain acts as usual on the first three edges after ``hresetn`` falls, so a core access whose acknowledge arrives in time completes as usual, on one of the first four edges.
+A core access that still waits at the fourth edge, at which the registers of the ``hclk`` domain take their reset values, keeps ``hreadyout`` low until that edge and completes with OKAY on the fifth, and a read returns zero.
+An ERROR response whose first cycle follows the third edge completes with OKAY in its second cycle.
 From the fourth edge until the pin rises, ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero.
 After the reset, the first core access waits until the handshake from before the reset has finished.
 It also waits, as any core access does, until a write that the core accepted before the reset has been applied, since the ``hclk`` side reads that from the core.
@@ -417,6 +426,13 @@ A fall close to the second edge drops the transfer either way, with ``hreadyout`
 A fall close to the third edge after the rise may be sampled first by that edge or by the next, so the held transfer is either dropped or performed.
 ``hreadyout``, ``hresp`` and ``hrdata`` are then undefined from the third edge after the rise to the fourth edge after the fall, and a held write to a local register may or may not take effect.
 A held core access has no effect in either case.
+
+At power-up the reset of the ``hclk`` domain is a register behind its synchronizer too, and the registers of the domain see a random reset on the first three ``hclk`` edges.
+No transfer is on the bus while ``hresetn`` is low, so none is accepted, and ``hreadyout``, ``hresp`` and ``hrdata`` are undefined until the fourth edge, at which the domain takes its reset values.
+A master in reset ignores them.
+A core request that the random state raises is cleared on that edge.
+It can reach the core before the core domain is in reset, and the core reset then clears everything that a command can change except the symbol tables, which are undefined at power-up anyway.
+This needs ``hclk`` to run with ``hresetn`` low for at least four edges before ``rst_n`` rises, so that no such request can reach the core after the core domain has left reset.
 
 An access in the first cycle after either domain leaves reset is handled as any other.
 A local access completes at once.

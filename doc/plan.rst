@@ -244,7 +244,8 @@ The command enters FS as a bubble, with priority over the beats that arrive afte
 A table row is written into all four lane copies of its group at the edge at which the bubble enters LK, because no held beat can need to read the macros again after that edge.
 A ``start``, ``self`` or ``end`` word is written at the edge at which the bubble leaves UP.
 Beats ahead of the bubble see the old contents and beats behind it the new.
-A command with a group of ``GROUPS`` or more, or a configuration word of ``STATES/32`` or more, is acknowledged and dropped with no bubble.
+A ``TABLE_CMD`` write with a group of ``GROUPS`` or more is acknowledged and dropped with no bubble.
+Configuration words of ``STATES/32`` or more are not decoded as core registers, so they never reach the core, and the ``hclk`` side answers them as unlisted addresses, at once and with OKAY.
 
 The core returns a ``busy`` level, high from a seen request until its command has been applied, and the ``hclk`` side waits for ``busy`` and the acknowledge to be low before it raises any core request.
 Every core access, reads included, therefore waits until earlier writes have been applied, so a read after a write returns the written value.
@@ -293,7 +294,9 @@ Each enters its own domain through ``rxe_reset_sync``, and every other register 
 The core instance holds its reset for eight ``clk`` cycles after the synchronized ``rst_n`` rises, and the ``hclk`` instance has no hold.
 
 A core reset alone clears the pipeline, the state register, the ``start``, ``self`` and ``end`` flops, the flow valid bits, the counters and the egress queue, and drops beats and reports in flight.
-``in_ready`` and ``rep_valid`` are gated by the core reset itself, so they are low from the first cycle of the reset, and no transfer is accepted while the logic behind the port is in reset.
+``in_ready`` and ``rep_valid`` are gated by the core reset itself, so they are low from the first cycle in which the reset register is high, the third edge after a fall of ``rst_n``, and no transfer is accepted from then on while the logic behind the port is in reset.
+At power-up the reset register holds a random value until the third edge, as do the registers behind both outputs, so while ``rst_n`` is low the outputs are undefined on the first three edges, and a host that is out of reset must not offer a beat or take a word on them (interface, section Resets).
+Gating both outputs with the pin itself would close them from power-up on, and section "Power-up gate" gives that change and why no layout carries it.
 The symbol SRAMs keep their contents, and a table write still in FS when the reset asserts is dropped.
 After the reset the ingress is outside a packet with no current flow, so the rest of a packet cut by the reset is discarded up to the next SOP.
 The feedthrough belongs to the neighbours' datapath.
@@ -1039,7 +1042,7 @@ The same ECO fixes a fault of the AHB-Lite port that concerns every register (re
 ``hresetn`` enters the ``hclk`` domain through a two-flop synchronizer, so the domain stays in reset for three edges after the pin rises, while a master released by the same pin may already start a transfer.
 The frozen slave ignores such a transfer and completes it with OKAY, so a write in the first cycle after the reset is lost without an error, and the port accepts a transfer while the logic behind it is in reset.
 At the ECO levels an address phase seen in that tail is registered in flops without reset, ``hreadyout`` is held low in its data phase until the domain leaves reset, and the access is then performed as usual.
-While the pin is low, ``hreadyout`` stays high, as AHB-Lite requires.
+``hreadyout`` is high from the fourth edge after the pin falls until it rises.
 
 Change by unit
 ~~~~~~~~~~~~~~
@@ -1480,3 +1483,27 @@ Revision tie cells
 Global placement puts them beside the read multiplexer of ``hrdata`` in the register port, in the north band, and the spare stage places a tie cell of the other kind, ``spare_revision_N``, at each of them, which legalization puts within a few sites.
 A change in metal alone sets a new revision by moving a bit's net to the tie cell beside it.
 In the layouts of runs r36 and r37 the sixteen cells stand within x = 162.9 to 168.7 um and y = 147.7 to 152.8 um at ``rxe``, and x = 182.4 to 195.4 um and y = 173.9 to 179.0 um at ``rxe512``, in the register port under the north pins, each pair within a few sites of each other.
+
+Power-up gate
+-------------
+
+At power-up ``rst_n`` is low before the first ``clk`` edge, but the core reset is a register behind the two-flop synchronizer and holds a random value until the third edge.
+``in_ready`` (``ready & ~reset``) and ``rep_valid`` (``out_valid & ~reset``) can then be high on the first three edges while the pin is low, so that a beat is accepted and a word of random contents offered while the logic behind both ports has not been reset.
+Every registered form of the reset shares this, because no register holds a defined value before the first edge.
+Only a path from the pin itself closes the ports from power-up on, so the change gates both outputs with ``rst_n``, and holds the report queue as if ``rep_ready`` were low while the pin is low, so that no word leaves the egress register without being offered.
+The ingress takes a beat only on the gated ``in_ready`` already.
+The ``hclk`` side shares the cause, but no master offers a transfer while ``hresetn`` is low (interface, section Resets), so it needs no gate.
+
+The change is ``eco/power_up_gate.patch`` against the RTL and bench of release 1.5, which make applies to a copy in ``build/patched`` (``make patched-sources``, ``make patched-synth``).
+It sets the revision to 0x04, restores the bench's check of both outputs from the first ``clk`` edge of the start-up reset, and adds ``tb/powerup_tb.sv``, which starts from the core reset register, its hold counter and its synchronizer in the released state and from ``ready`` and ``out_valid`` set, holds ``rst_n`` low for 20 cycles and fails on any edge at which either output is not low (``make powerup``, ``make powerup-released``, ``make powerup-netlist``).
+The released RTL and layouts fail it on the first edge, and the patched RTL and its synthesized netlist pass (run r42).
+
+In metal alone the change takes one spare NAND2 and one spare inverter per port (in_ready from the west strip, rep_valid and rep_ready from the south band) and moves revision bits 0, 1 and 2 to their partner tie cells.
+``make metal-trial`` makes that edit on the final layout of a level, moves an OR or NOR that repair built on both inputs of a port's gate onto the gated term, routes the 17 touched nets with every other net held, splices their wires into the edited layout and times it, and ``make metal-equivalence`` compares the trial's netlist with the patched RTL.
+Both levels routed with 0 violations, and both trials' netlists are equal to the patched RTL (run r42).
+
+No layout carries the change, because the constraints of the base cannot time it.
+They start every path from ``rst_n`` at an input delay of zero against the reference register of ``clk``, which puts the pin's edge at the clock's mean arrival (424.6 ps at ``rxe`` and 439.7 ps at ``rxe512``), and bound the path by 1,000 ps, of which an output port's delay takes its share at the far end.
+The pin's path to ``rep_valid`` therefore has 1,000 - 424.6 - 550 = 25.4 ps at ``rxe`` and 10.3 ps at ``rxe512``, and its path to ``in_ready`` 175.4 and 160.3 ps.
+The pin lies at the north end of the west edge and the report port on the south edge, and the pin's net to the NAND2 in the south band and that gate alone take 199.2 ps at ``rxe``, so the path to ``rep_valid`` misses by 269.3 ps at ``rxe`` and 262.9 ps at ``rxe512``, and no choice of spares brings it within 25 ps.
+The change needs a bound on the pin's paths to the two ports that counts from the pin, such as an input delay on ``rst_n`` without the reference register, and the constraints of the base stay as they are until that is decided.
