@@ -55,7 +55,7 @@ SDC_SHIFT := constraints/rxe_shift.sdc
 
 # layout stages in order, each reading the database of the one before
 STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place cts global_route detail_route eco eco_close fill
-FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl flow/metal_%.tcl,$(wildcard flow/*.tcl))
 EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
 
@@ -201,6 +201,82 @@ rtl-equivalence:
 		> build/rtl_equivalence.log 2>&1 || { tail -20 build/rtl_equivalence.log; exit 1; }
 	@tail -1 build/rtl_equivalence.log
 
+# the power-up gate (eco/power_up_gate.patch), applied to a copy of the rtl and bench
+PATCH := eco/power_up_gate.patch
+PATCHED := build/patched
+PATCHED_RTL := $(patsubst %,$(PATCHED)/%,$(RTL))
+PATCHED_BUILD := $(PATCHED)/$(LEVEL)
+.PHONY: patched-sources patched-synth
+$(PATCHED)/applied.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ rtl tb $(PATCH)
+
+$(PATCHED)/applied: $(PATCHED)/applied.stamp
+	rm -rf $(PATCHED)/rtl $(PATCHED)/tb
+	mkdir -p $(PATCHED)
+	cp -r rtl tb $(PATCHED)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(PATCHED) < $(PATCH)
+	@touch $@
+
+patched-sources: $(PATCHED)/applied
+
+$(PATCHED_BUILD)/synth.stamp: $(PATCHED)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PATCHED_RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
+		$(SYNTH_LIBERTY) $(SYNTH_LEF) --value "$(SYNTH_VERSION)"
+
+$(PATCHED_BUILD)/synth.v: $(PATCHED_BUILD)/synth.stamp
+	@mkdir -p $(PATCHED_BUILD)/logs
+	RXE_BUILD=$(PATCHED_BUILD) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_RTL="$(PATCHED_RTL)" \
+		RXE_LIBERTY="$(SYNTH_LIBERTY)" RXE_LEF="$(SYNTH_LEF)" \
+		$(SYNTH) > $(PATCHED_BUILD)/logs/synth.log 2>&1 || { tail -30 $(PATCHED_BUILD)/logs/synth.log; exit 1; }
+
+patched-synth: $(PATCHED_BUILD)/synth.v
+
+# power-up with rst_n low before the first clk edge, from a start state with the core reset register clear and
+# both outputs' registers set: the patched rtl passes, while the released rtl and its layouts fail (run r42)
+POWERUP_NETLIST ?= $(BUILD)/synth.v
+POWERUP_CORE := $(if $(filter rxe512_top,$(TOP)),--define RXE_CORE=dut.rxe)
+POWERUP_BENCH := $(PATCHED)/tb/powerup_tb.sv
+.PHONY: powerup powerup-released powerup-netlist
+powerup: $(PATCHED)/applied
+	$(PYTHON) scripts/powerup_check.py --simulator "$(SIM_RUN)" --work $(PATCHED_BUILD)/powerup --define RXE_DUT=$(TOP) \
+		$(POWERUP_CORE) --files "$(MACRO_MODELS) $(CELL_MODELS) $(PATCHED_RTL) $(POWERUP_BENCH)"
+
+powerup-released: $(PATCHED)/applied
+	$(PYTHON) scripts/powerup_check.py --simulator "$(SIM_RUN)" --work $(BUILD)/powerup --define RXE_DUT=$(TOP) \
+		$(POWERUP_CORE) --files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(POWERUP_BENCH)"
+
+powerup-netlist: $(PATCHED)/applied
+	$(PYTHON) scripts/powerup_check.py --simulator "$(SIM_RUN)" --work $(dir $(POWERUP_NETLIST))powerup_netlist \
+		--define RXE_DUT=$(TOP) --files "$(MACRO_MODELS) tb/scan_clock_gates.sv $(POWERUP_BENCH)" \
+		--netlist $(POWERUP_NETLIST) --liberty "$(call slow_cells,LVT RVT SLVT)" --liberty-reader "$(LIBERTY_READER)"
+
+# the gate in metal alone on the final layout, outside ci: the edit onto spare cells and the revision's tie
+# cells, routing of the touched nets with every other net held, the splice into the edited layout, and its
+# timing (run r42)
+METAL := build/$(LEVEL)_metal
+.PHONY: metal-trial
+metal-trial: $(BUILD)/fill.odb
+	@mkdir -p $(METAL)/logs
+	RXE_BUILD=$(METAL) RXE_THREADS=$(THREADS) RXE_METAL_START=$(BUILD)/fill.odb \
+		$(PNR) flow/metal_edit.tcl > $(METAL)/logs/metal_edit.log 2>&1 || { tail -20 $(METAL)/logs/metal_edit.log; exit 1; }
+	RXE_BUILD=$(METAL) RXE_THREADS=$(THREADS) \
+		$(PNR) flow/metal_route.tcl > $(METAL)/logs/metal_route.log 2>&1 || { tail -20 $(METAL)/logs/metal_route.log; exit 1; }
+	$(PYTHON) scripts/splice_def.py $(METAL)/metal_edit.def $(METAL)/metal_route.def $(METAL)/metal_touched.txt \
+		$(METAL)/metal_spliced.def
+	RXE_BUILD=$(METAL) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
+		$(PNR) flow/metal_finish.tcl > $(METAL)/logs/metal_finish.log 2>&1 || { tail -20 $(METAL)/logs/metal_finish.log; exit 1; }
+	@grep -h "^metal edit\|^metal route" $(METAL)/logs/metal_edit.log $(METAL)/logs/metal_route.log
+	@grep "^metal" $(METAL)/logs/metal_finish.log | grep -v ": none$$"
+
+# the trial's netlist against the patched rtl, scan held off
+.PHONY: metal-equivalence
+metal-equivalence: $(PATCHED_BUILD)/synth.v
+	RXE_BUILD=$(METAL) RXE_STAGE=fill RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
+		$(PNR) scripts/write_netlist.tcl > $(METAL)/logs/netlist.log 2>&1 || { tail -20 $(METAL)/logs/netlist.log; exit 1; }
+	RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) $(EQUIV) $(METAL)/equivalence $(METAL)/fill.v $(PATCHED_BUILD)/synth_stages \
+		"$(LAYOUT_LIBERTY)" "$(PATCHED_RTL)" > $(METAL)/logs/equivalence.log 2>&1 || { tail -20 $(METAL)/logs/equivalence.log; exit 1; }
+	@tail -1 $(METAL)/logs/equivalence.log
+
 # sign-off
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-$(LEVEL)
@@ -235,6 +311,8 @@ ci-derivative:
 test: tools
 	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative
 	$(MAKE) LEVEL=rxe bench-extra
+	$(MAKE) LEVEL=rxe powerup
+	$(MAKE) LEVEL=rxe512 powerup
 	$(PYTHON) -m pytest -q tests
 
 clean:
