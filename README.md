@@ -14,6 +14,17 @@ The per-flow clear and the reset-tail hold of release 1.4 are now in the RTL, bo
 `rxe512` is **signed off**: its release run (run r41, commit 28806a0) ended SIGNOFF PASS with 28 checks passed and nothing open, after its whole run with `make signoff` and `--record` in the same clone (run r39, commit 2924c9e) had passed too, with every own check.
 The tables give each level's targets against its measured results, with the run and commit of each figure.
 
+Both layouts of release 1.5 have a power-up fault that sign-off does not judge: while `rst_n` is low from power-up, `in_ready` and `rep_valid` are undefined on the first three `clk` edges, because the core reset is a register behind the synchronizer, so a host that is out of reset can hand over a beat or take a report word of random contents.
+The interface and the integration notes state the rule that avoids it (`in_valid` and `rep_ready` low on those edges).
+The mend, which gates both ports with the pin, is the patch `eco/power_up_gate.patch` and is not in any layout: a trial in metal alone on both 1.5 layouts routed cleanly and is equal to the patched RTL, but the pin's path to `rep_valid` misses the constraints of the base by 269.3 ps at `rxe` and 262.9 ps at `rxe512`, since they leave it 25 ps and 10 ps (run r42 at commit 7faa82f, plan section "Power-up gate").
+
+## Since release 1.5
+
+- The interface, plan and integration notes were corrected where they said something false or left a rule to guess: the decode of configuration words beyond the state count, a core access answered during an AHB reset, `hreadyout` after the fall of `hresetn`, withdrawal of an untaken beat, holding of an untaken report word, the rate of beats outside a packet, unlisted addresses during a core reset, the ignored bits of `TABLE_CMD`, the lag of `CORE_RESET`, the bound of a core access's wait, the `hclk` frequency, the order of a `FLOW_CLEAR` write against the beats of the old and new connection, and the power-up behaviour of both domains.
+- `eco/power_up_gate.patch` gates `in_ready` and `rep_valid` with `rst_n` in the RTL, holds the report queue while the pin is low, sets the revision to 0x04, restores the bench's check of both outputs from the first edge of the start-up reset and adds a power-up bench (`make powerup`, in `make test` at both levels). The released RTL and layouts fail that bench and the patched RTL passes it (run r42).
+- `make metal-trial` makes the same change in metal alone on a level's final layout with spare gates and the revision's partner tie cells, and routes only the touched nets with every other net held. It is not a release, because the layout misses timing (above).
+- The locked limits of the planned metal-only levels `rxe_metal` and `rxe512_metal` are in `signoff/`; those levels have no configuration, since their layout stopped.
+
 ## What changed since release 1.4
 
 - `rtl/` and `tb/` are the sources of 1.4 with its patch (`eco/flow_clear.patch` at commit 250e4a5) applied (commit b4d652e), so `FLOW_CLEAR` (0x024) and the hold of an address phase in the `hresetn` reset tail hold at both levels.
@@ -91,6 +102,10 @@ The 1.3 figures are those of runs r19 to r22 and the 1.4 figures those of `rxe51
 ## Open
 
 Release 1.5:
+- In both layouts `in_ready` and `rep_valid` are undefined on the first three `clk` edges at power-up while `rst_n` is low, so the port can accept a beat or offer a random report word while the logic behind it has not been reset (run r42). The mend in `eco/power_up_gate.patch` cannot be made in metal alone under the constraints of the base: they start the pin's paths at the mean clock arrival (424.6 ps at `rxe`, 439.7 ps at `rxe512`) and bound them by 1,000 ps with the port's output delay of 550 ps inside, which leaves 25.4 ps and 10.3 ps from the pin to `rep_valid`. It needs a bound on those two paths that counts from the pin.
+- The metal trial also misses at `rep_ready` (-28.0 ps at `rxe`, -13.5 ps at `rxe512`), and at `rxe512` on the paths into `in_ready` (-49.0 ps from the core reset register) and `rep_valid` (-4.7 ps), with the slew of `rst_n` at the far gates above its limit; none of these was repaired, since the layout stopped (run r42).
+- The project bench of the patch found a fault of the patch's first form that Verilator, and so sign-off's bench, passed: only the simulator's runs failed (run r42).
+- The bound of a core access's wait without report back-pressure (at most 10 `hclk` cycles, interface section Local and core accesses) is derived from the RTL and not tested by the bench.
 - The setup slack of `rxe512` is +3.2 ps, against +72.6 ps in 1.3, and that of `rxe` +59.8 ps against +74.7 ps. At `rxe512` the report unit carries it: its rank counts, prefix adders and the symbol read into chunk 12's hit register, whose cells global placement put under the other channel of group 0 and partly in the north band. The cells of that unit map within 1% of 1.3's, the spares do not cause it (a scratch placement without them read worse), and no placement setting was changed to chase the figure (run r37).
 - Sign-off's mutant draws did not reach the 0x024 decode itself, `cmd_kind[2]`, the forwarding compare into the restore, `context_empty` or the next state of `ahb.tail_pending` in the default draw or with seeds 1 and 2; every drawn mutant of that logic was caught, two of them (seed 1 number 3 and seed 2 number 12) only after the bench gained tests for them (run r35).
 - Mutants that survive within the bars and have no test: at `rxe` 19, 92, 100 and 106 of the default draw (as in run r16), and 20 (by reasoning equivalent, not proved), 94 (lengthens a core access's wait, which the interface does not bound) and 102 (by reasoning saves only zeros after a core reset) of seed 2; at `rxe512` 11 of the default draw, as in run r21 (run r35).
@@ -113,7 +128,7 @@ Known limitations:
 The test command is `make test`, which `.ci/run` calls.
 For `rxe` it runs `signoff run signoff/rxe.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its stage checks, the floorplan check, the equivalence check of the placed netlist against the RTL and the early sign-off on the placed DEF, and the three bench runs beyond the design file's twelve.
 For `rxe512` it synthesizes the derivative, runs the early sign-off on its synthesized netlist and the same function checks.
-It then runs the tests of the model and of the own checks.
+It then runs the power-up bench on the patched RTL of both levels and the tests of the model and of the own checks.
 Fresh clones with an empty home folder passed `.ci/run` at commits 95de8a5 (324 s), ebc8dd0 (480 s) and 2924c9e (526 s).
 
 Every target takes `LEVEL=rxe512` for the derivative and builds `rxe` without it.
@@ -139,6 +154,12 @@ Every target takes `LEVEL=rxe512` for the derivative and builds `rxe` without it
 | `make abstract-trial` | a top that places and routes the block from its LEF abstract, outside CI |
 | `make picture` | a layout picture of the level |
 | `make spare-picture` | the final layout with the spare groups by band and the revision tie cells marked |
+| `make patched-sources`, `make patched-synth` | the RTL and bench with `eco/power_up_gate.patch` applied in `build/patched`, and their synthesis |
+| `make powerup` | the power-up bench on the patched RTL |
+| `make powerup-released` | the power-up bench on the released RTL, which fails (the open fault) |
+| `make powerup-netlist POWERUP_NETLIST=FILE` | the power-up bench on a flat netlist |
+| `make metal-trial` | the power-up gate in metal alone on the level's final layout, with its timing, outside CI |
+| `make metal-equivalence` | the metal trial's netlist against the patched RTL |
 
 A stage is redone when the content of its inputs or the thread count changes, so `build/` may be kept between checkouts.
 The flow needs the installed `signoff` command, the four tools listed in `tools/README.rst`, OpenROAD, Yosys and Verilator, the ASAP7 platform under `$FLOW_HOME`, and Python 3 with pytest.
@@ -150,6 +171,7 @@ The flow needs the installed `signoff` command, the four tools listed in `tools/
 | `rtl/` | SystemVerilog, one module per file, and the derivative's wrapper |
 | `designs/` | the design file of the derivative (`design.json` at the root is that of `rxe`) |
 | `tb/` | the testbench, its scan and reset benches, and behavioural models of the SRAM macros, the clock-gate cell and the tie cells |
+| `eco/` | the patch of the power-up gate against the RTL and bench of release 1.5 |
 | `model/`, `tests/` | reference model, rule compiler, case generator and their tests, and the tests of the own checks; `tests/cases/` holds generated inputs, among them the replay cases of both sizes |
 | `constraints/` | SDC for the func and shift modes, shared by both levels |
 | `flow/`, `scripts/` | one layout script per stage, the pin tables of 1.3, the hand-off views, the floorplan check and the own checks |
