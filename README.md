@@ -129,7 +129,7 @@ The test command is `make test`, which `.ci/run` calls.
 For `rxe` it runs `signoff run signoff/rxe.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its stage checks, the floorplan check, the equivalence check of the placed netlist against the RTL and the early sign-off on the placed DEF, and the three bench runs beyond the design file's twelve.
 For `rxe512` it synthesizes the derivative, runs the early sign-off on its synthesized netlist and the same function checks.
 It then runs the power-up bench on the patched RTL of both levels and the tests of the model and of the own checks.
-Fresh clones with an empty home folder passed `.ci/run` at commits 95de8a5 (324 s), ebc8dd0 (480 s) and 2924c9e (526 s).
+Fresh clones with an empty home folder passed `.ci/run` at commits d689dcb (265 s), 95de8a5 (324 s), ebc8dd0 (480 s) and 2924c9e (526 s).
 
 Every target takes `LEVEL=rxe512` for the derivative and builds `rxe` without it.
 
