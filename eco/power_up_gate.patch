@@ -289,30 +289,44 @@ diff -ruN a/tb/powerup_tb.sv b/tb/powerup_tb.sv
 diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 --- a/tb/rxe_tb.sv
 +++ b/tb/rxe_tb.sv
-@@ -257,11 +257,11 @@
+@@ -243,6 +243,8 @@
+   bit s_in_ready;
+   bit s_rep_valid;
+   bit [63:0] s_rep_data;
++  bit word_waiting = 1'b0;
++  bit [63:0] waiting_data;
+ 
+   expected_word_t expected[$];
+   bit [63:0] replay_expected[$];
+@@ -257,11 +259,14 @@
    int last_accept_flow = 0;
    int beats_accepted = 0;
    int in_ready_low_run = 0;
 -  bit outputs_checked = 1'b0;
  
-   // core reset: the domain's reset acts on edges fall + 4 to rise + 11, and in_ready and rep_valid are low
-   // after edges fall + 3 to rise + 11
+-  // core reset: the domain's reset acts on edges fall + 4 to rise + 11, and in_ready and rep_valid are low
+-  // after edges fall + 3 to rise + 11
 -  // rst_n is low from power-up, so the first edge after its fall is edge 0, the one before the first negedge
++  // core reset: rst_n is low on edges fall + 1 to rise, the domain's reset acts on edges fall + 4 to rise + 11, and
++  // in_ready and rep_valid are low after edges fall to rise + 11
 +  // rst_n is low from power-up, so the first edge after its fall is edge 0, the one before the first negedge. The
-+  // pin holds both outputs low in the start-up reset from power-up on, before the synchronizer has passed it
++  // pin gates both outputs while it is low, and the reset register takes over on edge fall + 3, so a pulse that
++  // rises before then opens them with the core not reset. The minimum of four edges adds one for a fall too close
++  // to an edge for the synchronizer to see it
++  localparam int CORE_RESET_MIN_CYCLES = 4;
    int core_reset_cycles = 0;
    int core_fall_edge = -1;
    int core_rise_edge = -2;
-@@ -281,7 +281,7 @@
+@@ -281,7 +286,7 @@
    endfunction
  
    function automatic bit core_outputs_off_at(int edge_number);
 -    if (edge_number < core_fall_edge + 3)
-+    if (core_fall_edge >= 0 && edge_number < core_fall_edge + 3)
++    if (edge_number < core_fall_edge)
        return 1'b0;
      return core_rise_edge < core_fall_edge || edge_number <= core_rise_edge + 11;
    endfunction
-@@ -300,6 +300,8 @@
+@@ -300,6 +305,8 @@
  
    task automatic drive_core();
      beat_t filler;
@@ -321,7 +335,7 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      if (core_reset_cycles > 0) begin
        if (rst_n === 1'b1) begin
          core_fall_edge = core_edge;
-@@ -373,18 +375,14 @@
+@@ -373,17 +380,23 @@
      s_rep_valid = (rep_valid === 1'b1);
      s_rep_data = rep_data;
  
@@ -336,31 +350,61 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 -      if (core_outputs_off_at(core_edge) && (in_ready !== 1'b0 || rep_valid !== 1'b0))
 -        rxe_log::fail($sformatf("in_ready %b rep_valid %b after edge %0d, in the core reset from edge %0d",
 -                                in_ready, rep_valid, core_edge, core_fall_edge + 3));
--    end
 +    if (in_ready !== 1'b0 && in_ready !== 1'b1)
 +      rxe_log::fail("in_ready is unknown");
 +    if (rep_valid !== 1'b0 && rep_valid !== 1'b1)
 +      rxe_log::fail("rep_valid is unknown");
 +    if (core_outputs_off_at(core_edge) && (in_ready !== 1'b0 || rep_valid !== 1'b0))
-+      rxe_log::fail($sformatf("in_ready %b rep_valid %b after edge %0d, in the %s", in_ready, rep_valid, core_edge,
-+                              core_fall_edge >= 0 ? $sformatf("core reset from edge %0d", core_fall_edge + 3)
-+                                                  : "start-up reset"));
++      rxe_log::fail($sformatf("in_ready %b rep_valid %b after edge %0d, %s", in_ready, rep_valid, core_edge,
++                              rst_n !== 1'b1 ? $sformatf("with rst_n low from edge %0d", core_fall_edge + 1)
++                                             : $sformatf("before the core domain leaves reset on edge %0d",
++                                                         core_rise_edge + 11)));
++
++    // a word offered and not taken before the fall is withdrawn with it
++    if (word_waiting && core_edge == core_fall_edge && core_fall_edge >= 0) begin
++      if (rep_valid !== 1'b0)
++        rxe_log::fail($sformatf("report word %h, not taken on edge %0d, is still offered after the fall of rst_n",
++                                waiting_data, core_edge));
++      else
++        cover_hit("report word withdrawn at the fall of rst_n");
+     end
  
      // ft_out after edge e holds what was sampled on edge e-1
-     if (core_edge >= 3) begin
-@@ -532,7 +530,7 @@
+@@ -532,7 +545,15 @@
      if (!rep_ready)
        last_rep_low_edge = core_edge;
  
 -    if (outputs_checked && rep_ready && s_rep_valid && !core_outputs_off_at(core_edge - 1))
++    // no transfer at an edge with rst_n low
++    if (rst_n !== 1'b1 && rep_ready && s_rep_valid)
++      rxe_log::fail($sformatf("report word %h taken on edge %0d with rst_n low", s_rep_data, core_edge));
++    if (rst_n !== 1'b1 && offering && s_in_ready)
++      rxe_log::fail($sformatf("beat accepted on edge %0d with rst_n low", core_edge));
++    word_waiting = s_rep_valid && !rep_ready;
++    waiting_data = s_rep_data;
++
 +    if (rep_ready && s_rep_valid && !core_outputs_off_at(core_edge - 1))
        accept_word(core_edge);
  
      if (measure_rate && offering && !core_in_reset_at(core_edge - 1) && core_edge > core_fall_edge + 2) begin
-@@ -555,6 +553,16 @@
+@@ -555,6 +576,30 @@
        core_reset_flush();
    endtask
  
++  // minimum low time of rst_n, counted on the pin
++  int rst_n_low_edges = 0;
++
++  always @(posedge clk)
++    if (rst_n !== 1'b1)
++      rst_n_low_edges++;
++
++  always @(posedge rst_n) begin
++    if (rst_n_low_edges < CORE_RESET_MIN_CYCLES)
++      rxe_log::fail($sformatf("bench: rst_n rose after %0d clk edges low, fewer than %0d", rst_n_low_edges,
++                              CORE_RESET_MIN_CYCLES));
++    rst_n_low_edges = 0;
++  end
++
 +  // edge 0 takes the outputs of the power-up state, before the loop below first samples them
 +  initial begin
 +    #0.1;
@@ -374,6 +418,55 @@ diff -ruN a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    initial begin
      for (int i = 0; i < 8; i++) begin
        ft_history_valid[i] = 1'b0;
+@@ -2736,7 +2781,9 @@
+       wait_drain();
+       check_counters();
+ 
+-      // review case 6: a short core reset while a core access waits
++      // review case 6: a short core reset while a core access waits, and the report word that back-pressure holds
++      // at the fall is withdrawn
++      cover_declare("report word withdrawn at the fall of rst_n");
+       for (int j = 0; j < 600; j++)
+         push_beat(one_lane("Z", j % 4), 4'hF, 3, j == 0, j == 599);
+       stall_ingress();
+@@ -2747,7 +2794,7 @@
+         @(ahb_tick);
+       if (read_op.done)
+         rxe_log::fail("a read behind a held write did not wait");
+-      core_reset_cycles = 2;
++      core_reset_cycles = CORE_RESET_MIN_CYCLES;
+       limit = 0;
+       while (!read_op.done && limit < 300) begin
+         @(ahb_tick);
+@@ -2787,8 +2834,8 @@
+       check_counters();
+     endtask
+ 
+-    // a two-cycle core reset from 0 to 8 hclk cycles after a core read is sampled, so that some reset finds its
+-    // request raised, and eight core reads queued behind it
++    // a core reset of the shortest legal length from 0 to 8 hclk cycles after a core read is sampled, so that some
++    // reset finds its request raised, and eight core reads queued behind it
+     static task reset_raised_request();
+       ahb_op first;
+       ahb_op next [8];
+@@ -2804,7 +2851,7 @@
+           @(ahb_tick);
+         repeat (delay)
+           @(ahb_tick);
+-        core_reset_cycles = 2;
++        core_reset_cycles = CORE_RESET_MIN_CYCLES;
+         ahb_wait(next[7]);
+       end
+       wait_core_ready();
+@@ -3662,7 +3709,7 @@
+           end
+           12: begin
+             wait_cycles(random_stimulus.below(200));
+-            core_reset_cycles = random_stimulus.range(2, 30);
++            core_reset_cycles = random_stimulus.range(CORE_RESET_MIN_CYCLES, 30);
+             wait_cycles(2);
+             wait_core_ready();
+             load_plan();
 diff -ruN a/tb/rxe_tb_pkg.sv b/tb/rxe_tb_pkg.sv
 --- a/tb/rxe_tb_pkg.sv
 +++ b/tb/rxe_tb_pkg.sv
