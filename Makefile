@@ -7,9 +7,13 @@ THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-# the level to build: rxe, or its derivative rxe512 at 512 states
+# the level to build: rxe, or its derivative rxe512 at 512 states, or either with the change in metal alone of
+# release 1.6 (rxe_metal, rxe512_metal)
 LEVEL ?= rxe
+BASE_LEVEL := $(patsubst %_metal,%,$(LEVEL))
+METAL_LEVEL := $(filter %_metal,$(LEVEL))
 DESIGN_JSON := $(if $(filter rxe,$(LEVEL)),design.json,designs/$(LEVEL).json)
+BASE_DESIGN_JSON := $(if $(filter rxe,$(BASE_LEVEL)),design.json,designs/$(BASE_LEVEL).json)
 design_field = $(shell $(PYTHON) scripts/design.py $(1) $(DESIGN_JSON))
 TOP := $(call design_field,top)
 BUILD := build/$(LEVEL)
@@ -56,6 +60,9 @@ SDC_SHIFT := constraints/rxe_shift.sdc
 # layout stages in order, each reading the database of the one before
 STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place cts global_route detail_route eco eco_close fill
 FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES)) flow/picture.tcl flow/metal_%.tcl,$(wildcard flow/*.tcl))
+# the routed database with the extraction that the checks read: the last repair of a base level, or the change in
+# metal alone, whose final database is timed on its own extraction
+ROUTED := $(if $(METAL_LEVEL),fill,eco_close)
 EQ_STAGE ?= detail_place
 EARLY_STAGE ?= detail_place
 
@@ -131,6 +138,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb
 endef
 
+ifeq ($(METAL_LEVEL),)
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v flow/pins/$(LEVEL).csv))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn.odb))
@@ -144,6 +152,7 @@ $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb))
 $(eval $(call layout_stage,eco_close,$(BUILD)/eco.odb flow/eco.tcl))
 $(eval $(call layout_stage,fill,$(BUILD)/eco_close.odb))
+endif
 $(BUILD)/gds.stamp: $(BUILD)/fill.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/merge_gds.py $(BUILD)/fill.def
 
@@ -204,8 +213,9 @@ rtl-equivalence:
 # the power-up gate (eco/power_up_gate.patch), applied to a copy of the rtl and bench
 PATCH := eco/power_up_gate.patch
 PATCHED := build/patched
-PATCHED_RTL := $(patsubst %,$(PATCHED)/%,$(RTL))
-PATCHED_BUILD := $(PATCHED)/$(LEVEL)
+BASE_RTL := $(shell $(PYTHON) scripts/design.py files $(BASE_DESIGN_JSON))
+PATCHED_RTL := $(patsubst %,$(PATCHED)/%,$(BASE_RTL))
+PATCHED_BUILD := $(PATCHED)/$(BASE_LEVEL)
 .PHONY: patched-sources patched-synth
 $(PATCHED)/applied.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ rtl tb $(PATCH)
@@ -220,7 +230,7 @@ $(PATCHED)/applied: $(PATCHED)/applied.stamp
 patched-sources: $(PATCHED)/applied
 
 $(PATCHED_BUILD)/synth.stamp: $(PATCHED)/applied FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(PATCHED_RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
+	@$(PYTHON) scripts/stamp.py $@ $(PATCHED_RTL) $(BASE_DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
 		$(SYNTH_LIBERTY) $(SYNTH_LEF) --value "$(SYNTH_VERSION)"
 
 $(PATCHED_BUILD)/synth.v: $(PATCHED_BUILD)/synth.stamp
@@ -233,7 +243,7 @@ patched-synth: $(PATCHED_BUILD)/synth.v
 
 # power-up with rst_n low before the first clk edge, from a start state with the core reset register clear and
 # both outputs' registers set: the patched rtl passes, while the released rtl and its layouts fail (run r42)
-POWERUP_NETLIST ?= $(BUILD)/synth.v
+POWERUP_NETLIST ?= $(if $(METAL_LEVEL),$(BUILD)/$(LEVEL).v,$(BUILD)/synth.v)
 POWERUP_CORE := $(if $(filter rxe512_top,$(TOP)),--define RXE_CORE=dut.rxe)
 POWERUP_BENCH := $(PATCHED)/tb/powerup_tb.sv
 .PHONY: powerup powerup-released powerup-netlist
@@ -243,39 +253,90 @@ powerup: $(PATCHED)/applied
 
 powerup-released: $(PATCHED)/applied
 	$(PYTHON) scripts/powerup_check.py --simulator "$(SIM_RUN)" --work $(BUILD)/powerup --define RXE_DUT=$(TOP) \
-		$(POWERUP_CORE) --files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(POWERUP_BENCH)"
+		$(POWERUP_CORE) --files "$(MACRO_MODELS) $(CELL_MODELS) $(BASE_RTL) $(POWERUP_BENCH)"
 
 powerup-netlist: $(PATCHED)/applied
 	$(PYTHON) scripts/powerup_check.py --simulator "$(SIM_RUN)" --work $(dir $(POWERUP_NETLIST))powerup_netlist \
 		--define RXE_DUT=$(TOP) --files "$(MACRO_MODELS) tb/scan_clock_gates.sv $(POWERUP_BENCH)" \
 		--netlist $(POWERUP_NETLIST) --liberty "$(call slow_cells,LVT RVT SLVT)" --liberty-reader "$(LIBERTY_READER)"
 
-# the gate in metal alone on the final layout, outside ci: the edit onto spare cells and the revision's tie
-# cells, routing of the touched nets with every other net held, the splice into the edited layout, and its
-# timing (run r42)
-METAL := build/$(LEVEL)_metal
-.PHONY: metal-trial
-metal-trial: $(BUILD)/fill.odb
-	@mkdir -p $(METAL)/logs
-	RXE_BUILD=$(METAL) RXE_THREADS=$(THREADS) RXE_METAL_START=$(BUILD)/fill.odb \
-		$(PNR) flow/metal_edit.tcl > $(METAL)/logs/metal_edit.log 2>&1 || { tail -20 $(METAL)/logs/metal_edit.log; exit 1; }
-	RXE_BUILD=$(METAL) RXE_THREADS=$(THREADS) \
-		$(PNR) flow/metal_route.tcl > $(METAL)/logs/metal_route.log 2>&1 || { tail -20 $(METAL)/logs/metal_route.log; exit 1; }
-	$(PYTHON) scripts/splice_def.py $(METAL)/metal_edit.def $(METAL)/metal_route.def $(METAL)/metal_touched.txt \
-		$(METAL)/metal_spliced.def
-	RXE_BUILD=$(METAL) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
-		$(PNR) flow/metal_finish.tcl > $(METAL)/logs/metal_finish.log 2>&1 || { tail -20 $(METAL)/logs/metal_finish.log; exit 1; }
-	@grep -h "^metal edit\|^metal route" $(METAL)/logs/metal_edit.log $(METAL)/logs/metal_route.log
-	@grep "^metal" $(METAL)/logs/metal_finish.log | grep -v ": none$$"
+# release 1.6, the power-up gate in metal alone on the final layouts of release 1.5 (levels rxe_metal and
+# rxe512_metal, outside ci). The base levels no longer lay out as 1.5 did, since the corrected input delay of rst_n
+# changes the order of the repair after the clock tree, so the start is rebuilt from the files of the release
+# commit, and its digest must equal the committed one
+RELEASE_15 := 8801d13
+RELEASE_15_DIR := build/release15
+START := $(RELEASE_15_DIR)/build/$(BASE_LEVEL)
+.PHONY: release15-layout metal-equivalence
 
-# the trial's netlist against the patched rtl, scan held off
-.PHONY: metal-equivalence
-metal-equivalence: $(PATCHED_BUILD)/synth.v
-	RXE_BUILD=$(METAL) RXE_STAGE=fill RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
-		$(PNR) scripts/write_netlist.tcl > $(METAL)/logs/netlist.log 2>&1 || { tail -20 $(METAL)/logs/netlist.log; exit 1; }
-	RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) $(EQUIV) $(METAL)/equivalence $(METAL)/fill.v $(PATCHED_BUILD)/synth_stages \
-		"$(LAYOUT_LIBERTY)" "$(PATCHED_RTL)" > $(METAL)/logs/equivalence.log 2>&1 || { tail -20 $(METAL)/logs/equivalence.log; exit 1; }
-	@tail -1 $(METAL)/logs/equivalence.log
+$(RELEASE_15_DIR)/source.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --value "$(RELEASE_15)"
+
+$(RELEASE_15_DIR)/source: $(RELEASE_15_DIR)/source.stamp
+	rm -rf $(RELEASE_15_DIR)/tree
+	mkdir -p $(RELEASE_15_DIR)/tree $(RELEASE_15_DIR)/build
+	git archive $(RELEASE_15) | tar -x -C $(RELEASE_15_DIR)/tree
+	ln -s ../build $(RELEASE_15_DIR)/tree/build
+	@touch $@
+
+# the release's own makefile and stamps decide what to redo
+release15-layout: $(RELEASE_15_DIR)/source
+	$(MAKE) -C $(RELEASE_15_DIR)/tree LEVEL=$(BASE_LEVEL) THREADS=8 FLOW_HOME=$(FLOW_HOME) build/$(BASE_LEVEL)/fill.odb
+	sha256sum < $(START)/fill.def | cut -d " " -f 1 > $(START)/fill.def.sha256
+
+ifneq ($(METAL_LEVEL),)
+$(START)/fill.odb $(START)/fill.def.sha256 $(START)/scan_chains.txt: release15-layout
+
+# the edit onto spare cells and the revision's tie cells
+$(BUILD)/metal_edit.stamp: $(START)/fill.def.sha256 FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/metal_edit.tcl $(FLOW_SHARED) tools/tools.mk $(START)/fill.def.sha256 \
+		--value "$(PNR_VERSION) threads $(THREADS)"
+
+$(BUILD)/metal_edit.def: $(BUILD)/metal_edit.stamp
+	@mkdir -p $(LOGS)
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_METAL_START=$(START)/fill.odb \
+		$(PNR) flow/metal_edit.tcl > $(LOGS)/metal_edit.log 2>&1 || { tail -20 $(LOGS)/metal_edit.log; rm -f $@; exit 1; }
+	@grep -h "^metal edit" $(LOGS)/metal_edit.log
+
+# the touched nets, routed with every other net held, and spliced into the edited layout; each step's stamp holds the
+# stamp of the step before, whose output changes only with it
+$(BUILD)/metal_route.stamp: $(BUILD)/metal_edit.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/metal_route.tcl $(FLOW_SHARED) tools/tools.mk $(BUILD)/metal_edit.stamp \
+		--value "$(PNR_VERSION) threads $(THREADS)"
+
+$(BUILD)/metal_route.def: $(BUILD)/metal_route.stamp
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) \
+		$(PNR) flow/metal_route.tcl > $(LOGS)/metal_route.log 2>&1 || { tail -20 $(LOGS)/metal_route.log; rm -f $@; exit 1; }
+	@grep -h "^metal route" $(LOGS)/metal_route.log
+
+$(BUILD)/metal_spliced.stamp: $(BUILD)/metal_route.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/splice_def.py $(BUILD)/metal_route.stamp
+
+$(BUILD)/metal_spliced.def: $(BUILD)/metal_spliced.stamp
+	$(PYTHON) scripts/splice_def.py $(BUILD)/metal_edit.def $(BUILD)/metal_route.def $(BUILD)/metal_touched.txt $@
+
+# checks, extraction and the timing of the paths through the change
+$(BUILD)/fill.stamp: $(BUILD)/metal_spliced.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/metal_finish.tcl flow/extract.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk \
+		$(BUILD)/metal_spliced.stamp --value "$(PNR_VERSION) threads $(THREADS)"
+
+$(BUILD)/fill.odb: $(BUILD)/fill.stamp
+	RXE_BUILD=$(BUILD) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
+		$(PNR) flow/metal_finish.tcl > $(LOGS)/metal_finish.log 2>&1 || { tail -20 $(LOGS)/metal_finish.log; rm -f $@; exit 1; }
+	@grep "^metal" $(LOGS)/metal_finish.log | grep -v ": none$$"
+
+$(BUILD)/fill.def: $(BUILD)/fill.odb
+$(BUILD)/scan_chains.txt: $(START)/scan_chains.txt
+	cp $< $@
+endif
+
+# the change's netlist against the patched rtl, scan held off
+metal-equivalence: $(PATCHED_BUILD)/synth.v $(BUILD)/fill.odb
+	RXE_BUILD=$(BUILD) RXE_STAGE=fill RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) \
+		$(PNR) scripts/write_netlist.tcl > $(LOGS)/netlist.log 2>&1 || { tail -20 $(LOGS)/netlist.log; exit 1; }
+	RXE_TOP=$(TOP) RXE_THREADS=$(OWN_THREADS) $(EQUIV) $(BUILD)/equivalence $(BUILD)/fill.v $(PATCHED_BUILD)/synth_stages \
+		"$(LAYOUT_LIBERTY)" "$(PATCHED_RTL)" > $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
+	@tail -1 $(LOGS)/equivalence.log
 
 # sign-off
 signoff-ci:
@@ -285,15 +346,17 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
 
 SIGNOFF_ARGS ?=
-signoff: gds view-files
+signoff: gds view-files $(if $(METAL_LEVEL),$(PATCHED_BUILD)/synth.v $(START)/fill.def.sha256)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
-# both levels in turn, each from synthesis to its own checks
+# every level in turn, each from synthesis or its start layout to its own checks
 .PHONY: signoff-all
 signoff-all:
 	$(MAKE) LEVEL=rxe signoff
 	$(MAKE) LEVEL=rxe512 signoff
+	$(MAKE) LEVEL=rxe_metal signoff
+	$(MAKE) LEVEL=rxe512_metal signoff
 
 # continuous integration
 # the bench build of sign-off and the layout checks share no files, so they run side by side
@@ -308,8 +371,17 @@ ci-derivative:
 	signoff run signoff/rxe512.toml --early build/rxe512/synth.v
 	$(MAKE) LEVEL=rxe512 signoff-ci
 
+# the levels of release 1.6: the patched bench, and the early checks on the patched synthesis
+.PHONY: ci-metal
+ci-metal:
+	@for level in rxe rxe512; do \
+		$(MAKE) LEVEL=$${level}_metal patched-synth || exit 1; \
+		signoff run signoff/$${level}_metal.toml --only lock,design,bench --out build/signoff/ci-$${level}_metal || exit 1; \
+		signoff run signoff/$${level}_metal.toml --early build/patched/$$level/synth.v || exit 1; \
+	done
+
 test: tools
-	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative
+	$(MAKE) -j 4 --output-sync=target signoff-ci ci-layout ci-derivative ci-metal
 	$(MAKE) LEVEL=rxe bench-extra
 	$(MAKE) LEVEL=rxe powerup
 	$(MAKE) LEVEL=rxe512 powerup
@@ -331,13 +403,14 @@ SLVT_LIMIT_PCT := 32
 REPORT_LATENCY_MAX := 11
 FEEDTHROUGH_LATENCY := 2
 LAYOUT_LEF := $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-MACRO_MODELS := $(filter tb/models/fakeram%,$(BENCH_FILES))
-CELL_MODELS := $(filter tb/models/ICG% tb/models/TIE%,$(BENCH_FILES))
+BASE_BENCH_FILES := $(shell $(PYTHON) scripts/design.py bench_files $(BASE_DESIGN_JSON))
+MACRO_MODELS := $(filter tb/models/fakeram%,$(BASE_BENCH_FILES))
+CELL_MODELS := $(filter tb/models/ICG% tb/models/TIE%,$(BASE_BENCH_FILES))
 OWN_CHECKS := $(if $(filter rxe,$(LEVEL)),rtl-equivalence) scan-shift xprop vt-share layout-figures bench-latency views \
-	hold-margin abstract-trial
+	hold-margin abstract-trial $(if $(METAL_LEVEL),powerup-netlist cell-changes)
 .PHONY: own-checks $(OWN_CHECKS)
 
-scan-shift:
+scan-shift: $(if $(METAL_LEVEL),$(BUILD)/scan_chains.txt)
 	$(PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
 		--liberty "$(call slow_cells,LVT RVT SLVT)" --models "$(MACRO_MODELS) tb/scan_clock_gates.sv" \
 		--simulator "$(SIM_BUILD)" --liberty-reader "$(LIBERTY_READER)" --work $(OWN)/scan_shift --jobs $(OWN_THREADS) \
@@ -345,7 +418,12 @@ scan-shift:
 
 xprop:
 	$(PYTHON) scripts/xprop_check.py --simulator "$(SIM_RUN)" --work $(OWN)/xprop --define RXE_DUT=$(TOP) \
-		--files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) tb/xprop_tb.sv"
+		--files "$(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(if $(METAL_LEVEL),$(PATCHED)/)tb/xprop_tb.sv"
+
+# a change in metal alone against its start layout, cell by cell: names, sizes, places and orientations. It stands in
+# for sign-off's counts of added and removed cells, which take a cell with no pin connected for an absent one
+cell-changes:
+	$(PYTHON) scripts/cell_changes.py $(START)/fill.def $(BUILD)/fill.def
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(OWN_NETLIST) --slvt-limit-pct $(SLVT_LIMIT_PCT)
@@ -373,14 +451,14 @@ own-checks:
 # scan-input hold paths of the final layout at the fast corner, by how each chain link shares its clock
 scan-hold-paths:
 	@test -f $(BUILD)/fill.odb || { echo "no final layout: run make gds first"; exit 1; }
-	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/eco_close.spef \
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_SDC=$(SDC_FUNC) RXE_STAGE=fill RXE_SPEF=$(BUILD)/$(ROUTED).spef \
 		RXE_PATHS=$(BUILD)/scan_hold_paths.tsv $(PNR) scripts/scan_hold_paths.tcl > $(LOGS)/scan_hold_paths.log 2>&1
 	@grep -A 9 "^scan hold paths" $(LOGS)/scan_hold_paths.log
 
 # the final layout's hold buffers by the paths that they delay
 .PHONY: hold-buffers
-hold-buffers: $(BUILD)/eco_close.odb
-	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
+hold-buffers: $(BUILD)/$(ROUTED).odb
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=$(ROUTED) RXE_SDC=$(SDC_FUNC) RXE_TABLE=$(BUILD)/hold_buffers.tsv \
 		$(PNR) scripts/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
 	@grep "^hold buffers" $(LOGS)/hold_buffers.log
 
@@ -388,9 +466,9 @@ hold-buffers: $(BUILD)/eco_close.odb
 # address, the context bus and the feedthrough, and the track use of the routed wires in the bands, over the middle
 # pair of each group and over the pairs between groups
 .PHONY: risk-paths
-risk-paths: $(BUILD)/eco_close.odb $(BUILD)/fill.def
-	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=$(SDC_FUNC) \
-		RXE_SPEF=$(BUILD)/eco_close.spef $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths.log 2>&1 \
+risk-paths: $(BUILD)/$(ROUTED).odb $(BUILD)/fill.def
+	RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=$(ROUTED) RXE_SDC=$(SDC_FUNC) \
+		RXE_SPEF=$(BUILD)/$(ROUTED).spef $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths.log 2>&1 \
 		|| { tail -20 $(LOGS)/risk_paths.log; exit 1; }
 	@grep "^risk " $(LOGS)/risk_paths.log | grep -v "^risk box"
 	@for nets in "ft_|feedthrough" "context_sram.sram (rd_out|wd_in)"; do \
@@ -400,9 +478,9 @@ risk-paths: $(BUILD)/eco_close.odb $(BUILD)/fill.def
 
 # clock arrival at the port registers against the port reference, one corner a session
 .PHONY: port-clocks
-port-clocks: $(BUILD)/eco_close.odb
+port-clocks: $(BUILD)/$(ROUTED).odb
 	@for corner in $(VIEW_CORNERS); do \
-		RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/eco_close.spef \
+		RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=$(ROUTED) RXE_SDC=$(SDC_FUNC) RXE_SPEF=$(BUILD)/$(ROUTED).spef \
 			RXE_CORNER=$$corner $(PNR) scripts/port_clocks.tcl > $(LOGS)/port_clocks_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/port_clocks_$$corner.log; exit 1; }; \
 		grep "^port clocks" $(LOGS)/port_clocks_$$corner.log; \
@@ -415,14 +493,14 @@ HOLD_REPORT ?= build/signoff/$(LEVEL)
 HOLD_WORK := $(BUILD)/hold_margin
 HOLD_MARGIN_PS = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/common.tcl)
 .PHONY: hold-margin
-hold-margin: $(BUILD)/eco_close.odb $(BUILD)/$(LEVEL).spef
+hold-margin: $(BUILD)/$(ROUTED).odb $(BUILD)/$(LEVEL).spef
 	@mkdir -p $(HOLD_WORK)
 	@for mode in $(VIEW_MODES); do \
 		held=$$(test $$mode = func && echo RXE_SCAN_EN=0 || true); \
-		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=constraints/rxe_$$mode.sdc \
-			RXE_SPEF=$(BUILD)/eco_close.spef RXE_SLACKS=$(HOLD_WORK)/flow_$$mode.tsv \
+		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=$(ROUTED) RXE_SDC=constraints/rxe_$$mode.sdc \
+			RXE_SPEF=$(BUILD)/$(ROUTED).spef RXE_SLACKS=$(HOLD_WORK)/flow_$$mode.tsv \
 			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flow_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flow_$$mode.log; exit 1; }; \
-		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=eco_close RXE_SDC=constraints/rxe_$$mode.sdc \
+		env $$held RXE_BUILD=$(BUILD) RXE_LEVEL=$(LEVEL) RXE_TOP=$(TOP) RXE_THREADS=$(THREADS) RXE_STAGE=$(ROUTED) RXE_SDC=constraints/rxe_$$mode.sdc \
 			RXE_SPEF=$(BUILD)/$(LEVEL).spef RXE_CORNER=fast RXE_NO_DRIVERS=1 RXE_SLACKS=$(HOLD_WORK)/flat_$$mode.tsv \
 			$(PNR) scripts/hold_slacks.tcl > $(LOGS)/hold_flat_$$mode.log 2>&1 || { tail -20 $(LOGS)/hold_flat_$$mode.log; exit 1; }; \
 	done
@@ -528,7 +606,7 @@ view-files: $(VIEWS)
 # the die of each level, fixed with its outline
 VIEW_DIE_UM_rxe := 332.64x168.48
 VIEW_DIE_UM_rxe512 := 371.52x187.92
-VIEW_DIE_UM := $(VIEW_DIE_UM_$(LEVEL))
+VIEW_DIE_UM := $(VIEW_DIE_UM_$(BASE_LEVEL))
 # limits from the views of runs r15 (rxe) and r19 (rxe512), all 1,255 ports with arcs at both corners: at most
 # 0.4 ps optimistic and 1.5 ps pessimistic, with each output arc looked up at the outside load plus the pin's
 # own capacitance and with the inputs of a gate that share one net timed one at a time, as sign-off times them

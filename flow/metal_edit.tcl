@@ -75,6 +75,15 @@ proc driver_of {net} {
   return [lindex $drivers 0]
 }
 
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "metal edit: [$inst getName] has no output"
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]]
@@ -82,8 +91,7 @@ proc center {inst} {
 
 # a spare gate is free while its output is open
 set taken [dict create]
-proc nearest_spare {kind near} {
-  lassign [center $near] x y
+proc nearest_spare_to {kind x y} {
   set best ""
   set best_distance 0
   foreach inst [$::block getInsts] {
@@ -91,13 +99,7 @@ proc nearest_spare {kind near} {
     if {![regexp "^spare_\[a-z\]+_\[0-9\]+_${kind}_\[0-9\]+\$" $name] || [dict exists $::taken $name]} {
       continue
     }
-    set open 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set open 0
-      }
-    }
-    if {!$open} {
+    if {[[output_pin $inst] getNet] ne "NULL"} {
       continue
     }
     lassign [center $inst] spare_x spare_y
@@ -111,23 +113,14 @@ proc nearest_spare {kind near} {
     error "metal edit: no free spare $kind"
   }
   dict set ::taken [$best getName] 1
+  return [list $best $best_distance]
+}
+
+proc nearest_spare {kind near} {
+  lassign [nearest_spare_to $kind {*}[center $near]] best best_distance
   puts [format "metal edit: %s takes %s (%s) at %.1f um from %s" $kind [$best getName] \
           [[$best getMaster] getName] $best_distance [$near getName]]
   return $best
-}
-
-# a spare NAND2 of two nets and its spare inverter, both nearest a cell,
-# with the NAND2 on a new net and the inverter driving the given net
-proc spare_and {near first second name output} {
-  set nand [nearest_spare nand2 $near]
-  set inverter [nearest_spare inv $near]
-  set inverted [new_net ${name}_gated_n]
-  move_pin [find_pin $nand A] $first
-  move_pin [find_pin $nand B] $second
-  move_pin [find_pin $nand Y] $inverted
-  move_pin [find_pin $inverter A] $inverted
-  move_pin [find_pin $inverter Y] $output
-  return [list $nand $inverter $inverted]
 }
 
 # the logic gate behind an output port, through the port's buffers
@@ -148,83 +141,214 @@ proc port_logic {port} {
   error "metal edit: no logic gate behind port $port"
 }
 
-# output gated by an input pin: the logic gate's output goes to a spare
-# NAND2 with the pin, whose spare inverter then drives the gate's old net,
-# so that every load of the output, inside the block too, sees it gated
-proc gate_with_pin {port pin_port} {
-  set driver [port_logic $port]
-  set gate [$driver getInst]
-  set gated [$driver getNet]
-  set pin_net [[$::block findBTerm $pin_port] getNet]
-  set ungated [new_net ${port}_ungated]
-  move_pin $driver $ungated
-  lassign [spare_and $gate $ungated $pin_net $port $gated] nand inverter gated_n
-  puts "metal edit: $port = [$gate getName] and $pin_port, by [$nand getName] and [$inverter getName] onto net [$gated getName]"
+proc input_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
 
-  # repair may have merged the gate's term into an OR or NOR that reads
-  # both of its inputs; the NAND2's output is the complement of the gated
-  # term, so such a cell takes it in place of one of those inputs. Any other
-  # kind of cell on both inputs is an error, since its function is unknown.
+proc input_pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# the pin's new loads, in the order the change makes them
+set pin_loads {}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+# the core reset: the register behind the synchronizer and every net of its
+# buffer tree, each with its polarity (1 where it is high in reset)
+set reset_register [insts_named {^core_reset_sync\.reset\$}]
+if {[llength $reset_register] != 1} {
+  error "metal edit: [llength $reset_register] core reset registers"
+}
+set reset_polarity [dict create]
+set queue [list [list [[find_pin [lindex $reset_register 0] QN] getNet] 0]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue item]
+  lassign $item net polarity
+  dict set reset_polarity [$net getName] $polarity
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_repeater $inst]} {
+      continue
+    }
+    set output [[output_pin $inst] getNet]
+    if {$output ne "NULL" && ![dict exists $reset_polarity [$output getName]]} {
+      lappend queue [list $output [expr {[is_inverter $inst] ? !$polarity : $polarity}]]
+    }
+  }
+}
+puts "metal edit: the core reset tree has [dict size $reset_polarity] nets"
+
+# an output port's gate is a NOR2 of the core reset and the term that the
+# reset closes, low while the port may be open. The change closes the term
+# with rst_n too: a spare inverter and a spare NAND2 of its output and the
+# pin drive the NOR2's term input, so that the port and every load of the
+# NOR2 inside the block see the gated term, with no gate added behind the
+# NOR2 or on the later core reset
+proc gate_term_with_pin {port pin_port} {
+  set gate [[port_logic $port] getInst]
   if {![string match NOR2* [[$gate getMaster] getName]]} {
     error "metal edit: the gate behind $port is [[$gate getMaster] getName], not a NOR2"
   }
-  set inputs [lmap pin {A B} {[find_pin $gate $pin] getNet}]
-  set readers [dict create]
-  foreach iterm [[lindex $inputs 0] getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ne $gate && ![$iterm isOutputSignal]} {
-      dict set readers [$inst getName] $inst
+  set reset_pins {}
+  set term_pins {}
+  foreach iterm [input_pins $gate] {
+    set name [[$iterm getNet] getName]
+    if {[dict exists $::reset_polarity $name] && [dict get $::reset_polarity $name]} {
+      lappend reset_pins $iterm
+    } else {
+      lappend term_pins $iterm
     }
   }
-  dict for {name inst} $readers {
-    set second ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq [lindex $inputs 1] && [$iterm isInputSignal]} {
-        set second $iterm
-      }
-    }
-    if {$second eq ""} {
+  if {[llength $reset_pins] != 1 || [llength $term_pins] != 1} {
+    error "metal edit: the gate behind $port has no single input on the core reset"
+  }
+  set term_pin [lindex $term_pins 0]
+  set term_net [$term_pin getNet]
+
+  set nand [nearest_spare nand2 $gate]
+  set inverter [nearest_spare inv $nand]
+  set term_high [new_net ${port}_term]
+  set closed [new_net ${port}_term_or_reset_pin]
+  move_pin [find_pin $inverter A] $term_net
+  move_pin [find_pin $inverter Y] $term_high
+  move_pin [find_pin $nand A] $term_high
+  move_pin [find_pin $nand B] [[$::block findBTerm $pin_port] getNet]
+  lappend ::pin_loads [find_pin $nand B]
+  move_pin [find_pin $nand Y] $closed
+  move_pin $term_pin $closed
+  puts "metal edit: $port = [$gate getName] of the core reset and [$term_net getName] or not $pin_port,\
+        by [$inverter getName] and [$nand getName]"
+
+  # repair may have merged the port's term into an OR or NOR that reads
+  # the term and the core reset, and such a cell takes the gated term. Any
+  # other cell that reads both is an error, since its function is unknown.
+  foreach iterm [input_pins_of $term_net] {
+    set inst [$iterm getInst]
+    if {$inst eq $gate || $inst eq $inverter} {
       continue
     }
-    if {![regexp {^N?OR[0-9]x} [[$inst getMaster] getName]]} {
-      error "metal edit: $name ([[$inst getMaster] getName]) reads both inputs of the gate behind $port"
+    set reset_reads {}
+    foreach other [input_pins $inst] {
+      set name [[$other getNet] getName]
+      if {[dict exists $::reset_polarity $name]} {
+        lappend reset_reads [dict get $::reset_polarity $name]
+      }
     }
-    move_pin $second $gated_n
-    puts "metal edit: $name ([[$inst getMaster] getName]) reads the gated term of $port"
+    if {[llength $reset_reads] == 0} {
+      continue
+    }
+    if {![regexp {^N?OR[0-9]x} [[$inst getMaster] getName]] || 0 in $reset_reads} {
+      error "metal edit: [$inst getName] ([[$inst getMaster] getName]) reads the term of $port and the core reset"
+    }
+    move_pin $iterm $closed
+    puts "metal edit: [$inst getName] ([[$inst getMaster] getName]) reads the gated term of $port"
   }
 }
 
-# input gated by another input pin: the port's loads move behind a spare
-# NAND2 with the pin and its spare inverter, as if the port were low while
-# the pin is low
+# an input port gated by another input pin: a spare NAND2 of both and its
+# spare inverter stand where the port's hold buffers stood, since the two
+# gates delay the port's paths at least as much, and the buffers are left
+# with no load
 proc gate_input_with_pin {port pin_port} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "metal edit: no net on port $port"
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
+  set port_net [$bterm getNet]
+  set net $port_net
+  set bypassed {}
+  while {[llength [input_pins_of $net]] == 1} {
+    set inst [[lindex [input_pins_of $net] 0] getInst]
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      break
+    }
+    lappend bypassed $inst
+    set net [[output_pin $inst] getNet]
+  }
+  set loads [input_pins_of $net]
   if {[llength $loads] == 0} {
     error "metal edit: port $port has no loads"
   }
   set near [[lindex $loads 0] getInst]
-  set pin_net [[$::block findBTerm $pin_port] getNet]
-  set gated [new_net ${port}_gated]
-  foreach load $loads {
-    move_pin $load $gated
+  set nand [nearest_spare nand2 $near]
+  set inverter [nearest_spare inv $nand]
+  set inverted [new_net ${port}_gated_n]
+  move_pin [find_pin $nand A] $port_net
+  move_pin [find_pin $nand B] [[$::block findBTerm $pin_port] getNet]
+  lappend ::pin_loads [find_pin $nand B]
+  move_pin [find_pin $nand Y] $inverted
+  move_pin [find_pin $inverter A] $inverted
+  if {[llength $bypassed] > 0} {
+    move_pin [output_pin [lindex $bypassed end]] NULL
+    move_pin [find_pin $inverter Y] $net
+  } else {
+    set gated [new_net ${port}_gated]
+    foreach load $loads {
+      move_pin $load $gated
+    }
+    move_pin [find_pin $inverter Y] $gated
   }
-  lassign [spare_and $near $net $pin_net $port $gated] nand inverter
-  puts "metal edit: $port gated by $pin_port for [llength $loads] loads, by [$nand getName] and [$inverter getName]"
+  puts "metal edit: $port gated by $pin_port for [llength $loads] loads, by [$nand getName] and [$inverter getName],\
+        in place of [llength $bypassed] hold buffers [lmap inst $bypassed {$inst getName}]"
 }
 
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# the change's loads of the pin far from it go behind the spare buffer
+# nearest the midpoint of the pin and those loads, since the pin's driver
+# alone leaves too slow an edge at the far end of so long a net
+proc split_far_loads {pin_port kind reach} {
+  set bterm [$::block findBTerm $pin_port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $::pin_loads {
+    lassign [center [$iterm getInst]] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
   }
-  error "metal edit: [$inst getName] has no output"
+  if {[llength $far] == 0} {
+    error "metal edit: no new load of $pin_port lies beyond $reach um"
+  }
+  set mid_x [expr {($pin_x + $sum_x / [llength $far]) / 2.0}]
+  set mid_y [expr {($pin_y + $sum_y / [llength $far]) / 2.0}]
+
+  lassign [nearest_spare_to $kind $mid_x $mid_y] best best_length
+  set branch [new_net ${pin_port}_far]
+  move_pin [find_pin $best A] $net
+  move_pin [output_pin $best] $branch
+  foreach iterm $far {
+    move_pin $iterm $branch
+  }
+  touch $net
+  puts [format "metal edit: %s drives %d loads beyond %.0f um through %s, %.1f um from their midpoint with the pin" \
+          $pin_port [llength $far] $reach [$best getName] $best_length]
 }
+
 
 # a revision bit moves from its tie cell to the partner of the other kind
 proc move_revision_bit {bit} {
@@ -252,9 +376,10 @@ proc move_revision_bit {bit} {
 # reset register holds its power-up value until the synchronizer has passed
 # the pin, and the report queue held as if rep_ready were low, so that no
 # word leaves it unseen; and the revision 0x03 to 0x04
-gate_with_pin in_ready rst_n
-gate_with_pin rep_valid rst_n
+gate_term_with_pin in_ready rst_n
+gate_term_with_pin rep_valid rst_n
 gate_input_with_pin rep_ready rst_n
+split_far_loads rst_n bufx4 100.0
 set revision_before 0x03
 set revision_after 0x04
 for {set bit 0} {$bit < 8} {incr bit} {

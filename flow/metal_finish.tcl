@@ -45,9 +45,15 @@ foreach name $touched {
     }
   }
 }
-report_checks -path_delay max -through [get_nets in_ready_ungated] -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay max -through [get_nets rep_valid_ungated] -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay max -through [get_nets rep_ready_gated] -format full_clock_expanded -fields {slew cap fanout}
+
+# the pin's paths, the registers' paths to the gated ports, and the gated
+# input at both corners
 report_checks -path_delay max -from [get_ports rst_n] -to [get_ports {in_ready rep_valid}] -fields {slew cap fanout}
+foreach port {in_ready rep_valid} {
+  report_checks -path_delay max -from [all_registers -clock_pins] -to [get_ports $port] -format full_clock_expanded \
+    -fields {slew cap fanout}
+}
+report_checks -path_delay max -from [get_ports rep_ready] -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -from [get_ports rep_ready] -corner fast -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
