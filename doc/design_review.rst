@@ -108,7 +108,7 @@ At ``rxe`` and ``rxe512`` these rows, and rows S1 to S5, are covered by the benc
    * - 6
      - ``rst_n`` is low for one ``clk`` edge while an AHB core access waits. The request is not executed, no acknowledge comes, and the 1 ns reset status pulse can fall between two ``hclk`` samples, so ``hreadyout`` stays low until ``hresetn``.
      - medium
-     - Each reset must be low for at least two cycles of its clock, the core domain stays in reset for eight ``clk`` cycles after its synchronized reset is released, and a sticky flag in the ``hclk`` domain records every core reset event and ends a waiting core access with ERROR.
+     - Each reset must be low for at least two cycles of its clock (``rst_n`` four ``clk`` cycles from release 1.6, so that it rises only after the core reset register is set), the core domain stays in reset for eight ``clk`` cycles after its synchronized reset is released, and a sticky flag in the ``hclk`` domain records every core reset event and ends a waiting core access with ERROR.
      - ``+test=corereset``
      - passes
    * - D1

@@ -7,8 +7,12 @@ It runs its datapath on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at
 What is seen at the ports and registers is specified in "Marbachi-RXE interface", and the floorplan and clock structure are derived in "Marbachi-RXE design plan".
 
 Release 1.5 lays out both levels afresh from RTL that carries the per-flow clear of release 1.4 (``FLOW_CLEAR``), the hold of a transfer in the reset tail of the AHB-Lite port and a revision in ``ID``, and it adds spare cells.
-Each level keeps the outline, macro placement, power grid, pin positions and clock structure of its release 1.3 layout (section Replacing release 1.3 or 1.4).
+Each level keeps the outline, macro placement, power grid, pin positions and clock structure of its release 1.3 layout (section Replacing an earlier release).
 The layout figures below are those of the release 1.3 layouts, from the runs named with them, except where a section gives those of release 1.5 (runs r36 to r40).
+
+Release 1.6 changes the final layouts of release 1.5 in metal alone, as the levels ``rxe_metal`` and ``rxe512_metal``.
+Spare gates hold ``in_ready`` and ``rep_valid`` low while ``rst_n`` is low, and the revision in ``ID`` becomes 0x04.
+No cell is added, removed, resized or moved, so each level keeps the outline, placement, pins and clock tree of its 1.5 layout.
 
 Figures marked run r15 come from the final layout of run r15, which the layout flow of commit 2091958 built from the RTL of commit c7b04c3, as the run record "r15 layout of the RTL frozen at c7b04c3" describes.
 Sign-off figures come from run r16, the whole sign-off of the r15 layout, and are marked so.
@@ -452,7 +456,7 @@ It therefore passes every beat while ``clk`` runs, through a core reset too, and
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asynchronous at the pins and enter their domains through two-flop synchronizers, so the top may assert and release them at any time.
+``rst_n`` and ``hresetn`` are asynchronous at the pins and enter their domains through two-flop synchronizers, so the top may assert and release them at any time, within the minimum low times of the table below.
 A domain's clock must run while its reset is low, because the registers behind it reset synchronously.
 Each reset can be applied alone.
 At power-up ``hclk`` must run with ``hresetn`` low for at least four cycles before ``rst_n`` rises, so that a core request raised by the random power-up state of the ``hclk`` side is cleared while the core domain is still in reset.
@@ -475,7 +479,7 @@ A top keeps the bounded delay on ``hresetn`` that it had for releases 1.3 and 1.
      - domain in reset
      - first access after the reset ends
    * - ``rst_n``
-     - two ``clk`` cycles
+     - four ``clk`` cycles
      - from the third ``clk`` edge after the fall to the eleventh edge after the rise
      - a beat offered in the first cycle is accepted within two cycles, and a core register access ends with ERROR for up to three ``hclk`` cycles while the ``hclk`` side still sees the core in reset
    * - ``hresetn``
@@ -483,12 +487,22 @@ A top keeps the bounded delay on ``hresetn`` that it had for releases 1.3 and 1.
      - from the third ``hclk`` edge after the fall
      - a transfer sampled on the second or third ``hclk`` edge after the rise is held until the domain leaves reset and then performed, one sampled on the fourth edge or later is handled at once, and the first core access waits until the handshake from before the reset has finished
 
+The four cycles of ``rst_n`` let the pin rise only after the core domain is in reset, which it enters on the third ``clk`` edge after the fall, or on the fourth when the first edge comes too close to the fall for the synchronizer.
+
 A core reset alone clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
-``in_ready`` and ``rep_valid`` are low while it lasts.
-At power-up they are undefined on the first three ``clk`` edges while ``rst_n`` is low, because the core reset is a register that holds a random value until then, so the parser and the DMA block must keep ``in_valid`` and ``rep_ready`` low on those edges, which a neighbour held in reset by the same ``rst_n`` does.
+``in_ready`` and ``rep_valid`` are low from the fall of ``rst_n``, and from power-up, until the core domain leaves reset on the eleventh edge after the rise.
+A report word that the DMA block has not taken when the pin falls is withdrawn, as ``rep_valid`` falls with no transfer.
 The symbol tables, the ``hclk`` side and the feedthrough carry on.
 An AHB reset alone clears the request and response state of the ``hclk`` side, and traffic on ``clk`` continues.
 The exact edges, and the outcome of an access in flight when a reset asserts, are given in "Marbachi-RXE interface", sections Resets and Local and core accesses.
+
+Besides its synchronizer, ``rst_n`` gates ``in_ready`` and ``rep_valid`` directly, so the top sees a combinational path from the pin to both outputs.
+The functional constraints start that path at the pin, with an input delay of zero and no reference register, and bound it by the 1,000 ps of the pin's maximum delay less the port's output delay, which leaves 450 ps to ``rep_valid`` and 600 ps to ``in_ready``.
+A neighbour that keeps its budget of 550 ps or 400 ps from the port to its register then sees the fall within 1,000 ps of the pin.
+The outputs still fall at no fixed ``clk`` edge, because the pin is asynchronous.
+A parser or DMA block that is out of reset when the pin falls can sample ``in_ready`` or ``rep_valid`` unsettled on the edge closest to the fall, and a beat or word on that edge may or may not be transferred, while the core reset drops it inside the block either way.
+With the low time kept, the rise of the pin does not reach the outputs, which the core reset holds low until the eleventh edge after it.
+In the shift mode the constraints hold ``rst_n`` high by case analysis, as the shift simulation drives it, so the path is timed in the functional mode alone.
 
 Scan
 ----
@@ -628,7 +642,7 @@ A change takes a spare gate by moving its inputs from the tie-low net to the net
 It takes a spare flop by moving its D from the tie-low net to the new logic, while its clock, scan enable and chain stay as they are.
 The base layers are unchanged, so such a change keeps the outline, pins, placement and clock tree.
 
-``ID`` bits [7:0] are the revision, which is 0x03 in this base.
+``ID`` bits [7:0] are the revision, which is 0x03 in the layouts of release 1.5 and 0x04 in those of release 1.6, whose change moves bits 0, 1 and 2 to their partner tie cells.
 Each bit comes from one kit tie cell in the AHB-Lite slave (``ahb.u_revision.bits[N].high.tie`` or ``.low.tie``, below ``rxe`` in ``rxe512``), and a tie cell of the other kind, ``spare_revision_N``, stands within 5 um of it.
 A change in metal alone sets a new revision by moving each changed bit's net from its tie cell to the one beside it.
 
@@ -639,7 +653,7 @@ Each instance is an AHB-Lite slave that decodes ``haddr[11:0]``, and the fabric'
 The register map and access rules are given in "Marbachi-RXE interface", sections Registers and Local and core accesses.
 After power-up the rule tables are loaded as follows.
 
-#. Hold ``rst_n`` and ``hresetn`` low for at least two cycles of their running clocks, with the AHB-Lite masters in reset while ``hresetn`` is low, and release them.
+#. Hold ``rst_n`` low for at least four ``clk`` cycles and ``hresetn`` low for at least two ``hclk`` cycles, with both clocks running and the AHB-Lite masters in reset while ``hresetn`` is low, and release them. At power-up ``hresetn`` is held low for at least four ``hclk`` cycles before ``rst_n`` rises.
 #. Poll ``STATUS`` until ``CORE_RESET`` reads 0, because a core access ends with ERROR while the core domain is in reset.
 #. For each group ``g`` from 0 to ``STATES``/128 - 1 (0 to 2) that holds rules, and each byte value ``b`` from 0 to 255, write the row to ``TABLE_DATA0`` to ``TABLE_DATA3`` and then ``b | g << 8`` to ``TABLE_CMD``. Each row of such a group is loaded, because the symbol tables are undefined at power-up and any byte value can arrive.
 #. Write the ``END[w]`` and ``SELF[w]`` words, and the ``START[w]`` words last, for ``w`` from 0 to ``STATES``/32 - 1 (0 to 11). No rule can then match before its chain is complete, because a state becomes active only through a ``start`` bit or an active state below it.
@@ -990,8 +1004,14 @@ resets, programming                                        "Marbachi-RXE interfa
 The typical corner was not measured apart from sign-off's figures, and no timing view exists for it.
 Port slacks were measured in the functional mode only, and the shift mode rests on sign-off's worst figures.
 
-Replacing release 1.3 or 1.4
+Replacing an earlier release
 ----------------------------
+
+Each level of release 1.6 replaces its layout of release 1.5 in a top.
+The change is made in metal alone, so the die outline and the pins with their sides, layers and positions stay those of release 1.5.
+The netlist, GDS, timing views, parasitics and constraints are written from the new layout, and a top reads them again.
+Against release 1.5 the function changes at a core reset and in ``ID``.
+``rst_n`` must be low for at least four ``clk`` cycles where two were enough, ``in_ready`` and ``rep_valid`` are low while the pin is low, and the top sees a combinational path from ``rst_n`` to both outputs (section Resets).
 
 Each level of release 1.5 replaces its layout of release 1.3 or 1.4 in a top without change.
 The die outline, the signal and supply pins with their sides, layers and positions, and the ports of every view are those of release 1.3 at the same level, since the pins are placed from the pin tables of release 1.3 and the LEF abstract keeps its pins and outline.
@@ -999,15 +1019,18 @@ Release 1.4 changed neither at its levels ``rxe_eco`` and ``rxe512_eco``, so the
 The netlist, GDS, timing views, parasitics and constraints are written from the new layout, so a top reads them again, and their figures come from the runs of release 1.5.
 The LEF abstract and the hand-off pin list of each level are byte-identical to those of its 1.3 layout (runs r37 and r38, by ``cmp``).
 
-Against release 1.3 the function changes in three points, and against release 1.4 only in ``ID``.
+The table gives the points in which the function of the releases differs.
+Release 1.5 differs from release 1.3 in the first three and from release 1.4 only in ``ID``.
 
-=================================================  =================  ====================  ====================
-item                                               release 1.3        release 1.4           release 1.5
-=================================================  =================  ====================  ====================
-``ID`` register                                    ``0x5258_4501``    ``0x5258_4502``       ``0x5258_4503``
-``FLOW_CLEAR`` at 0x024                            unlisted address   core register         core register
-transfer sampled in the reset tail of ``hresetn``  ignored with OKAY  held, then performed  held, then performed
-=================================================  =================  ====================  ====================
+====================================================  =======================  =======================  =======================  ====================
+item                                                  release 1.3              release 1.4              release 1.5              release 1.6
+====================================================  =======================  =======================  =======================  ====================
+``ID`` register                                       ``0x5258_4501``          ``0x5258_4502``          ``0x5258_4503``          ``0x5258_4504``
+``FLOW_CLEAR`` at 0x024                               unlisted address         core register            core register            core register
+transfer sampled in the reset tail of ``hresetn``     ignored with OKAY        held, then performed     held, then performed     held, then performed
+minimum low time of ``rst_n``                         two ``clk`` cycles       two ``clk`` cycles       two ``clk`` cycles       four ``clk`` cycles
+``in_ready`` and ``rep_valid`` after ``rst_n`` falls  low from the third edge  low from the third edge  low from the third edge  low from the fall
+====================================================  =======================  =======================  =======================  ====================
 
 The derivative rxe512
 ---------------------

@@ -29,7 +29,7 @@ Every input is sampled on the rising edge of its clock.
      - in
      - 1
      - async
-     - core reset, active low
+     - core reset, active low, low for at least four ``clk`` cycles (section Resets)
    * - ``hclk``
      - in
      - 1
@@ -49,7 +49,7 @@ Every input is sampled on the rising edge of its clock.
      - out
      - 1
      - clk
-     - the beat is taken when ``in_valid`` and ``in_ready`` are both high
+     - the beat is taken when ``in_valid`` and ``in_ready`` are both high; low while ``rst_n`` is low and while the core domain is in reset (section Resets)
    * - ``in_data``
      - in
      - 32
@@ -79,7 +79,7 @@ Every input is sampled on the rising edge of its clock.
      - out
      - 1
      - clk
-     - a report word is offered; ``rep_valid`` and ``rep_data`` hold until the word is taken, unless a core reset drops it (section Resets)
+     - a report word is offered; ``rep_valid`` and ``rep_data`` hold until the word is taken, unless ``rst_n`` falls, which withdraws the word with no transfer; low while ``rst_n`` is low and while the core domain is in reset (section Resets)
    * - ``rep_ready``
      - in
      - 1
@@ -250,7 +250,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - RO
      - hclk
      - see below
-     - ``0x5258_4503``, the block, its register map and the revision (see below)
+     - ``0x5258_4504``, the block, its register map and the revision (see below)
    * - 0x004
      - ``STATES``
      - RO
@@ -313,7 +313,7 @@ Addresses that the table does not list read as zero and ignore writes, with an O
      - ``end`` bits, as ``START``
 
 Bits [31:8] of ``ID`` identify the block and its register map.
-Bits [7:0] are the revision of the layout, ``0x03`` for the layouts built from this RTL, and a later change made in metal alone may change them, so software that checks the register map compares bits [31:8] only.
+Bits [7:0] are the revision of the layout, ``0x04`` in release 1.6, and a later change made in metal alone may change them, so software that checks the register map compares bits [31:8] only.
 A ``TABLE_CMD`` write with ``g`` >= ``STATES``/128 has no effect and costs no idle cycle.
 A read of ``TABLE_CMD`` is a core access that returns zero, and so is a read of ``FLOW_CLEAR``.
 Writes to ``ID``, ``STATES``, ``STATUS``, ``BEAT_COUNT`` and ``REPORT_COUNT`` are ignored.
@@ -378,23 +378,29 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asynchronous at the pins and act after a two-flop synchronizer in their domain.
-Each must be low for at least two cycles of its own clock.
+``rst_n`` must be low for at least four ``clk`` cycles and ``hresetn`` for at least two ``hclk`` cycles, with the clock running.
 Every register that has a reset is reset synchronously.
 
 Count the rising edges of a domain's clock from the first one after its pin changes, and at power-up from the first one.
-The core domain is in reset from the third edge after ``rst_n`` falls: its registers take their reset values on the fourth, and ``in_ready`` and ``rep_valid`` are low from the third.
+The core domain is in reset from the third edge after ``rst_n`` falls, and its registers take their reset values on the fourth.
 It leaves reset on the eleventh edge after ``rst_n`` rises, because it is held for eight more cycles so that the ``hclk`` domain always sees it, and its registers act normally from the twelfth.
+A fall so close to an edge that the synchronizer does not take it there moves these counts one edge later, so the core domain can enter reset as late as the fourth edge after the fall.
+The low time of ``rst_n`` lets the pin rise only after the core domain is in reset in either case.
 The ``hclk`` domain is in reset from the third edge after ``hresetn`` falls, its registers take their reset values on the fourth, and it leaves reset on the third edge after ``hresetn`` rises, so that its registers act normally from the fourth.
 In this document a domain is in reset between those edges.
 The first, second and third edges after ``hresetn`` rises, at which the pin is high and the domain still in reset, are the reset tail.
 
-At power-up the reset of the core domain is a register behind its synchronizer, and it holds a random value until the third ``clk`` edge, as do the registers behind ``in_ready`` and ``rep_valid``.
-While ``rst_n`` is low from power-up, ``in_ready`` and ``rep_valid`` are therefore undefined on the first three ``clk`` edges, so that a beat can be accepted and a report word of random contents offered on them, and both are low from the third edge on.
-A host that is out of reset at power-up must keep ``in_valid`` and ``rep_ready`` low on the first three ``clk`` edges.
+``in_ready`` and ``rep_valid`` are low while ``rst_n`` is low, from its fall on, and stay low after the rise until the core domain leaves reset on the eleventh edge after it.
+No beat is accepted and no report word is taken while the pin is low.
+A report word that has not been taken when the pin falls is withdrawn, since ``rep_valid`` falls with no transfer, and the core reset drops it.
+Both outputs follow the fall of the pin at no fixed ``clk`` edge, so a beat or a word offered on the edge closest to the fall may or may not be transferred.
+The core reset drops it inside the block either way, so such a beat is lost, and such a word reaches the host or is lost.
+
+At power-up ``rst_n`` is low before the first ``clk`` edge, so ``in_ready`` and ``rep_valid`` are low from power-up on.
+The reset of the core domain is a register behind its synchronizer and holds a random value until the third edge, as do the registers behind both outputs, but the pin holds both outputs low meanwhile.
+The core domain is then in reset from the third edge and its registers take their reset values on the fourth, as after any fall of the pin, and the low time of ``rst_n`` counts from the first edge.
 
 A core reset clears the state vector, the ``start``, ``self`` and ``end`` bits, the flow valid bits, the counters, the pipeline and the report FIFO, and drops beats, reports and posted writes in flight.
-A beat accepted on the first three edges after ``rst_n`` falls may be dropped.
-While the core domain is in reset ``in_ready`` and ``rep_valid`` are low.
 The symbol tables keep their contents, except that a posted table write not yet applied may or may not take effect, and the feedthrough keeps running.
 After the reset the engine is outside a packet and no flow is current.
 
@@ -477,6 +483,8 @@ byte offset past 65,535                                         wraps to 0 withi
 core access while the core domain is in reset                   ERROR, no effect
 core access that waits 256 ``hclk`` cycles                      ERROR, no effect
 core reset while a core access waits                            ERROR; the access may or may not have taken effect
+``rst_n`` falls with a report word offered and not taken        ``rep_valid`` falls with the pin and no transfer, and the core reset drops the word; on the edge closest to the fall the word may be taken
+``rst_n`` falls with a beat offered                             ``in_ready`` falls with the pin; on the edge closest to the fall the beat may be taken, and the core reset drops it
 AHB reset while a core access waits                             the access may or may not take effect; the next core access waits for the handshake to finish
 ``FLOW_CLEAR`` of the current flow mid-packet                   the state vector is cleared between two beats; later beats of the packet match from an empty state; the flow stays current and is saved at its next flow change
 ``FLOW_CLEAR`` of the current flow between packets              the next SOP of that flow is not a flow change and starts from an empty state

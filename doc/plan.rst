@@ -14,6 +14,7 @@ The block is built with ``STATES`` = 384, so ``GROUPS`` = 3 and ``CHUNKS`` = 12,
 Estimates made before the first synthesis were for 512 states and are marked so.
 The derivative ``rxe512`` is the same RTL at 512 states, built by the same flow, and section Derivative rxe512 gives what differs at that size.
 Release 1.4 changed both signed-off layouts by a functional ECO into the levels ``rxe_eco`` and ``rxe512_eco`` (section ECO: per-flow context clear), and release 1.5 takes that change into the RTL of both levels (section Second base (release 1.5)).
+Release 1.6 changes both layouts of release 1.5 in metal alone, at the levels ``rxe_metal`` and ``rxe512_metal``, to close ``in_ready`` and ``rep_valid`` while ``rst_n`` is low (section Power-up gate).
 
 Data flow
 ---------
@@ -108,7 +109,7 @@ Edges are counted from edge ``n``, at which a beat is taken at ``in_valid`` and 
      - content
    * - IN
      - n
-     - skid buffer entry (``in_ready`` is a register output)
+     - skid buffer entry (``in_ready`` comes from registers and is gated by ``rst_n``)
    * - FS
      - n+1
      - beat with its flow-change decision and byte offset, or a command bubble
@@ -276,6 +277,7 @@ Clocks
      - asynchronous to ``clk``
 
 The crossings are the request, acknowledge, ``busy`` and reset status synchronizers and the qualified data beside them, and from release 1.5 on the raw ``hresetn`` pin into ``ahb.tail_pending``, which needs no timing under the AHB-Lite rule that ``hresetn`` is the bus reset (section Second base).
+From release 1.6 on they also include the raw ``rst_n`` pin into registers of the report queue and the ingress, through the gated ``rep_ready`` and ``in_ready`` (section Resets).
 
 The core clock enters at the middle of the west edge, at the height of the macro band.
 A root buffer beside the pin drives a trunk up the west strip to the north edge of the macro band, and along that edge to one buffer over each group.
@@ -294,13 +296,18 @@ Each enters its own domain through ``rxe_reset_sync``, and every other register 
 The core instance holds its reset for eight ``clk`` cycles after the synchronized ``rst_n`` rises, and the ``hclk`` instance has no hold.
 
 A core reset alone clears the pipeline, the state register, the ``start``, ``self`` and ``end`` flops, the flow valid bits, the counters and the egress queue, and drops beats and reports in flight.
-``in_ready`` and ``rep_valid`` are gated by the core reset itself, so they are low from the first cycle in which the reset register is high, the third edge after a fall of ``rst_n``, and no transfer is accepted from then on while the logic behind the port is in reset.
-At power-up the reset register holds a random value until the third edge, as do the registers behind both outputs, so while ``rst_n`` is low the outputs are undefined on the first three edges, and a host that is out of reset must not offer a beat or take a word on them (interface, section Resets).
-Gating both outputs with the pin itself would close them from power-up on, and section "Power-up gate" gives that change and why no layout carries it.
+``in_ready`` and ``rep_valid`` are gated by the core reset and by the ``rst_n`` pin itself (``ready & ~reset & rst_n`` and ``out_valid & ~reset & rst_n``).
+The pin closes both ports from its fall, and from power-up, while the reset register and the registers behind both outputs may still hold their power-up values, and the reset keeps them closed after the rise until the core domain leaves reset.
+While the pin is low the report queue advances as if ``rep_ready`` were low, so that no word leaves the egress register without being offered, and a word that has not been taken is withdrawn.
+``rst_n`` must be low for at least four ``clk`` cycles, so that it rises only after the reset register is set, on the third edge after the fall, or on the fourth when the fall comes too close to the first edge for the first synchronizer stage.
 The symbol SRAMs keep their contents, and a table write still in FS when the reset asserts is dropped.
 After the reset the ingress is outside a packet with no current flow, so the rest of a packet cut by the reset is discarded up to the next SOP.
 The feedthrough belongs to the neighbours' datapath.
 It has no reset, its valid flops are clocked every cycle, and its data stages are gated by valid, so it passes every beat through a core reset.
+
+Through the gated ``rep_ready``, and through the loads of the gated outputs inside the block, the pin reaches registers of the report queue and the ingress with no synchronizer.
+A fall of the pin close to a ``clk`` edge can leave those registers unsettled, while the pin holds both outputs low, and the core reset clears them on the fourth edge after the fall.
+The pin rises only after the reset register is set, when those registers are held in reset, so the rise needs no synchronizer either.
 
 An AHB reset alone clears the ``hclk`` side's request and response state, and traffic on ``clk`` continues.
 The ``TABLE_DATA`` registers and the request hold registers have no reset.
@@ -978,7 +985,7 @@ Telling the levels apart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A top tells the levels apart by their names and by the ``STATES`` register, which reads 384 at ``rxe`` and 512 at ``rxe512``.
-The ``ID`` register is the same at both, ``0x5258_4503`` from release 1.5.
+The ``ID`` register is the same at both, ``0x5258_4503`` in release 1.5 and ``0x5258_4504`` in release 1.6.
 The ports and their edges are the same, and the position of each pin is given in the pin table of its level.
 
 .. list-table::
@@ -1300,7 +1307,7 @@ Release 1.5 is the second base of the block.
 It takes the per-flow clear and the hold of a transfer in the AHB-Lite reset tail of release 1.4 into the RTL and the bench of both levels, and lays out ``rxe`` and ``rxe512`` afresh, with spare cells and a revision in ``ID`` that a change in metal alone can set.
 Release 1.4 carried the change in cells that its ECO placed in the free gaps of the 1.3 layouts, and neither layout had spare cells, so a later change would again have touched the base layers.
 Each level keeps the outline, macro placement, power grid, pin positions and clock structure of release 1.3, and its sign-off limits are unchanged.
-What is seen at the ports and registers is that of release 1.4 but for ``ID``, which reads ``0x5258_4503``, as "Marbachi-RXE interface" gives it.
+What is seen at the ports and registers is that of release 1.4 but for ``ID``, which reads ``0x5258_4503`` in release 1.5.
 The ECO levels ``rxe_eco`` and ``rxe512_eco`` and the patch of release 1.4 leave the tree, and releases 1.3 and 1.4 build from their commits 4347201 and 250e4a5.
 
 RTL change by unit
@@ -1487,23 +1494,106 @@ In the layouts of runs r36 and r37 the sixteen cells stand within x = 162.9 to 1
 Power-up gate
 -------------
 
-At power-up ``rst_n`` is low before the first ``clk`` edge, but the core reset is a register behind the two-flop synchronizer and holds a random value until the third edge.
-``in_ready`` (``ready & ~reset``) and ``rep_valid`` (``out_valid & ~reset``) can then be high on the first three edges while the pin is low, so that a beat is accepted and a word of random contents offered while the logic behind both ports has not been reset.
-Every registered form of the reset shares this, because no register holds a defined value before the first edge.
-Only a path from the pin itself closes the ports from power-up on, so the change gates both outputs with ``rst_n``, and holds the report queue as if ``rep_ready`` were low while the pin is low, so that no word leaves the egress register without being offered.
-The ingress takes a beat only on the gated ``in_ready`` already.
+The reset of the core domain is a register behind the two-flop synchronizer, with no path from the pin, so at power-up it holds a random value until the third ``clk`` edge.
+In the layouts of release 1.5 ``in_ready`` (``ready & ~reset``) and ``rep_valid`` (``out_valid & ~reset``) can therefore be high on the first three edges while ``rst_n`` is low, and every registered form of the reset would share this, because no register holds a defined value before the first edge.
+
+The gate takes the pin itself.
+Both outputs are gated with ``rst_n``, and while the pin is low the report queue advances as if ``rep_ready`` were low (``egress_ready = rep_ready & reset_pin_n`` in ``rxe_report_fifo``), so that no word leaves the egress register without being offered.
+The ingress takes a beat only on the gated ``in_ready``.
+With the minimum low time of four ``clk`` cycles, the pin rises only after the reset register is set, so both outputs stay low from the fall until the core domain leaves reset (section Resets).
 The ``hclk`` side shares the cause, but no master offers a transfer while ``hresetn`` is low (interface, section Resets), so it needs no gate.
 
 The change is ``eco/power_up_gate.patch`` against the RTL and bench of release 1.5, which make applies to a copy in ``build/patched`` (``make patched-sources``, ``make patched-synth``).
-It sets the revision to 0x04, restores the bench's check of both outputs from the first ``clk`` edge of the start-up reset, and adds ``tb/powerup_tb.sv``, which starts from the core reset register, its hold counter and its synchronizer in the released state and from ``ready`` and ``out_valid`` set, holds ``rst_n`` low for 20 cycles and fails on any edge at which either output is not low (``make powerup``, ``make powerup-released``, ``make powerup-netlist``).
-The released RTL and layouts fail it on the first edge, and the patched RTL and its synthesized netlist pass (run r42).
+It takes the pin into ``rxe_ingress``, ``rxe_report`` and ``rxe_report_fifo`` as ``reset_pin_n``, sets the revision to 0x04, has the bench check both outputs from the first ``clk`` edge of the start-up reset, and adds ``tb/powerup_tb.sv``.
+That bench starts from the core reset register, its hold counter and both synchronizer stages in the released state and from ``ready`` and ``out_valid`` set.
+It holds ``rst_n`` and ``hresetn`` low for 20 cycles with a beat offered and ``rep_ready`` high, and fails on any edge at which either output is not low.
+In a netlist it sets that state through the named flip-flops.
 
-In metal alone the change takes one spare NAND2 and one spare inverter per port (in_ready from the west strip, rep_valid and rep_ready from the south band) and moves revision bits 0, 1 and 2 to their partner tie cells.
-``make metal-trial`` makes that edit on the final layout of a level, moves an OR or NOR that repair built on both inputs of a port's gate onto the gated term, routes the 17 touched nets with every other net held, splices their wires into the edited layout and times it, and ``make metal-equivalence`` compares the trial's netlist with the patched RTL.
-Both levels routed with 0 violations, and both trials' netlists are equal to the patched RTL (run r42).
+.. list-table::
+   :header-rows: 1
 
-No layout carries the change, because the constraints of the base cannot time it.
-They start every path from ``rst_n`` at an input delay of zero against the reference register of ``clk``, which puts the pin's edge at the clock's mean arrival (424.6 ps at ``rxe`` and 439.7 ps at ``rxe512``), and bound the path by 1,000 ps, of which an output port's delay takes its share at the far end.
-The pin's path to ``rep_valid`` therefore has 1,000 - 424.6 - 550 = 25.4 ps at ``rxe`` and 10.3 ps at ``rxe512``, and its path to ``in_ready`` 175.4 and 160.3 ps.
-The pin lies at the north end of the west edge and the report port on the south edge, and the pin's net to the NAND2 in the south band and that gate alone take 199.2 ps at ``rxe``, so the path to ``rep_valid`` misses by 269.3 ps at ``rxe`` and 262.9 ps at ``rxe512``, and no choice of spares brings it within 25 ps.
-The change needs a bound on the pin's paths to the two ports that counts from the pin, such as an input delay on ``rst_n`` without the reference register, and the constraints of the base stay as they are until that is decided.
+   * - make target
+     - design under test
+     - outcome, run r42
+   * - ``powerup``
+     - patched RTL
+     - passes at both levels
+   * - ``powerup-released``
+     - released RTL
+     - fails on the first edge at both levels
+   * - ``powerup-netlist``
+     - the flat netlist named by ``POWERUP_NETLIST``
+     - fails on the first edge on the released synthesized and routed netlists, and passes on the patched synthesized netlist
+
+The functional constraints start the paths of ``rst_n`` at the pin, with an input delay of zero and no reference register, and bound them by 1,000 ps less the port's output delay.
+That leaves 450 ps from the pin to ``rep_valid`` and 600 ps to ``in_ready``, so that the fall reaches a neighbour that keeps its port budget within one cycle of the pin.
+The outputs fall at no fixed ``clk`` edge whatever the delay.
+In scan shift ``rst_n`` is held high by case analysis, as the shift simulation drives it, because a path from the pin to either port could not meet the bound of 1,000 ps with the ports' shift output delay of 4,000 ps.
+This input delay changes the order of the repair after the clock tree, so the levels ``rxe`` and ``rxe512`` no longer lay out as release 1.5 did.
+The start layout of each metal level is therefore rebuilt from the files of the release 1.5 commit 8801d13, and the digest of its final DEF must equal the committed one.
+
+Release 1.6 makes the change in metal alone on the final layouts of release 1.5, as the levels ``rxe_metal`` and ``rxe512_metal``.
+The logic gate behind ``in_ready`` and behind ``rep_valid`` is a NOR2 of the core reset and a term that is low while the port may be open (``~ready``, ``~out_valid``).
+A spare inverter and a spare NAND2 with ``rst_n`` turn that term into ``term | ~rst_n``, which takes the term's place at the NOR2, so that the port and every load of the NOR2 inside the block see the gated term.
+The term comes straight from a register, while the core reset arrives late through its buffer tree, so the two gates add nothing to the reset's path, which keeps the slack of the base.
+Where repair has built an OR or NOR that reads the term and the core reset, it takes the gated term too, and the edit stops on any other kind of cell that reads both.
+``rep_ready`` passes through a spare NAND2 with the pin and a spare inverter ahead of all its loads, in place of the hold buffers that stood between the port and its input buffer, since the two gates delay the port's short paths at least as much, and those buffers are left with no load.
+The three new loads of ``rst_n`` in the south band hang on a spare ``BUFx4`` near the midpoint of the pin and those loads, because the pin's driver alone left too slow an edge at the far end (398 ps against the 320 ps limit in the trial of run r42).
+Each spare is the free one of its kind nearest the cell that it joins.
+Revision bits 0, 1 and 2 move to their partner tie cells, which sets 0x04.
+No cell is added, removed, resized or moved, and the sign-off limits of each metal level hold it to that.
+Sign-off's counts of added and removed cells take a cell with no pin connected for an absent one, so the move of the three revision bits reads as three cells added and three removed, and ``make cell-changes``, which compares the cells of the start and final layouts by name, size, place and orientation, stands in for those two counts (``tb/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - ``rxe_metal``
+     - ``rxe512_metal``
+   * - ``in_ready``: inverter and NAND2
+     - ``spare_west_00``, 8.1 um from the NOR2
+     - ``spare_west_00``, 5.3 um
+   * - ``rep_valid``: inverter and NAND2
+     - ``spare_south_06``, 10.4 um
+     - ``spare_south_08``, 26.3 um
+   * - ``rep_ready``: NAND2 and inverter
+     - ``spare_south_05``, 42.2 um from the input buffer, in place of 2 hold buffers
+     - ``spare_south_07``, 35.4 um, in place of 1 hold buffer
+   * - buffer of ``rst_n`` to the south band
+     - ``spare_south_04``
+     - ``spare_south_05``
+   * - OR gate that takes the gated term
+     - ``report.fifo._2460_`` (OR4, ``rep_valid``)
+     - ``remap50601`` (OR3, ``in_ready``)
+   * - nets touched and rerouted
+     - 18
+     - 18
+
+The make targets of a metal level rebuild its start layout, make the edit, route the touched nets with every other net held, splice their wires into the edited layout, and check, extract and time the result.
+``make metal-equivalence`` at a metal level compares the netlist of the result with the patched RTL, with scan held off.
+The bench of a metal level runs on the patched RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rxe_metal``
+     - ``rxe512_metal``
+   * - start layout
+     - final layout of ``rxe``, release 1.5
+     - final layout of ``rxe512``, release 1.5
+   * - top module
+     - ``rxe_top``
+     - ``rxe512_top``
+   * - design file
+     - ``designs/rxe_metal.json``
+     - ``designs/rxe512_metal.json``
+   * - sign-off limits
+     - ``signoff/rxe_metal.limits.toml``
+     - ``signoff/rxe512_metal.limits.toml``
+   * - build folder
+     - ``build/rxe_metal``
+     - ``build/rxe512_metal``
+   * - make
+     - ``make LEVEL=rxe_metal``
+     - ``make LEVEL=rxe512_metal``
