@@ -264,10 +264,12 @@ proc gate_term_with_pin {port pin_port} {
   }
 }
 
-# an input port gated by another input pin: a spare NAND2 of both and its
-# spare inverter stand where the port's hold buffers stood, since the two
-# gates delay the port's paths at least as much, and the buffers are left
-# with no load
+# an input port gated by another input pin: its input buffer moves up to
+# the port in place of the hold buffers that stood ahead of it, since the
+# two gates delay the port's short paths at least as much, and a spare
+# NAND2 with the pin and its spare inverter stand behind the input buffer,
+# so that the port still meets a buffer first. The hold buffers stay placed
+# out of the path, the last of them with its output open.
 proc gate_input_with_pin {port pin_port} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -285,70 +287,83 @@ proc gate_input_with_pin {port pin_port} {
     set net [[output_pin $inst] getNet]
   }
   set loads [input_pins_of $net]
-  if {[llength $loads] == 0} {
-    error "metal edit: port $port has no loads"
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "metal edit: no single input buffer behind the hold buffers of $port"
   }
-  set near [[lindex $loads 0] getInst]
-  set nand [nearest_spare nand2 $near]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $bypassed] > 0} {
+    move_pin [find_pin $buffer A] $port_net
+    move_pin [output_pin [lindex $bypassed end]] NULL
+    dict unset ::touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+
+  set buffered [[output_pin $buffer] getNet]
+  set loads [input_pins_of $buffered]
+  set nand [nearest_spare nand2 $buffer]
   set inverter [nearest_spare inv $nand]
   set inverted [new_net ${port}_gated_n]
-  move_pin [find_pin $nand A] $port_net
+  set gated [new_net ${port}_gated]
+  foreach load $loads {
+    move_pin $load $gated
+  }
+  move_pin [find_pin $nand A] $buffered
   move_pin [find_pin $nand B] [[$::block findBTerm $pin_port] getNet]
   lappend ::pin_loads [find_pin $nand B]
   move_pin [find_pin $nand Y] $inverted
   move_pin [find_pin $inverter A] $inverted
-  if {[llength $bypassed] > 0} {
-    move_pin [output_pin [lindex $bypassed end]] NULL
-    move_pin [find_pin $inverter Y] $net
-  } else {
-    set gated [new_net ${port}_gated]
-    foreach load $loads {
-      move_pin $load $gated
-    }
-    move_pin [find_pin $inverter Y] $gated
-  }
-  puts "metal edit: $port gated by $pin_port for [llength $loads] loads, by [$nand getName] and [$inverter getName],\
-        in place of [llength $bypassed] hold buffers [lmap inst $bypassed {$inst getName}]"
+  move_pin [find_pin $inverter Y] $gated
+  puts "metal edit: $port gated by $pin_port behind [$buffer getName] for [llength $loads] loads, by [$nand getName]\
+        and [$inverter getName], in place of [llength $bypassed] hold buffers [lmap inst $bypassed {$inst getName}]"
 }
 
-# the change's loads of the pin far from it go behind the spare buffer
-# nearest the midpoint of the pin and those loads, since the pin's driver
-# alone leaves too slow an edge at the far end of so long a net
-proc split_far_loads {pin_port kind reach} {
+# the change's loads of the pin go behind spare buffers, so that the pin
+# meets a buffer first: those far from it behind the BUFx4 nearest the
+# midpoint of the pin and those loads, since the pin's driver alone leaves
+# too slow an edge at the far end of so long a net, and the others behind
+# the BUFx2 nearest them
+proc buffer_pin_loads {pin_port reach} {
   set bterm [$::block findBTerm $pin_port]
   set net [$bterm getNet]
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
+  set groups [dict create far {} near {}]
   foreach iterm $::pin_loads {
     lassign [center [$iterm getInst]] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
-      lappend far $iterm
+    dict lappend groups [expr {abs($x - $pin_x) + abs($y - $pin_y) > $reach ? "far" : "near"}] $iterm
+  }
+
+  foreach {group kind} {far bufx4 near buf} {
+    set loads [dict get $groups $group]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-  }
-  if {[llength $far] == 0} {
-    error "metal edit: no new load of $pin_port lies beyond $reach um"
-  }
-  set mid_x [expr {($pin_x + $sum_x / [llength $far]) / 2.0}]
-  set mid_y [expr {($pin_y + $sum_y / [llength $far]) / 2.0}]
-
-  lassign [nearest_spare_to $kind $mid_x $mid_y] best best_length
-  set branch [new_net ${pin_port}_far]
-  move_pin [find_pin $best A] $net
-  move_pin [output_pin $best] $branch
-  foreach iterm $far {
-    move_pin $iterm $branch
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    if {$group eq "far"} {
+      set x [expr {($pin_x + $x) / 2.0}]
+      set y [expr {($pin_y + $y) / 2.0}]
+    }
+    lassign [nearest_spare_to $kind $x $y] buffer length
+    set branch [new_net ${pin_port}_$group]
+    move_pin [find_pin $buffer A] $net
+    move_pin [output_pin $buffer] $branch
+    foreach iterm $loads {
+      move_pin $iterm $branch
+    }
+    puts [format "metal edit: %s drives %d %s loads through %s, %.1f um from the point it serves" \
+            $pin_port [llength $loads] $group [$buffer getName] $length]
   }
   touch $net
-  puts [format "metal edit: %s drives %d loads beyond %.0f um through %s, %.1f um from their midpoint with the pin" \
-          $pin_port [llength $far] $reach [$best getName] $best_length]
 }
-
 
 # a revision bit moves from its tie cell to the partner of the other kind
 proc move_revision_bit {bit} {
@@ -379,7 +394,7 @@ proc move_revision_bit {bit} {
 gate_term_with_pin in_ready rst_n
 gate_term_with_pin rep_valid rst_n
 gate_input_with_pin rep_ready rst_n
-split_far_loads rst_n bufx4 100.0
+buffer_pin_loads rst_n 100.0
 set revision_before 0x03
 set revision_after 0x04
 for {set bit 0} {$bit < 8} {incr bit} {

@@ -87,7 +87,7 @@ reason = "release 1.6 changes the function in metal alone on the final layout of
 committed = "signoff/rxe_release15.sha256"
 built = "build/release15/build/rxe/fill.def.sha256"
 
-# the change touches 18 nets, which the edit lists, and every other net keeps its wires
+# the change touches 20 nets, which the edit lists, and every other net keeps its wires
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 20
