@@ -628,6 +628,7 @@ class TimerRun:
 
     def __init__(self):
         self.paths = []
+        self.through = []
         self.missing = []
         self.macro_starts = set()
         self.no_path = {}
@@ -635,6 +636,7 @@ class TimerRun:
 
     def add(self, other):
         self.paths += other.paths
+        self.through += other.through
         self.missing += other.missing
         self.macro_starts |= other.macro_starts
         self.no_path.update(other.no_path)
@@ -659,8 +661,8 @@ def parse_timer_output(text, source):
     run = TimerRun()
     for line in text.splitlines():
         words = line.split()
-        if not words or words[0] not in ("unit", "missing", "macro_start", "output_fanin", "path", "no_path",
-                                         "checked"):
+        if not words or words[0] not in ("unit", "missing", "macro_start", "output_fanin", "path", "through",
+                                         "no_path", "checked"):
             continue
         try:
             if words[0] == "unit":
@@ -679,6 +681,15 @@ def parse_timer_output(text, source):
                 run.no_path[fields["port"]] = int(fields["reach"])
             elif words[0] == "checked":
                 checked = int(fields["ports"])
+            elif words[0] == "through":
+                for key in ("start_arrival", "arrival"):
+                    fields[key] = float(fields[key])
+                for key in ("port", "transition", "delay", "end", "end_transition"):
+                    if not fields.get(key):
+                        raise KeyError(key)
+                if fields["delay"] not in ("max", "min") or fields["end_transition"] not in TRANSITIONS:
+                    raise ValueError(line)
+                run.through.append(fields)
             else:
                 for key in TIMER_FIELDS:
                     fields[key] = float(fields[key])
@@ -700,6 +711,9 @@ def parse_timer_output(text, source):
     run.checked = checked
     for path in run.paths:
         for key in TIMER_FIELDS:
+            path[key] /= unit
+    for path in run.through:
+        for key in ("start_arrival", "arrival"):
             path[key] /= unit
     return run
 
@@ -774,6 +788,8 @@ def view_clocks(cell, port, faults, corner):
         kind = timing.attributes.get("timing_type", "combinational")
         if kind in DATA_ARC_TYPES:
             clocks.add(timing.attributes.get("related_pin"))
+        elif kind == "combinational" and cell.pins[port][0] == "output":
+            continue
         else:
             faults.add("timing", f"{corner}: {port} has a {kind} arc in {LEVEL}_{corner}.lib, which the check does not "
                        f"compare")
@@ -911,6 +927,71 @@ def compare_timing(corner, cell, run, ports, load, limits, faults):
     return rows, unreached, excepted
 
 
+def hold_free_inputs(commands):
+    """The input ports whose paths the constraints take out of every hold check, so that the block's timing has
+    no early path of theirs."""
+    ports = set()
+    for command in commands:
+        match = re.match(r"^set_false_path -hold -from \[get_ports \{?([^\]\}]+)\}?\]$", command)
+        if match:
+            ports.update(match.group(1).split())
+    return ports
+
+
+def compare_through(corner, cell, run, load, limits, faults, hold_free=frozenset(), skipped=None):
+    """Every combinational arc of the view, from an input to an output, against the block's delay of that path,
+    the latest for the late arc and the earliest for the early one, at the output's transition. Each path of
+    the block from an input to an output needs such an arc. An early arc from an input that the constraints
+    take out of hold checks has no early path to compare, and is listed in skipped."""
+    block = {}
+    for path in run.through:
+        arc = "late" if path["delay"] == "max" else "early"
+        key = (path["port"], path["end"], arc, path["end_transition"])
+        value = path["arrival"] - path["start_arrival"]
+        better = max if arc == "late" else min
+        block[key] = better(value, block[key]) if key in block else value
+    rows = []
+    seen = set()
+    for port, (direction, group) in sorted(cell.pins.items()):
+        for timing in group.children("timing"):
+            if timing.attributes.get("timing_type", "combinational") != "combinational":
+                continue
+            if direction != "output":
+                continue
+            related = timing.attributes.get("related_pin")
+            arc = "early" if "sdf_cond" in timing.attributes else "late"
+            pin_capacitance = group.attributes.get("capacitance")
+            if pin_capacitance is None:
+                raise CheckError(f"{cell.source}: output {port} has no capacitance")
+            point = {"input_net_transition": 0.0, "total_output_net_capacitance": load + float(pin_capacitance)}
+            for transition in TRANSITIONS:
+                key = (related, port, arc, transition)
+                if key in seen:
+                    raise CheckError(f"{cell.source}: two {arc} combinational groups from {related} on {port}")
+                seen.add(key)
+                view = cell.table(timing, f"cell_{transition}", point)
+                if key not in block and arc == "early" and related in hold_free and skipped is not None:
+                    skipped.append(f"{port} {arc} {transition} from {related}")
+                    continue
+                if key not in block:
+                    faults.add("timing", f"{corner}: {port} {arc} {transition} from {related} is missing from the timer")
+                    continue
+                value = block[key]
+                optimism = view - value if arc == "early" else value - view
+                limit = limits["optimism"] if optimism >= 0 else limits["pessimism"]
+                bound = limit[0] + limit[1] / 100 * abs(value)
+                rows.append((f"{port} from {related}", corner, f"through {arc}", transition, view, value, optimism,
+                             bound, False))
+                if abs(optimism) > bound:
+                    sense = "optimistic" if optimism >= 0 else "pessimistic"
+                    faults.add("timing", f"{corner}: {port} {arc} {transition} from {related} is {view:.1f} ps in "
+                               f"{LEVEL}_{corner}.lib and {value:.1f} ps in the block's timing, {abs(optimism):.1f} "
+                               f"ps {sense} (limit {bound:.1f})")
+    for related, port, arc, transition in sorted(set(block) - seen):
+        faults.add("timing", f"{corner}: {port} {arc} {transition} from {related} is missing from {LEVEL}_{corner}.lib")
+    return rows
+
+
 def split_ports(ports, count):
     """The ports in up to count groups, with the inputs dealt out first, since each takes the timer far longer
     than an output."""
@@ -970,7 +1051,7 @@ def summary(rows, corners):
     """The number of arcs of each corner and kind, with the most optimistic and the most pessimistic."""
     lines = []
     for corner in corners:
-        for arc in ("setup", "hold", "late", "early"):
+        for arc in ("setup", "hold", "late", "early", "through late", "through early"):
             chosen = [row for row in rows if row[1] == corner and row[2] == arc]
             if not chosen:
                 lines.append(f"{corner:6} {arc:6} {0:6}")
@@ -1068,12 +1149,17 @@ def main():
         rows = []
         unreached = {}
         excepted = {}
+        skipped = {}
         for corner, run in results.items():
             check_clock_arcs(figures["liberty"][corner], clocks, corner, faults)
             found, unreached[corner], excepted[corner] = compare_timing(
                 corner, figures["liberty"][corner], run, ports, load,
                 {"optimism": arguments.optimism, "pessimism": arguments.pessimism}, faults)
             rows += found
+            skipped[corner] = []
+            rows += compare_through(corner, figures["liberty"][corner], run, load,
+                                    {"optimism": arguments.optimism, "pessimism": arguments.pessimism}, faults,
+                                    hold_free_inputs(commands), skipped[corner])
         table = arguments.work / "view_arcs.tsv"
         write_rows(table, rows)
     except CheckError as error:
@@ -1091,6 +1177,9 @@ def main():
         if unreached[corner]:
             print(f"{corner}: {len(unreached[corner])} ports reach no timing point and have no arc: "
                   f"{' '.join(unreached[corner])}")
+        if skipped[corner]:
+            print(f"{corner}: {len(skipped[corner])} early combinational arcs are not compared, since the constraints "
+                  f"set no hold check from their input: {', '.join(skipped[corner])}")
         if excepted[corner]:
             print(f"{corner}: {len(excepted[corner])} ports are timed under set_max_delay alone, which a view's "
                   f"setup arc does not carry, and are not compared: {' '.join(excepted[corner])}")

@@ -50,6 +50,7 @@ foreach port $::env(RXE_CHECK_PORTS) {
   }
   set direction [get_property $object direction]
   set found 0
+  set to_output 0
   foreach transition {rise fall} {
     foreach delay {max min} {
       if {$direction eq "input"} {
@@ -62,6 +63,9 @@ foreach port $::env(RXE_CHECK_PORTS) {
         set clock [$end target_clk]
         if {[$end is_path_delay]} {
           set kind path_delay
+          if {[[$end pin] is_top_level_port]} {
+            set to_output 1
+          }
         } elseif {[$end is_output_delay]} {
           set kind output
         } elseif {[$end is_check]} {
@@ -78,6 +82,23 @@ foreach port $::env(RXE_CHECK_PORTS) {
                       start_cell=[cell_at [$start pin]] end_cell=[cell_at [$end pin]]]
         puts "path [join $fields]"
         incr found
+      }
+    }
+  }
+
+  # an input with a path to an output under a path exception has a combinational arc in the view, which the
+  # check compares with the path's delay; its early paths carry no constraint, so they are searched as such
+  if {$direction eq "input" && $to_output} {
+    foreach transition {rise fall} {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -${transition}_from $object -to [all_outputs] -path_delay $delay \
+                       -unconstrained -group_path_count 20] {
+          set start [[$end path] start_path]
+          set fields [list port=$port transition=$transition delay=$delay end=[get_full_name [$end pin]] \
+                        end_transition=[expr {[$end end_transition] eq "^" ? "rise" : "fall"}] \
+                        start_arrival=[sta::time_sta_ui [$start arrival]] arrival=[sta::time_sta_ui [$end data_arrival_time]]]
+          puts "through [join $fields]"
+        }
       }
     }
   }

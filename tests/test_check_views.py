@@ -344,3 +344,98 @@ def test_clock_port_with_a_data_arc_fails():
     faults = check_views.Faults()
     check_views.check_clock_arcs(check_views.read_liberty(CASES / "rxe_slow.lib"), {"clk": "clk"}, "slow", faults)
     assert faults.count() == 0
+
+
+THROUGH_ARCS = """      timing() {
+        related_pin : "in_valid";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        sdf_cond : "1'b1";
+        cell_rise(delay) {
+          values("40,80", "50,90");
+        }
+        cell_fall(delay) {
+          values("38,78", "48,88");
+        }
+      }
+      timing() {
+        related_pin : "in_valid";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise(delay) {
+          values("60,100", "70,110");
+        }
+        cell_fall(delay) {
+          values("58,98", "68,108");
+        }
+      }
+"""
+
+THROUGH_PATHS = {("max", "rise"): 80.0, ("max", "fall"): 78.0, ("min", "rise"): 60.0, ("min", "fall"): 58.0}
+
+
+def through_check(arcs=THROUGH_ARCS, paths=THROUGH_PATHS):
+    view = (CASES / "rxe_slow.lib").read_text()
+    end = view.index("    }\n  }\n}")
+    cell = check_views.LibertyCell(check_views.parse_liberty(view[:end] + arcs + view[end:]), "view")
+    lines = (CASES / "timer_slow.txt").read_text().splitlines()
+    for (delay, transition), arrival in paths.items():
+        lines.insert(2, f"through port=in_valid transition={transition} delay={delay} end=rep_valid "
+                        f"end_transition={transition} start_arrival=0.0 arrival={arrival}")
+    run = check_views.parse_timer_output("\n".join(lines), "timer")
+    faults = check_views.Faults()
+    rows = check_views.compare_through("slow", cell, run, LOAD, LIMITS, faults)
+    return rows, list(faults.lines())
+
+
+def test_through_arcs_agree():
+    rows, faults = through_check()
+    assert faults == []
+    assert sorted((row[2], row[3], row[4]) for row in rows) == [
+        ("through early", "fall", 58.0), ("through early", "rise", 60.0),
+        ("through late", "fall", 78.0), ("through late", "rise", 80.0)]
+
+
+def test_through_arc_beyond_limit_fails():
+    rows, faults = through_check(paths={**THROUGH_PATHS, ("max", "rise"): 50.0})
+    assert faults == ["FAULT timing: slow: rep_valid late rise from in_valid is 80.0 ps in rxe_slow.lib and 50.0 ps "
+                      "in the block's timing, 30.0 ps pessimistic (limit 18.0)"]
+
+
+def test_path_to_an_output_without_arc_fails():
+    rows, faults = through_check(arcs="")
+    assert rows == []
+    assert "FAULT timing: slow: rep_valid late rise from in_valid is missing from rxe_slow.lib" in faults
+    assert len(faults) == 4
+
+
+def test_through_arc_without_path_fails():
+    rows, faults = through_check(paths={key: value for key, value in THROUGH_PATHS.items() if key[0] == "max"})
+    assert faults == ["FAULT timing: slow: rep_valid early rise from in_valid is missing from the timer",
+                      "FAULT timing: slow: rep_valid early fall from in_valid is missing from the timer"]
+
+
+def test_unparsed_through_line_cannot_pass():
+    text = (CASES / "timer_slow.txt").read_text() + ("through port=in_valid transition=rise delay=max end=rep_valid "
+                                                    "end_transition=up start_arrival=0.0 arrival=80.0\n")
+    with pytest.raises(check_views.CheckError):
+        check_views.parse_timer_output(text, "timer")
+
+
+def test_early_arc_of_hold_free_input_is_listed():
+    view = (CASES / "rxe_slow.lib").read_text()
+    end = view.index("    }\n  }\n}")
+    cell = check_views.LibertyCell(check_views.parse_liberty(view[:end] + THROUGH_ARCS + view[end:]), "view")
+    lines = (CASES / "timer_slow.txt").read_text().splitlines()
+    for transition, arrival in (("rise", 80.0), ("fall", 78.0)):
+        lines.insert(2, f"through port=in_valid transition={transition} delay=max end=rep_valid "
+                        f"end_transition={transition} start_arrival=0.0 arrival={arrival}")
+    run = check_views.parse_timer_output("\n".join(lines), "timer")
+    faults = check_views.Faults()
+    skipped = []
+    commands = check_views.sdc_commands("set_false_path -hold -from [get_ports {in_valid hresetn}]\n")
+    rows = check_views.compare_through("slow", cell, run, LOAD, LIMITS, faults, check_views.hold_free_inputs(commands),
+                                       skipped)
+    assert list(faults.lines()) == []
+    assert len(rows) == 2
+    assert skipped == ["rep_valid early rise from in_valid", "rep_valid early fall from in_valid"]
