@@ -496,7 +496,7 @@ The symbol tables, the ``hclk`` side and the feedthrough carry on.
 An AHB reset alone clears the request and response state of the ``hclk`` side, and traffic on ``clk`` continues.
 The exact edges, and the outcome of an access in flight when a reset asserts, are given in "Marbachi-RXE interface", sections Resets and Local and core accesses.
 
-Besides its synchronizer, ``rst_n`` gates ``in_ready`` and ``rep_valid`` directly, so the top sees a combinational path from the pin to both outputs.
+Besides its synchronizer, ``rst_n`` gates ``in_ready`` and ``rep_valid`` directly, so the top sees a combinational path from the pin to both outputs, and the timing views carry it as a combinational arc.
 The functional constraints start that path at the pin, with an input delay of zero and no reference register, and bound it by the 1,000 ps of the pin's maximum delay less the port's output delay, which leaves 450 ps to ``rep_valid`` and 600 ps to ``in_ready``.
 A neighbour that keeps its budget of 550 ps or 400 ps from the port to its register then sees the fall within 1,000 ps of the pin.
 The outputs still fall at no fixed ``clk`` edge, because the pin is asynchronous.
@@ -839,6 +839,8 @@ The clock tree paths of ``clk`` and ``hclk`` are compared with the block's arriv
 Thirty inputs reach no timing endpoint and have no arc, because the AHB-Lite slave does not read them (``haddr[31:12]``, ``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``) or the functional mode holds them (``scan_en``).
 The check passes such an input only where the timer finds nothing in its fan-out.
 ``rst_n`` and ``hresetn`` are timed under ``set_max_delay -ignore_clock_latency`` alone, which a setup arc of a view cannot carry, so their setup arcs are not compared.
+At the metal levels the views have combinational arcs from ``rst_n`` to ``in_ready`` and ``rep_valid``, and the check compares their late tables with the block's delay of the pin's path at the output's transition, at zero input slew and the outside load.
+The early tables of those arcs are not compared, since the constraints set no hold check from the pin and the block's timing has no early path of it.
 The check fails on a missing arc, an arc of a kind that it does not compare, a port that the timer did not report, a timer session that stopped early, and a line of the timer that it cannot read.
 
 .. list-table:: Views against the block on all ports, r15 layout
@@ -1071,7 +1073,7 @@ What was not checked
 * No flat timing with a real top was run, and the views have not been used in one. The port figures assume neighbours at their budgets and registers clocked with the neighbours'.
 * A top grid was connected to the M9 pins of the abstract only in the trial top, which holds no cells (see Connecting a top). No IR drop of a top grid was analysed, and the block's IR drop assumes an ideal supply along each strap.
 * No top's timer has read the derated views, and the instance derate of 1.0 that a top needs for them was not tried.
-* ``make views`` does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under ``set_max_delay`` alone, nor the clock tree paths of the views.
+* ``make views`` does not compare the setup arcs of ``rst_n`` and ``hresetn``, which the block times under ``set_max_delay`` alone, the early tables of the combinational arcs from ``rst_n`` at the metal levels, nor the clock tree paths of the views.
 * The clock tree paths of the views carry no derate.
 * The GDS holds no SRAM layout. Sign-off's DRC deck ran on 116 of the die's 578 windows, and 62,632 markers in 15 rules that stock blocks also break were not judged (run r16).
 * LVS is as the sign-off command runs it on ASAP7, which has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.

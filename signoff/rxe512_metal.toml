@@ -87,7 +87,8 @@ reason = "release 1.6 changes the function in metal alone on the final layout of
 committed = "signoff/rxe512_release15.sha256"
 built = "build/release15/build/rxe512/fill.def.sha256"
 
-# the change touches 20 nets, which the edit lists, and every other net keeps its wires
+# the change touches the 20 nets that the edit lists and removes the net between rep_ready's last hold buffer and
+# its input buffer, and every other net keeps its wires
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 21
