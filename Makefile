@@ -553,6 +553,16 @@ spare-picture: $(BUILD)/fill.odb scripts/spare_picture.tcl
 		|| { tail -20 $(LOGS)/spare_picture.log; exit 1; }
 	@grep "^spare picture" $(LOGS)/spare_picture.log
 
+# the cells that a change in metal alone takes, marked on its final layout
+METAL_PICTURE ?= $(BUILD)/metal_change.png
+.PHONY: metal-picture
+metal-picture: $(BUILD)/fill.odb scripts/metal_picture.tcl
+	@mkdir -p $(LOGS) $(dir $(METAL_PICTURE))
+	QT_QPA_PLATFORM=offscreen RXE_BUILD=$(BUILD) RXE_PICTURE=$(abspath $(METAL_PICTURE)) \
+		openroad -gui -exit -no_init -no_splash scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/metal_picture.log; exit 1; }
+	@grep "^metal picture" $(LOGS)/metal_picture.log
+
 # hand-off views of the final layout
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
