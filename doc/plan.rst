@@ -1537,8 +1537,9 @@ The logic gate behind ``in_ready`` and behind ``rep_valid`` is a NOR2 of the cor
 A spare inverter and a spare NAND2 with ``rst_n`` turn that term into ``term | ~rst_n``, which takes the term's place at the NOR2, so that the port and every load of the NOR2 inside the block see the gated term.
 The term comes straight from a register, while the core reset arrives late through its buffer tree, so the two gates add nothing to the reset's path, which keeps the slack of the base.
 Where repair has built an OR or NOR that reads the term and the core reset, it takes the gated term too, and the edit stops on any other kind of cell that reads both.
-``rep_ready`` passes through a spare NAND2 with the pin and a spare inverter ahead of all its loads, in place of the hold buffers that stood between the port and its input buffer, since the two gates delay the port's short paths at least as much, and those buffers are left with no load.
-The three new loads of ``rst_n`` in the south band hang on a spare ``BUFx4`` near the midpoint of the pin and those loads, because the pin's driver alone left too slow an edge at the far end (398 ps against the 320 ps limit in the trial of run r42).
+``rep_ready``'s input buffer moves up to the port in place of the hold buffers that stood ahead of it, and a spare NAND2 with the pin and a spare inverter stand behind the buffer, ahead of all its loads, since the two gates delay the port's short paths at least as much.
+The hold buffers stay placed out of the path, the last of them with its output open.
+The two new loads of ``rst_n`` in the south band hang on a spare ``BUFx4`` near the midpoint of the pin and those loads, because the pin's driver alone left too slow an edge at the far end (398 ps against the 320 ps limit in the trial of run r42), and the one in the west strip on the ``BUFx2`` of its spare group, so that both ports meet a buffer first, as sign-off asks.
 Each spare is the free one of its kind nearest the cell that it joins.
 Revision bits 0, 1 and 2 move to their partner tie cells, which sets 0x04.
 No cell is added, removed, resized or moved, and the sign-off limits of each metal level hold it to that.
@@ -1559,15 +1560,15 @@ Sign-off's counts of added and removed cells take a cell with no pin connected f
    * - ``rep_ready``: NAND2 and inverter
      - ``spare_south_05``, 42.2 um from the input buffer, in place of 2 hold buffers
      - ``spare_south_07``, 35.4 um, in place of 1 hold buffer
-   * - buffer of ``rst_n`` to the south band
-     - ``spare_south_04``
-     - ``spare_south_05``
+   * - buffers of ``rst_n``: ``BUFx4`` to the south band, ``BUFx2`` in the west strip
+     - ``spare_south_04``, ``spare_west_00``
+     - ``spare_south_05``, ``spare_west_00``
    * - OR gate that takes the gated term
      - ``report.fifo._2460_`` (OR4, ``rep_valid``)
      - ``remap50601`` (OR3, ``in_ready``)
    * - nets touched and rerouted
-     - 18
-     - 18
+     - 20
+     - 20
 
 The make targets of a metal level rebuild its start layout, make the edit, route the touched nets with every other net held, splice their wires into the edited layout, and check, extract and time the result.
 ``make metal-equivalence`` at a metal level compares the netlist of the result with the patched RTL, with scan held off.
