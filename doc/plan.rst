@@ -1523,7 +1523,7 @@ In a netlist it sets that state through the named flip-flops.
      - fails on the first edge at both levels
    * - ``powerup-netlist``
      - the flat netlist named by ``POWERUP_NETLIST``
-     - fails on the first edge on the released synthesized and routed netlists, and passes on the patched synthesized netlist
+     - fails on the first edge on the released synthesized and routed netlists, and passes on the patched synthesized netlist and, in runs r45 and r46, on the routed netlists of both metal levels
 
 The functional constraints start the paths of ``rst_n`` at the pin, with an input delay of zero and no reference register, and bound them by 1,000 ps less the port's output delay.
 That leaves 450 ps from the pin to ``rep_valid`` and 600 ps to ``in_ready``, so that the fall reaches a neighbour that keeps its port budget within one cycle of the pin.

@@ -79,6 +79,8 @@ Release 1.6:
 - The base levels `rxe` and `rxe512`, laid out from the locked files of this commit under the corrected constraints, give other layouts than release 1.5 (final DEF sha256 `c9ba7b01160e9579...` and `081939475e7f1f1e...`), and no sign-off run has judged them. The released 1.5 layouts build from commit 8801d13 (run r43).
 - The edit's rules rest on the cells that repair built in these two layouts: a NOR2 behind each output, OR cells that read the port's term and the core reset, and hold buffers ahead of `rep_ready`'s input buffer. Another layout can stop the edit.
 - The bench drops `rst_n` at a fixed phase of `clk`, so a fall close to an edge, for which the minimum low time has its fourth cycle, is not simulated, and the bench's check of both outputs after the fall assumes zero delay.
+- `make views` does not compare the early tables of the combinational arcs from `rst_n`, since the constraints set no hold check from the pin and the block's timing has no early path of it.
+- At `rxe512_metal` the core reset's path to `in_ready` reads +39.9 ps in sign-off and +8.6 ps in the flow's own timing of the change (runs r46 and r43); the gap is not explained.
 - The patch's first form, which left the report queue advancing on `rep_ready`, failed only in the simulator's runs; Verilator, and so sign-off's bench, passed it (run r42).
 - The bound of a core access's wait without report back-pressure (at most 10 `hclk` cycles, interface section Local and core accesses) is derived from the RTL and not tested by the bench.
 
@@ -107,7 +109,7 @@ For `rxe` it runs `signoff run signoff/rxe.toml --only lock,design,bench,coverag
 For `rxe512` it synthesizes the derivative, runs the early sign-off on its synthesized netlist and the same function checks.
 For `rxe_metal` and `rxe512_metal` it synthesizes the patched RTL and runs `signoff run --only lock,design,bench` and the early sign-off on that netlist.
 It then runs the power-up bench on the patched RTL of both levels and the tests of the model and of the own checks.
-Fresh clones with an empty home folder passed `.ci/run` at commits 4c109d3 (418 s), d689dcb (265 s), 95de8a5 (324 s) and 2924c9e (526 s).
+Fresh clones with an empty home folder passed `.ci/run` at commits e3d201e (263 s), 4c109d3 (418 s), d689dcb (265 s) and 2924c9e (526 s).
 
 Every target takes `LEVEL=rxe512` for the derivative, `LEVEL=rxe_metal` or `LEVEL=rxe512_metal` for the levels of release 1.6, and builds `rxe` without it.
 At a metal level `make gds` rebuilds the 1.5 start layout from commit 8801d13 first (`make release15-layout`, about six minutes at 8 threads).
