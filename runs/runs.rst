@@ -63,8 +63,10 @@ r45  384          23cb564  sign-off        +49.0     0           +11.3      -   
 r46  512          d85f9bc  sign-off        +3.1      0           +10.1      -         0    9,980 cells
 r47  384          d85f9bc  release run     +49.0     0           +11.3      -         0    7,896 cells
 r48  512          d85f9bc  release run     +3.1      0           +10.1      -         0    9,980 cells
+r49  384          4cb1282  sign-off        +43.6     0           +12.2      -         0    7,803 cells
+r49  512          4cb1282  sign-off        +33.4     0           +12.3      -         0    10,195 cells
 ===  ===========  =======  ==============  ========  ==========  =========  ========  ===  ===========
 
-Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record), r19 the first layout of the derivative ``rxe512`` and its choice of arrangement, r20 the layout of ``rxe`` rebuilt with the flow scripts of both levels, r21 the whole sign-off of ``rxe512``, r22 and r23 the release runs of 1.3 for ``rxe512`` and ``rxe``, r24 both levels rebuilt to GDS from a clean checkout (one record), r25 the first ECO of ``rxe_eco`` on the frozen layout of ``rxe``, to the routed and repaired database, r26 the bench, mutants and coverage of both ECO levels on the patched RTL, with the patched bench on the frozen RTL, r27 the cause of the lower static drop of ``rxe512``, from the IR check alone on both frozen layouts, r28 the ECO layouts of both levels with the faults of their first builds, r29 the views, port slacks and own checks of both ECO levels on those layouts, r30 ``rxe_eco`` from a fresh clone with its whole sign-off and own checks, r31 its release run, r32 sign-off's layout checks and the own checks of ``rxe512_eco``, r33 its whole sign-off (one record), r34 its release run, with the hand-off SPEF written by sign-off's extractor and checked at all four levels, r35 the bench, mutants and coverage of the second base (release 1.5), r36 and r37 the layouts of ``rxe`` and ``rxe512`` at that base, with spare cells and the pins of 1.3, r38 and r39 the whole sign-offs of ``rxe`` and ``rxe512`` with ``--record`` from a fresh clone, with their own checks, r40 and r41 the release runs of ``rxe`` and ``rxe512``, r42 the power-up gate in the RTL and as a trial in metal alone on both layouts of release 1.5, which stopped at the timing of the pin's path to the report port, r43 the change in metal alone at ``rxe_metal`` and ``rxe512_metal`` under the corrected constraints, on the 1.5 layouts rebuilt from their commit, r44 the first whole sign-off of ``rxe_metal``, stopped after the port check failed, r45 and r46 the whole sign-offs of ``rxe_metal`` and ``rxe512_metal`` with ``--record`` from a fresh clone, with their own checks, and r47 and r48 their release runs.
+Each run has a record in this folder: r01 size trial, r02 first placement, r03 first pass to GDS at 512 states, r04 placement after the constraint and encoder fixes, r05 layout at 384 states, r06 whole sign-off, r07 cause of the failing mutant run and the own mutant check, r08 scan chains ordered by clock gate, r09 whole sign-off of that layout, r10 the same from a clean checkout and the release run, r11 and r12 hold buffers taken out at their causes (one record), r13 whole sign-off of that layout, r14 the same from a clean checkout of release 1.1, r15 layout of the RTL frozen at c7b04c3, r16 whole sign-off of that layout and the mutant check, r17 the release run of 1.2 and r18 the same release from a clean checkout (one record), r19 the first layout of the derivative ``rxe512`` and its choice of arrangement, r20 the layout of ``rxe`` rebuilt with the flow scripts of both levels, r21 the whole sign-off of ``rxe512``, r22 and r23 the release runs of 1.3 for ``rxe512`` and ``rxe``, r24 both levels rebuilt to GDS from a clean checkout (one record), r25 the first ECO of ``rxe_eco`` on the frozen layout of ``rxe``, to the routed and repaired database, r26 the bench, mutants and coverage of both ECO levels on the patched RTL, with the patched bench on the frozen RTL, r27 the cause of the lower static drop of ``rxe512``, from the IR check alone on both frozen layouts, r28 the ECO layouts of both levels with the faults of their first builds, r29 the views, port slacks and own checks of both ECO levels on those layouts, r30 ``rxe_eco`` from a fresh clone with its whole sign-off and own checks, r31 its release run, r32 sign-off's layout checks and the own checks of ``rxe512_eco``, r33 its whole sign-off (one record), r34 its release run, with the hand-off SPEF written by sign-off's extractor and checked at all four levels, r35 the bench, mutants and coverage of the second base (release 1.5), r36 and r37 the layouts of ``rxe`` and ``rxe512`` at that base, with spare cells and the pins of 1.3, r38 and r39 the whole sign-offs of ``rxe`` and ``rxe512`` with ``--record`` from a fresh clone, with their own checks, r40 and r41 the release runs of ``rxe`` and ``rxe512``, r42 the power-up gate in the RTL and as a trial in metal alone on both layouts of release 1.5, which stopped at the timing of the pin's path to the report port, r43 the change in metal alone at ``rxe_metal`` and ``rxe512_metal`` under the corrected constraints, on the 1.5 layouts rebuilt from their commit, r44 the first whole sign-off of ``rxe_metal``, stopped after the port check failed, r45 and r46 the whole sign-offs of ``rxe_metal`` and ``rxe512_metal`` with ``--record`` from a fresh clone, with their own checks, r47 and r48 their release runs, and r49 a sign-off of the base levels as they now lay out from the locked files.
 The WNS of r37 is sign-off's reading of the functional mode, that of r43 the flow's own timing of the change with ``scan_en`` held low, because from the eco stage on the flow's own report also times the scan enable, which the functional mode holds low.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by the sign-off command with ``--record``.

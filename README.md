@@ -20,7 +20,7 @@ The release bars refuse an open row, so both release runs end SIGNOFF FAIL on th
 Release 1.5 is the base.
 Its layouts of `rxe` and `rxe512` were signed off by their release runs (runs r40 and r41, commit 28806a0) and keep the power-up fault.
 They are rebuilt byte for byte from the files of commit 8801d13 (`make release15-layout`), which the metal levels start from.
-Under the corrected constraints the base levels laid out from the locked files of this commit give other layouts, which no sign-off run has judged (plan, section Power-up gate).
+Under the corrected constraints the base levels laid out from the locked files of this commit give other layouts, which are not signed off (run r49, plan section Power-up gate).
 
 ## What changed since release 1.5
 
@@ -76,7 +76,7 @@ The release 1.5 figures are in the README of commit 95de8a5 and in runs r38 to r
 Release 1.6:
 - Neither metal level is signed off: the release runs r47 and r48 failed only on the two tool rows of the next item, which the release bars refuse. The whole run r45 of `rxe_metal` also failed the bound of the rerouted nets, which was one short (20 for 21) and is corrected; the release run r47 passed it.
 - Sign-off's counts of added and removed cells take a cell with no pin connected for an absent one, so the move of the three revision bits to their partner tie cells reads as 3 cells added and 3 removed at both metal levels, while its frozen items placement and base layers find no change. Both goals are tool rows in `tb/pending`, and `make cell-changes` stands in: 0 added, 0 removed, 0 resized and 0 moved of 865,196 and 1,065,119 cells (run r43).
-- The base levels `rxe` and `rxe512`, laid out from the locked files of this commit under the corrected constraints, give other layouts than release 1.5 (final DEF sha256 `c9ba7b01160e9579...` and `081939475e7f1f1e...`), and no sign-off run has judged them. The released 1.5 layouts build from commit 8801d13 (run r43).
+- The base levels `rxe` and `rxe512`, laid out from the locked files of this commit under the corrected constraints, give other layouts than release 1.5 (final DEF sha256 `c9ba7b01160e9579...` and `081939475e7f1f1e...`, run r43). A sign-off run without `--record` passed 28 checks at each (setup +43.6 and +33.4 ps, hold +12.2 and +12.3 ps) and failed only the record, whose rows are those of the 1.5 layouts; no own check or release run was made of them (run r49). The released 1.5 layouts build from commit 8801d13.
 - The edit's rules rest on the cells that repair built in these two layouts: a NOR2 behind each output, OR cells that read the port's term and the core reset, and hold buffers ahead of `rep_ready`'s input buffer. Another layout can stop the edit.
 - The bench drops `rst_n` at a fixed phase of `clk`, so a fall close to an edge, for which the minimum low time has its fourth cycle, is not simulated, and the bench's check of both outputs after the fall assumes zero delay.
 - `make views` does not compare the early tables of the combinational arcs from `rst_n`, since the constraints set no hold check from the pin and the block's timing has no early path of it.
